@@ -1,0 +1,594 @@
+Lautoka-BDM specification
+=========================
+
+Lautoka-BDM is the burst demodulator bank of a satellite gateway receiver.
+It takes return-link bursts from the channelizer on its west edge, hands
+each burst to one of four identical channels, and sends the burst's
+log-likelihood ratios (LLRs) out of its east edge in the order in which the
+bursts arrived. The bank is built in IHP SG13G2 and runs at 137.5 MHz
+(``clk_core``, 7.27 ns) at the slow corner (1.08 V, 125 C).
+
+A channel loads a burst into its sample SRAMs, estimates timing, phase and
+frequency on the preamble in the middle of the burst, and then runs a
+forward and a backward tracking loop outward from the preamble. Pass 1
+writes soft decisions. Pass 2 reruns both loops, uses the pass-1 decisions
+in its error detectors, and writes LLRs, which are then drained to the top.
+The top steers bursts, merges the four LLR streams through a two-SRAM
+queue, holds the AHB-Lite registers and runs memory BIST over all 18 SRAMs.
+
+What is seen at the ports and registers is specified in
+:doc:`interface`. This document gives the structure, the arithmetic and the
+budgets. The reference model in ``model/`` implements the arithmetic below
+bit for bit, and the testbench compares every LLR word with it.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - top
+     - ``bdm_bank``
+     - 1
+     - 2 x RM_IHPSG13_1P_256x32_c2_bm_bist (LLR queue)
+   * - partition
+     - ``bdm_channel``
+     - 4, ``u_ch0`` to ``u_ch3``
+     - 2 x RM_IHPSG13_1P_256x48_c2_bm_bist (samples),
+       2 x RM_IHPSG13_1P_256x16_c2_bm_bist (soft decisions, then LLRs)
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - uncertainty (hold, setup)
+   * - ``clk_core``
+     - 7.27 ns
+     - 40 ns
+     - 0.05 ns, 0.22 ns
+   * - ``hclk``
+     - 20 ns
+     - 40 ns
+     - 0.05 ns, 0.6 ns
+
+The two clocks are asynchronous. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0, and mode ``shift`` holds both at 1. Each clock shifts
+its own chains, and there is no test clock mux. Setup is checked at
+slow_1p08V_125C, hold at slow_1p08V_125C and fast_1p32V_m40C, and power at
+typ_1p20V_25C. The SRAMs' fast view (fast_1p32V_m55C) stands for the fast
+corner. The partitions see only ``clk_core``.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+``hresetn`` is released in step with ``hclk`` by the AHB system, as AHB-Lite
+requires, so the ``hclk`` domain uses it directly and its release is timed
+by an input delay on ``hclk``. A synchronizer would lose the first transfer
+after the release.
+
+``rst_core_n`` passes a two-stage synchronizer at the top. The synchronized
+reset is registered once more in the west column and drives the four
+partitions' ``rst_core_n`` pins, which time it as a synchronous input. Each
+partition registers it again before use.
+
+Each domain's reset is also synchronized into the other domain by a
+two-stage synchronizer. In the running domain, the crossing logic (the
+descriptor queue's pointers and storage, the configuration handshake, the
+event toggles and the status synchronizers) is cleared synchronously while
+the other domain's synchronized reset is asserted. Incoming pointers and
+requests pass one more register stage than the synchronized reset, so the
+clear arrives first and the running domain never samples logic that the
+other reset clears asynchronously. Either reset therefore empties the
+descriptor queue.
+
+With ``test_mode`` at 1, a mux after each reset synchronizer, after the
+top's reset pipeline register ahead of each partition pin, and after each
+partition's own reset register selects the raw reset pin. The tester holds
+that pin inactive, so shifting never resets a chain.
+
+What each reset alone does at the ports is given in :doc:`interface`.
+
+Data formats
+------------
+
+A sample is a complex pair of 12-bit two's complement numbers. The input
+word carries two samples of one symbol period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``smp_data``
+     - content
+   * - 11:0
+     - I of sample A (on-time, sample index 2n)
+   * - 23:12
+     - Q of sample A
+   * - 35:24
+     - I of sample B (between symbols, sample index 2n+1)
+   * - 47:36
+     - Q of sample B
+
+The channelizer delivers matched-filtered samples at two samples a symbol
+with a nominal constellation radius of 1024, set by the automatic gain
+control ahead of the bank.
+
+A burst holds L symbols, L even, from 64 to 512, so it arrives as L words.
+Its 32-symbol QPSK preamble takes symbols L/2-16 to L/2+15. The remaining
+symbols are QPSK or 8PSK, as the descriptor states. Symbols are numbered
+from the burst's centre: symbol ``c = n - L/2`` for word ``n``, so ``c``
+runs from -L/2 to L/2-1 and the preamble from -16 to 15.
+
+Preamble symbol ``i`` (``c = i - 16``, ``i`` from 0 to 31) has
+``sI = +1`` where bit ``i`` of ``32'hF70EBE1F`` is 0 and ``-1`` where it is
+1, and ``sQ`` alike from ``32'hA12CD9CA``.
+
+Constellations
+~~~~~~~~~~~~~~
+
+Decisions are held as integer pairs ``(dI, dQ)`` of unit radius 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - points ``(dI, dQ)``
+     - bits
+   * - QPSK
+     - ``(+-181, +-181)``
+     - ``b0 = 1`` where I is negative, ``b1 = 1`` where Q is negative
+   * - 8PSK
+     - point ``k`` at ``k x 45`` degrees: ``(256, 0)``, ``(181, 181)``,
+       ``(0, 256)``, ``(-181, 181)``, ``(-256, 0)``, ``(-181, -181)``,
+       ``(0, -256)``, ``(181, -181)``
+     - Gray label ``(b2 b1 b0)`` of point 0 to 7: 000, 001, 011, 010,
+       110, 111, 101, 100
+
+The preamble's points are the QPSK points ``(181 sI, 181 sQ)``.
+
+Burst placement
+---------------
+
+The loader writes word ``n`` of a burst to sample SRAM 0 at address
+``256 + c`` when ``c < 0``, and to sample SRAM 1 at address ``c`` when
+``c >= 0``. The burst's middle therefore falls on the boundary between the
+two SRAMs. Samples outside the burst (``c < -L/2`` or ``c >= L/2``) are
+taken as zero and are never read.
+
+The soft-decision SRAMs use the same placement: SRAM 0 holds the symbols
+with ``c < 0`` and SRAM 1 those with ``c >= 0``.
+
+Channel arithmetic
+------------------
+
+All arithmetic is on two's complement integers. ``a >>> k`` is an
+arithmetic shift right (rounding toward minus infinity). ``sat_b(x)``
+clamps ``x`` to ``[-2^(b-1), 2^(b-1) - 1]``. ``sym_b(x)`` clamps to
+``[-(2^(b-1) - 1), 2^(b-1) - 1]``. Phases are unsigned 20-bit numbers with
+``2^20`` to a full turn, and wrap.
+
+Preamble estimator
+~~~~~~~~~~~~~~~~~~
+
+While the burst loads, the estimator forms the correlations of the preamble
+at three sample offsets ``o`` of -1, 0 and +1:
+
+``CA_o = sum over i = 0..15 of conj(p_i) x[2c_i + o]`` and
+``CB_o = sum over i = 16..31 of conj(p_i) x[2c_i + o]``,
+
+where ``c_i = i - 16``, ``p_i = sI_i + j sQ_i`` (so the products are sums
+and differences) and ``x[2c + o]`` is sample A of word ``c`` for ``o = 0``,
+sample B of word ``c`` for ``o = +1`` and sample B of word ``c - 1`` for
+``o = -1``. ``C_o = CA_o + CB_o``.
+
+After the load it computes, in this order:
+
+1. Magnitudes ``m_o = max(|Re C_o|, |Im C_o|) + (min(|Re C_o|, |Im C_o|) >>> 1)``.
+2. Fractional timing. With ``num = 128 (m_+1 - m_-1)`` and
+   ``den = 2 m_0 - m_+1 - m_-1``: ``tau0 = 0`` if ``den <= 0``, else
+   ``tau0`` is ``num / den`` truncated toward zero and clamped to
+   ``[-255, 255]``. Its unit is 1/256 of a sample.
+3. Phase ``theta0 = angle(C_0)``, the phase at the preamble's centre
+   (``c = -0.5``).
+4. Frequency ``f0 = wrap20(angle(CB_0) - angle(CA_0)) >>> 4``, in phase
+   units a symbol, where ``wrap20`` reads a 20-bit difference as signed.
+
+``angle(X + jY)`` is the 20-bit result of this CORDIC:
+
+1. If ``X < 0``: ``X, Y = -X, -Y`` and ``a = 2^19``, else ``a = 0``.
+2. For ``k`` from 0 to 15: if ``Y >= 0``:
+   ``X, Y, a = X + (Y >>> k), Y - (X >>> k), a + A_k``, else
+   ``X, Y, a = X - (Y >>> k), Y + (X >>> k), a - A_k``.
+3. The result is ``a mod 2^20``.
+
+``A_k = floor(2^20 atan(2^-k) / (2 pi) + 0.5)``: 131072, 77376, 40884,
+20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+
+The estimate is ready at most 48 cycles after the burst's last word.
+
+Loop order
+~~~~~~~~~~
+
+Each pass runs two directions. The forward direction takes symbols
+``c = 0, 1, ..., L/2 - 1``, and the backward direction
+``c = -1, -2, ..., -L/2``. Within a direction, ``j`` counts symbols from 0
+in processing order. The datapath takes one symbol a cycle, the directions
+alternating, so each direction advances one symbol every two cycles. The
+recurrences below are defined by ``j`` alone, so they do not depend on
+cycle timing.
+
+Interpolator
+~~~~~~~~~~~~
+
+Symbol ``j`` of a direction, at centre index ``c``, is interpolated at
+sample position ``2c + tau_j / 256``. With ``base = 2c + (tau_j >>> 8)``
+and ``mu = tau_j & 255``, the ``N = INTERP_TAPS`` taps are
+``x_i = x[base - N/2 + 1 + i]`` for ``i`` from 0 to N-1 (N is 4, 6 or 8).
+For I and Q separately:
+
+``v_m = (sum over i of H_m[i] x_i) >>> 6`` for ``m`` from 0 to 3,
+
+``t3 = v3``, ``t2 = v2 + ((t3 mu) >>> 8)``, ``t1 = v1 + ((t2 mu) >>> 8)``,
+``t0 = v0 + ((t1 mu) >>> 8)``, and ``y = sat_13((t0 + 8) >>> 4)``.
+
+The coefficients ``H_m[i]`` (10 fractional bits) are a cubic Lagrange
+interpolator for 4 taps and a least-squares cubic fit to a Hann-windowed
+sinc for 6 and 8 taps. They were computed by ``model/farrow_design.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - m
+     - ``H_m[0]`` to ``H_m[N-1]``
+   * - 4
+     - 0
+     - 0, 1024, 0, 0
+   * - 4
+     - 1
+     - -341, -512, 1024, -171
+   * - 4
+     - 2
+     - 512, -1024, 512, 0
+   * - 4
+     - 3
+     - -171, 512, -512, 171
+   * - 6
+     - 0
+     - 1, 1, 1021, 3, -3, 2
+   * - 6
+     - 1
+     - 105, -802, 82, 688, -63, -44
+   * - 6
+     - 2
+     - -253, 1531, -2532, 1762, -665, 191
+   * - 6
+     - 3
+     - 148, -732, 1431, -1431, 732, -148
+   * - 8
+     - 0
+     - -1, -1, 4, 1020, 1, 0, 0, -1
+   * - 8
+     - 1
+     - -42, 288, -961, 92, 835, -251, 37, 17
+   * - 8
+     - 2
+     - 101, -534, 1662, -2407, 1480, -450, 210, -76
+   * - 8
+     - 3
+     - -59, 248, -704, 1296, -1296, 704, -248, 59
+
+Carrier loop
+~~~~~~~~~~~~
+
+Each direction has a phase ``phase_j`` (20 bits, unsigned) and a frequency
+integrator ``integ_j`` (20 bits, signed). The phase error ``e_j`` of
+symbol ``j`` first acts on symbol ``j + 2`` of the same direction, four
+cycles later. With ``e_j = 0`` for ``j < 0``, and for ``j >= 1``:
+
+``integ_j = integ_(j-1) + ((e_(j-2) << 7) >>> CKI)``
+
+``phase_j = phase_(j-1) + integ_(j-1) + ((e_(j-2) << 7) >>> CKP)``
+
+The rotator de-rotates the interpolant by ``phase_j``. With
+``p = phase_j >>> 10``, ``cs = floor(2047 cos(2 pi p / 1024) + 0.5)`` and
+``sn = floor(2047 sin(2 pi p / 1024) + 0.5)``:
+
+``zI = (yI cs + yQ sn) >>> 11`` and ``zQ = (yQ cs - yI sn) >>> 11``.
+
+The slicer gives the decision ``d_j`` from ``z_j``. In pass 1 it slices
+``z_j``. In pass 2 it slices the pass-1 soft decision of the same symbol.
+For preamble symbols (``-16 <= c <= 15``) ``d_j`` is the known preamble
+point in both passes. The phase error is
+
+``e_j = sat_12((zQ dI - zI dQ) >>> 8)``.
+
+The loop is pipelined in exactly four register stages, one symbol a cycle,
+the directions alternating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - C0
+     - loop-filter update and phase accumulate, one carry-save sum each
+   * - C1
+     - sine and cosine table
+   * - C2
+     - complex rotate
+   * - C3
+     - slice and phase error, registered
+
+Stage C3 of symbol ``j`` feeds stage C0 of symbol ``j + 2``. Nothing else
+sits inside the loop, so each stage must close at the slow corner with
+scan, clock gating, 5% OCV and 0.22 ns of uncertainty included: about
+5.9 ns of logic and wire a stage.
+
+Slicer
+~~~~~~
+
+For QPSK, ``dI = +181`` where the I input is zero or positive and ``-181``
+where it is negative, and ``dQ`` alike.
+
+For 8PSK, with ``a = |I|`` and ``b = |Q|``: if ``256 b < 106 a`` the
+decision is ``(+-256, 0)`` with the sign of I; else if ``256 a < 106 b``
+it is ``(0, +-256)`` with the sign of Q; else it is ``(+-181, +-181)`` with
+the signs of I and Q. Zero counts as positive.
+
+Timing loop
+~~~~~~~~~~~
+
+Each direction has a timing accumulator ``tacc_j`` (1/65536 of a sample,
+clamped to ``[-65536, 65535]``) and a timing integrator ``tint_j``.
+``tau_j = tacc_j >>> 8``. The Mueller and Muller error of symbol ``j >= 1``
+is
+
+``et_j = sat_12((dI_(j-1) zI_j + dQ_(j-1) zQ_j - dI_j zI_(j-1) - dQ_j zQ_(j-1)) >>> 8)``,
+
+negated in the backward direction, with ``et_0 = 0``. The timing error of
+symbol ``j`` first acts on symbol ``j + 6`` of the same direction. With
+``et_j = 0`` for ``j < 0``, and for ``j >= 1``:
+
+``tint_j = tint_(j-1) + (et_(j-6) >>> TKI)``
+
+``tacc_j = clamp(tacc_(j-1) + tint_(j-1) + (et_(j-6) >>> TKP), -65536, 65535)``
+
+Soft decisions and LLRs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 1 writes the soft decision ``(sat_8(zI >>> 4), sat_8(zQ >>> 4))``
+of every symbol, I in bits 7:0 and Q in bits 15:8.
+
+Pass 2 writes the LLR word of every symbol, preamble included, computed
+from its pass-2 ``z`` with the burst's modulation. For 8PSK, the
+correlations with the eight points are ``r0 = zI``, ``r2 = zQ``,
+``r4 = -zI``, ``r6 = -zQ``, ``r1 = (181 (zI + zQ)) >>> 8``,
+``r3 = (181 (zQ - zI)) >>> 8``, ``r5 = -r1`` and ``r7 = -r3``. For each
+bit ``b``, ``lam_b`` is the largest ``r_k`` over the points whose label has
+``b`` at 0, less the largest over those with ``b`` at 1. For QPSK,
+``lam_0 = (362 zI) >>> 8``, ``lam_1 = (362 zQ) >>> 8`` and ``lam_2 = 0``.
+Each LLR is ``L_b = sym_5(lam_b >>> LLR_SHIFT)``, positive for a 0 bit.
+The LLR word is ``L_0`` in bits 4:0, ``L_1`` in bits 9:5, ``L_2`` in bits
+14:10 and 0 in bit 15.
+
+Start of each pass
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - forward, pass 1
+     - backward, pass 1
+   * - ``phase_0``
+     - ``theta0 + (f0 >>> 1)``
+     - ``theta0 - (f0 >>> 1)``
+   * - ``integ_0``
+     - ``f0``
+     - ``-f0``
+   * - ``tacc_0``
+     - ``tau0 << 8``
+     - ``tau0 << 8``
+   * - ``tint_0``
+     - 0
+     - 0
+
+Pass 2 starts the same way, except that ``integ_0`` is ``f1`` forward and
+``-f1`` backward, and ``tint_0`` is ``t1`` forward and ``-t1`` backward.
+``f1 = (integF - integB) >>> 1`` and ``t1 = (tintF - tintB) >>> 1``, where
+``integF``, ``integB``, ``tintF`` and ``tintB`` are the integrators of the
+last symbol (``j = L/2 - 1``) of each direction in pass 1.
+
+The gains ``CKP``, ``CKI``, ``TKP``, ``TKI`` and ``LLR_SHIFT`` travel with
+each burst's descriptor (see :doc:`interface`), so a burst uses one set of
+gains in both passes.
+
+Channel datapath
+----------------
+
+``demod_datapath`` holds the interpolator, the loops and the demapper, and
+``pass_sequencer`` feeds it. They meet at these signals, all on
+``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``pass_start``, ``pass``
+     - to datapath
+     - one-cycle start of a pass, and the pass (0 for pass 1, 1 for
+       pass 2); the start state, modulation and gains are held from
+       ``pass_start`` to the pass's last result
+   * - ``win_valid``, ``win_dir``, ``win_data[47:0]``
+     - to datapath
+     - pushes one sample word into the window of a direction (0 forward,
+       1 backward), in processing order
+   * - ``sym_valid``, ``sym_dir``, ``sym_c[9:0]``
+     - to datapath
+     - issues symbol ``c`` (signed) of a direction
+   * - ``soft_rd_valid``, ``soft_rd_dir``, ``soft_rd_c[9:0]``
+     - from datapath
+     - pass 2 asks for the soft decision of symbol ``c``
+   * - ``soft_rd_data[15:0]``
+     - to datapath
+     - that soft decision, exactly two cycles after the request
+   * - ``res_valid``, ``res_dir``, ``res_c[9:0]``, ``res_data[15:0]``
+     - from datapath
+     - the soft decision (pass 1) or LLR word (pass 2) of symbol ``c``
+
+Each direction's window holds the words ``c - H`` to ``c + H`` around the
+symbol being issued, with ``H = 1`` for 4 taps and ``H = 2`` for 6 and 8
+taps. Before a direction's first symbol the sequencer pushes its ``2H + 1``
+words, the forward direction from ``-H`` up to ``H`` and the backward
+direction from ``H - 1`` down to ``-1 - H``. After each symbol it pushes
+the next word in processing order (``c + H + 1`` forward, ``c - H - 1``
+backward) before that direction's next symbol. A word pushed in one cycle
+can be used by a symbol issued in the next. Words outside the burst are
+pushed as zero and are not read. Symbols issue one a cycle at most, the
+directions alternating, forward first.
+
+For each direction, a soft-decision read request and a result write are
+never in the same cycle, so one single-port SRAM serves each direction in
+pass 2.
+
+Schedule and throughput
+-----------------------
+
+A burst of L symbols takes L cycles to load. The estimate is ready at most
+48 cycles after the last word. Each pass takes L cycles of symbols plus at
+most 32 cycles of window fill and pipeline. The sample SRAMs are free again
+when pass 2 ends, so a channel takes a new burst at most ``3L + 112``
+cycles after it took the previous one: 1,648 cycles for 512 symbols. The
+drain of L/2 transfers overlaps the next burst's load, and pass 1 of the
+next burst waits until the drain is done.
+
+The input link takes 512 cycles for a 512-symbol burst, and the steering
+adds at most 8 cycles between bursts, so the bank accepts one such burst
+every 520 cycles. Four channels then each get a burst every 2,080 cycles,
+which leaves about 430 cycles of slack. For bursts of L symbols the
+interval between burst starts is at most ``max(L + 8, (3L + 112) / 4)``
+cycles: 76 cycles for 64 symbols, and ``L + 8`` from 80 symbols up.
+
+SRAM use
+--------
+
+Sample SRAM 0 holds the first half of the burst and feeds the backward
+loop, and sample SRAM 1 holds the second half and feeds the forward loop.
+Each needs one read a symbol, so every second cycle is free for the window
+fill at the centre. Each soft-decision SRAM holds the soft decisions, and
+then the LLR words, of one half. In pass 2 each needs one read and one
+write a symbol, which uses every cycle. Every SRAM read word is captured in
+a register with no logic in front of it, because the read takes up to
+5.5 ns of the 7.27 ns period at the slow corner.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - channel
+     - ``burst_loader``
+     - Takes the descriptor and the words, writes the samples with the
+       placement above, and checks ``smp_last`` against the length.
+   * - channel
+     - ``preamble_estimator``
+     - Correlates the preamble while it loads, and gives ``tau0``,
+       ``theta0`` and ``f0``.
+   * - channel
+     - ``farrow_interpolator``
+     - Keeps a sample window for each direction and gives one interpolant
+       a cycle.
+   * - channel
+     - ``timing_detector``
+     - Mueller and Muller error and the timing loop filter.
+   * - channel
+     - ``nco_rotator``
+     - Sine and cosine table and complex rotator (C1, C2).
+   * - channel
+     - ``loop_filter``
+     - Carrier integrator and phase accumulator (C0).
+   * - channel
+     - ``soft_demapper``
+     - Slicer and phase error (C3), soft decisions, LLRs.
+   * - channel
+     - ``pass_sequencer``
+     - Alternates the directions, walks the addresses, runs both passes
+       and starts the drain.
+   * - channel
+     - ``llr_drain``
+     - Reads the LLR words in symbol order, two symbols a transfer.
+   * - channel
+     - ``bist_collar``
+     - Applies the top's BIST operations to the four local SRAMs and
+       compares the read data.
+   * - top
+     - ``burst_steering``
+     - Pops descriptors, gives each burst to the next free channel in turn,
+       records the channel in the order queue and moves the words.
+   * - top
+     - ``descriptor_queue``
+     - 8-entry asynchronous FIFO from ``hclk`` to ``clk_core``.
+   * - top
+     - ``llr_merge``
+     - Takes whole bursts from the channels in arrival order and writes the
+       LLR queue.
+   * - top
+     - ``llr_queue``
+     - 512-word FIFO over the two 256x32 SRAMs, interleaved by address,
+       with a one-word write holding register and a small output buffer.
+   * - top
+     - ``ahb_regs``
+     - AHB-Lite slave on ``hclk``.
+   * - top
+     - ``mbist_ctrl``
+     - March C- over all 18 SRAMs in parallel through their BIST ports.
+   * - top
+     - ``cdc``
+     - Reset synchronizers, the configuration handshake and the event and
+       status crossings.
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``sram_256x48``, ``sram_256x16``, ``sram_256x32``, ``clock_gate`` and
+``sync_2ff``. A wrapper ties ``A_DLY`` high and the bit masks to all ones,
+and connects ``A_BIST_CLK`` to the clock of ``A_CLK``. Each unit's clock
+is gated on its busy state. Pin registers, handshake state and the gate
+enables stay on the free-running clock, and a gate opens on busy or on an
+incoming valid, so that an idle unit still sees its start.
+
+Memory BIST
+-----------
+
+A BIST start closes the burst intake and waits until every channel, the
+order queue and the LLR queue are empty. ``mbist_ctrl`` then runs March C-
+(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over all 18
+SRAMs at once through their BIST ports, with all-zero and all-one words.
+``A_MEN`` and ``A_BIST_MEN`` are 0 for at least one cycle on each side of
+every change of ``A_BIST_EN``, counted at each SRAM. Each channel's
+``bist_collar`` compares its read data and keeps a sticky fail bit for each
+SRAM. The intake reopens when the run ends, and the result stands in
+``BIST_STATUS`` and ``BIST_FAIL``.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flip-flop. A partition has 2 chains. The top has
+2 ``clk_core`` chains and 1 ``hclk`` chain of its own, and passes the 8
+partition chains to its ports, 11 in all (``scan_in[10:0]``,
+``scan_out[10:0]``): partition ``k`` uses bits ``2k`` and ``2k+1``, and the
+top's own chains bits 8 to 10. No chain ends on the first stage of a
+synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their scan enable on
+``scan_en``.
