@@ -592,3 +592,26 @@ partition chains to its ports, 11 in all (``scan_in[10:0]``,
 top's own chains bits 8 to 10. No chain ends on the first stage of a
 synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their scan enable on
 ``scan_en``.
+
+Power
+-----
+
+Peak power is that of the testbench's workload run: back-to-back 512-symbol
+8PSK bursts at the full input rate, every channel busy, with ``llr_ready``
+held high. The static IR drop limit of 2% of the supply applies at 1.25
+times that power, so the drop at the workload's power may be at most
+2% / 1.25 = 1.6%. Because the drops of the two levels add, the limit is
+shared as 0.5% inside a partition and 1.1% at the top.
+
+For electromigration every supply wire and via may carry at most
+0.7 x 0.6 = 0.42 of its DC current limit in the technology LEF at the
+workload's power. The 0.6 accounts for 15 years at a 110 C junction.
+
+Each rail enters only through five TopMetal2 pins, three on the north edge
+and two on the south edge, fed from the chip ring. The top's sign-off
+analysis treats each partition as current drawn at its TopMetal1 pins, and
+each partition's analysis sees only its own current. Neither sees current
+that passes between two TopMetal2 straps through a partition's TopMetal1
+straps, so a flat IR and EM run of the top with all four partition grids,
+fed only at the ten supply pins, must also hold every segment to 42% of its
+limit and the total drop to 1.6%.

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and worked only from the requirements and the plan. Each finding
+below gives the failing case, its severity, the change made to the plan and
+the run that covers it. Findings R1 to R12 come from the first review and
+S1 to S6 from a second reading of the plan. A run named in the last column
+is a run of the testbench (``tb/bdm_bank_tb.sv``, see :doc:`testbench`) or
+of the flow. Its present result is in the README's table and in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - ``hresetn`` alone resets the descriptor queue's write pointer while
+       the core side still holds the old one, so steering frames bursts
+       with descriptors that were never pushed. ``rst_core_n`` alone
+       replays served descriptors.
+     - Each reset is synchronized into the other domain, and both sides of
+       every crossing are cleared on either reset. Pushes and
+       configuration writes get ERROR while the core is in reset.
+     - runs ``reset_core`` and ``reset_ahb``
+   * - R2
+     - high
+     - With ``hresetn`` through a synchronizer, a write in the first
+       address phase after the release completes with OKAY and is lost.
+     - ``hresetn`` is used directly in the ``hclk`` domain and its release
+       is timed by an input delay on ``hclk``.
+     - run ``reset_ahb`` (write and read in the first cycle); recovery and
+       removal timing on ``hresetn``
+   * - R3
+     - medium
+     - In mode ``shift`` the reset synchronizers sit in the chains, and a
+       shifted 0 resets every flip-flop behind them.
+     - A ``test_mode`` mux selects the raw reset pin after each
+       synchronizer and each partition reset register.
+     - scan shift simulation through every chain (with the first full
+       pass)
+   * - R4
+     - medium
+     - A BIST start during traffic changes ``A_BIST_EN`` while ``A_MEN``
+       is 1 and overwrites live SRAM contents.
+     - A start closes the intake and waits until every channel and the LLR
+       queue are empty. ``A_MEN`` and ``A_BIST_MEN`` are 0 for a cycle on
+       each side of every ``A_BIST_EN`` change, checked by an assertion in
+       every SRAM wrapper.
+     - run ``bist``; the BIST run on the final netlist
+   * - R5
+     - low
+     - ``rst_core_n`` and ``hresetn`` have no budget, so recovery at the
+       synchronizer is unconstrained.
+     - ``rst_core_n`` has a bounded maximum delay to its synchronizer and
+       ``hresetn`` an input delay on ``hclk``.
+     - ``signoff run --early`` on both levels in CI
+   * - R6
+     - low
+     - Writer and reader of the LLR queue address the same SRAM in one
+       cycle.
+     - A one-word write holding register, reads first.
+     - run ``backpressure``, with an assertion in the LLR queue that no
+       SRAM gets two accesses in a cycle
+   * - R7
+     - high
+     - Pin registers on every top input leave ``ahb_hreadyout`` unable to
+       tell a read from an IDLE, and a registered ``llr_ready`` halves the
+       LLR rate.
+     - Two-entry skid buffers on every valid and ready pair. The AHB
+       address phase is decoded into the registered data-phase outputs.
+     - runs ``ahb`` and ``backpressure``; port budgets in timing
+   * - R8
+     - low
+     - An idle loader's gated clock never sees the descriptor, so the
+       channel never starts.
+     - Pin registers, handshake state and gate enables use the free clock.
+       A gate opens on busy or on an incoming valid.
+     - run ``idle_abort``; gate-level runs
+   * - R9
+     - low
+     - 64-symbol bursts at the full rate arrive every 72 cycles, while a
+       channel needs about 304.
+     - The 8-cycle gap holds from 80 symbols up, and below that the
+       interval is ``(3L + 112) / 4`` cycles.
+     - run ``short``
+   * - R10
+     - medium
+     - Stage C3 with the 8PSK slice, phase error, gain shift and
+       integrator add needs about 6.8 ns against 5.9 ns.
+     - C3 ends at the registered phase error, C0 does the filter update
+       and the phase accumulate as carry-save sums, and the gains are
+       shifts.
+     - placed timing at the slow corner with each stage's worst path in
+       the run record
+   * - R11
+     - medium
+     - The planned outline reaches 52% before any clock tree, repair or
+       hold cell.
+     - The outline allows 15% growth of the cell area and is derived again
+       from the first synthesis.
+     - the floorplan check on the placed and the routed partition
+   * - R12
+     - medium
+     - SRAM input hold of 0.85 to 1.1 ns at the slow corner needs about
+       320 delay cells a partition.
+     - The SRAM clock pins are fed about 0.5 ns ahead of their registers.
+       Delay cells close the rest.
+     - hold at both corners after the clock tree, with the count of hold
+       cells at SRAM pins in the run record
+   * - S1
+     - high
+     - Two back-to-back pushes into a queue of 7: the second push's
+       response is decided from a full flag that does not yet count the
+       first, so it gets OKAY and is lost. A read right after a write to
+       the same register returns the old value.
+     - A push in its data phase counts as queued. A read in the data phase
+       of a write to the same register returns the written value.
+     - run ``ahb``
+   * - S2
+     - high
+     - Current that passes between TopMetal2 straps through a partition's
+       TopMetal1 straps is in neither level's IR or EM analysis.
+     - A flat IR and EM run of the top with all four partition grids,
+       fed only at the five taps a rail, holds every segment to 42% of its
+       limit and the total drop to 1.6%.
+     - the flat IR and EM script (with the first full pass)
+   * - S3
+     - high
+     - One domain's asynchronous reset clears crossing logic that the
+       running domain samples at an arbitrary time, so steering can see a
+       descriptor that the order queue never records.
+     - In the running domain the crossing logic is cleared synchronously
+       from the synchronized foreign reset, and incoming pointers pass one
+       more stage than that reset.
+     - runs ``reset_core`` and ``reset_ahb``; the sign-off crossing check
+   * - S4
+     - high
+     - A burst whose ``smp_last`` disagrees with its descriptor leaves
+       steering and the loader with different ends, which hangs the bank or
+       misframes every later burst.
+     - ``smp_last`` ends the burst in both. A mismatch aborts the burst,
+       which sends one abort transfer in order, so the merge frees its
+       order entry.
+     - run ``idle_abort`` (early and late ``smp_last``)
+   * - S5
+     - medium
+     - Loop gains in the core are lost on a core reset while the AHB side
+       still reads them back, and a gain write during a burst acts in an
+       unpredictable cycle.
+     - The gains are taken with each descriptor at its push and held by
+       the channel for both passes of that burst.
+     - runs ``mixed`` (gains per burst) and ``reset_core``
+   * - S6
+     - high
+     - While the top's chains shift, the reset pipeline register ahead of
+       each partition carries scan data and clears the partitions' chains.
+     - A ``test_mode`` mux between that register and each partition's
+       ``rst_core_n`` pin selects the raw reset pin.
+     - scan shift simulation of the assembled top netlist (with the first
+       full pass)
