@@ -200,7 +200,7 @@ ignored, both with OKAY.
    * - 0x00C
      - ``GAINS``
      - read, write
-     - 0x0006C682
+     - 0x00065093
      - bits 3:0 ``CKP``, 7:4 ``CKI``, 11:8 ``TKP``, 15:12 ``TKI``, 18:16
        ``LLR_SHIFT``
    * - 0x010

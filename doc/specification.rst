@@ -289,7 +289,7 @@ Carrier loop
 ~~~~~~~~~~~~
 
 Each direction has a phase ``phase_j`` (20 bits, unsigned) and a frequency
-integrator ``integ_j`` (20 bits, signed). The phase error ``e_j`` of
+integrator ``integ_j`` (20 bits, signed, wrapping like the phase). The phase error ``e_j`` of
 symbol ``j`` first acts on symbol ``j + 2`` of the same direction, four
 cycles later. With ``e_j = 0`` for ``j < 0``, and for ``j >= 1``:
 
@@ -347,13 +347,19 @@ Timing loop
 ~~~~~~~~~~~
 
 Each direction has a timing accumulator ``tacc_j`` (1/65536 of a sample,
-clamped to ``[-65536, 65535]``) and a timing integrator ``tint_j``.
+clamped to ``[-65536, 65535]``) and a timing integrator ``tint_j`` (21
+bits, signed, which no input can overflow).
 ``tau_j = tacc_j >>> 8``. The Mueller and Muller error of symbol ``j >= 1``
 is
 
-``et_j = sat_12((dI_(j-1) zI_j + dQ_(j-1) zQ_j - dI_j zI_(j-1) - dQ_j zQ_(j-1)) >>> 8)``,
+``et_j = sat_12((dI_(j-1) zI_j + dQ_(j-1) zQ_j - dI_j zI_(j-1) - dQ_j zQ_(j-1)) >>> 8)``
 
-negated in the backward direction, with ``et_0 = 0``. The timing error of
+in the forward direction. In the backward direction the sum is negated
+before the shift:
+
+``et_j = sat_12((dI_j zI_(j-1) + dQ_j zQ_(j-1) - dI_(j-1) zI_j - dQ_(j-1) zQ_j) >>> 8)``.
+
+``et_0 = 0`` in both directions. The timing error of
 symbol ``j`` first acts on symbol ``j + 6`` of the same direction. With
 ``et_j = 0`` for ``j < 0``, and for ``j >= 1``:
 
@@ -401,9 +407,10 @@ Start of each pass
      - 0
      - 0
 
-Pass 2 starts the same way, except that ``integ_0`` is ``f1`` forward and
-``-f1`` backward, and ``tint_0`` is ``t1`` forward and ``-t1`` backward.
-``f1 = (integF - integB) >>> 1`` and ``t1 = (tintF - tintB) >>> 1``, where
+The backward ``integ_0`` (``-f0``) wraps to 20 bits. Pass 2 starts the same
+way, except that ``integ_0`` is ``f1`` forward and ``-f1`` backward, and ``tint_0`` is ``t1`` forward and ``-t1`` backward.
+``f1 = (integF - integB) >>> 1``, with the difference taken in 21 bits,
+and ``t1 = (tintF - tintB) >>> 1``, where
 ``integF``, ``integB``, ``tintF`` and ``tintB`` are the integrators of the
 last symbol (``j = L/2 - 1``) of each direction in pass 1.
 

@@ -1,0 +1,291 @@
+Reference model
+===============
+
+The channel model in ``model/bdm_model.py`` implements the channel
+arithmetic of :doc:`specification` bit for bit, with Python integers only:
+the preamble estimator with its CORDIC and division, the Farrow
+interpolator for 4, 6 and 8 taps, the carrier and timing loops, the
+slicer, the soft decisions, the LLRs and both passes with their start
+states. It also packs the LLR words of a burst into the bank's transfers.
+The RTL is made to match it, and the testbench compares every LLR
+transfer with the files that it writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/bdm_model.py``
+     - channel model, LLR transfers and the debug trace writer
+   * - ``model/burst_signal.py``
+     - burst generator
+   * - ``model/gen_cases.py``
+     - writes ``tests/cases/``
+   * - ``model/farrow_design.py``
+     - designs the Farrow tables and checks them against the model
+   * - ``model/check_performance.py``
+     - symbol error rates at stated Es/N0 and offsets
+   * - ``model/test_model.py``
+     - self-checks of the model
+
+Running the model
+-----------------
+
+You need Python 3 with NumPy. Run the commands from the top of the
+repository::
+
+   python3 model/test_model.py          # or: python3 -m pytest model
+   python3 model/farrow_design.py
+   python3 model/gen_cases.py
+   python3 model/check_performance.py
+
+Each command prints its progress and exits non-zero on a failure.
+``gen_cases.py`` takes ``--taps N`` for another ``INTERP_TAPS`` (6 by
+default), ``--out DIR`` for another folder, ``--peaks`` to print the
+largest magnitude of every intermediate over all cases, and ``--trace DIR``
+to write a per-symbol trace of the ``single`` case. The cases must be
+regenerated whenever the model, the default gains or ``INTERP_TAPS``
+change.
+
+The trace is for RTL debugging and is not kept in the repository. For each
+burst it gives the estimator's ``CA_o``, ``CB_o``, ``C_o``, ``m_o``, the
+division, ``tau0``, ``theta0``, ``f0``, ``f1`` and ``t1``, the start state
+of each pass and direction, and one line a symbol with ``c``, ``tau``,
+``base``, ``mu``, the I and Q taps, ``v_m``, ``y``, ``phase``, ``cs``,
+``sn``, ``z``, ``d``, ``e``, ``et``, ``integ``, ``tint``, ``tacc`` and the
+result word (soft decision in pass 1, LLR word in pass 2).
+
+Burst generator
+---------------
+
+``burst_signal.make_burst`` draws random QPSK or 8PSK points, puts the
+32-symbol preamble at symbols L/2-16 to L/2+15, and shapes them with a
+raised-cosine pulse (roll-off 0.35, truncated at 8 symbols each side) at
+two samples a symbol and radius 1024. Noise is white complex Gaussian
+filtered by the unit-energy root raised cosine, so that it has the
+spectrum of matched-filtered noise, with its power set from Es/N0 at the
+nominal radius. The samples are rounded and saturated to 12 bits.
+
+The offsets are defined as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - unit
+     - meaning
+   * - frequency
+     - cycles a symbol
+     - carrier frequency, counted from the burst's centre
+   * - phase
+     - degrees
+     - carrier phase at the burst's centre
+   * - timing
+     - samples
+     - symbol ``n`` peaks at sample ``2n + timing``
+   * - clock
+     - ppm
+     - sample ``k`` is taken at ``k (1 + ppm 1e-6)`` half-symbols, from the
+       burst's first sample
+
+Every burst takes its own generator, seeded from the case and the burst's
+index, so the files are the same on every run with the same NumPy.
+
+Case files
+----------
+
+Each case ``NAME`` has five files in ``tests/cases/``. The hex files hold
+one value a line, in lower case and without comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line for
+     - content
+   * - ``NAME.desc.hex``
+     - each burst
+     - 8 digits, the ``DESC_PUSH`` value (``LENGTH`` in bits 9:0, ``MOD``
+       in bit 16)
+   * - ``NAME.gains.hex``
+     - each burst
+     - 8 digits, the ``GAINS`` value to write before that burst's push
+   * - ``NAME.smp.hex``
+     - each sample word
+     - 12 digits, the ``smp_data`` word, all bursts in order
+   * - ``NAME.llr.hex``
+     - each LLR transfer
+     - 8 digits, the ``llr_data`` transfer, all bursts in order, L/2 a
+       burst
+   * - ``NAME.txt``
+     - each burst
+     - index, modulation, length, Es/N0, amplitude, offsets, gains, taps,
+       ``tau0``, ``f0``, ``f1``, ``t1``, and the pass-1 and pass-2 symbol
+       errors against the transmitted points
+
+The cases were written with 6 taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bursts
+     - modulation
+     - length
+     - Es/N0 (dB)
+     - offsets
+     - gains
+   * - ``single``
+     - 4
+     - QPSK, 8PSK, QPSK, 8PSK
+     - 512, 512, 64, 200
+     - 20
+     - fixed, within the ranges below
+     - default
+   * - ``short``
+     - 16
+     - QPSK and 8PSK alternating
+     - 64
+     - 14 (QPSK), 20 (8PSK)
+     - random
+     - default
+   * - ``mixed``
+     - 12
+     - both
+     - 64, 66, 130, 258, 384, 510, 512
+     - 12 to 25
+     - random
+     - default on 7 bursts, and 0x00064082, 0x00055093, 0x0006C682,
+       0x00075093, 0x000661A4 on one each
+   * - ``workload``
+     - 12
+     - 8PSK
+     - 512
+     - 20
+     - the four corners of frequency, timing and clock, zero, and 7 more
+     - default
+   * - ``stress``
+     - 8
+     - both
+     - 64 to 512
+     - 20 and 25, -6 with no signal, none
+     - timing of +-0.95 sample, amplitude 2, no signal, all-zero
+     - default, 0x00000000 and 0x0007FFFF
+
+Random and corner offsets lie within a frequency of +-0.002 cycles a
+symbol, any phase, a timing of +-0.5 sample and a clock offset of
++-50 ppm. Every burst of ``single``, ``short``, ``mixed`` and ``workload``
+is decoded with no symbol error in either pass. The ``stress`` case drives
+the saturations of ``e``, ``et`` and the soft decisions, the clamps of
+``tau0`` and ``tacc``, the wrap of ``integ`` and the estimator with
+``den <= 0``. Its bursts without a signal and with extreme gains are
+expected to have symbol errors, and their LLRs are still exact.
+
+Loop gains
+----------
+
+The default gains are ``CKP`` 3, ``CKI`` 9, ``TKP`` 0, ``TKI`` 5 and
+``LLR_SHIFT`` 6, which is ``GAINS`` = 0x00065093. They follow from the
+detector slopes measured on noiseless bursts at the nominal radius: about
+1024 units of ``e`` a radian and about 970 units of ``et`` a sample, in
+both modulations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - proportional gain
+     - integral gain
+     - damping
+     - noise bandwidth (BnT)
+   * - carrier, ``CKP`` 3, ``CKI`` 9
+     - 0.098 rad/rad
+     - 0.0015
+     - 1.25
+     - 0.028
+   * - timing, ``TKP`` 0, ``TKI`` 5
+     - 0.015
+     - 0.00046
+     - 0.35
+     - 0.012
+
+The figures are the usual second-order approximations. The carrier loop
+must pull in what the estimator leaves. Off-time samples put the
+preamble's own intersymbol interference into ``CA_0`` and ``CB_0``, so
+``f0`` is off by up to about 0.0018 cycles a symbol at a timing offset of
+half a sample, even without noise. A narrower carrier loop leaves more of
+that error in the first data symbols, and a wider one lets more noise into
+the phase, so ``CKP`` 3 with ``CKI`` 9 is kept. Its proportional gain is
+well below the limit that the two-symbol loop delay sets.
+
+The timing loop only has to hold the preamble's estimate against the
+clock offset, which is 1e-4 sample a symbol at 50 ppm, so it is narrow.
+The integrator input ``et >>> TKI`` rounds down, so noise alone steps
+``tint`` by about -1/2 a symbol. The loop settles where the mean of
+``et`` is about ``2^(TKI-1)``, which is a timing error of about
+``2^(TKI-1) / 970`` sample (0.016 sample at ``TKI`` 5). At ``TKI`` 8 and
+above that error exceeds a tenth of a sample, and at the provisional
+``TKI`` 12 the integrator can't settle at all and ``tacc`` walks off by
+about a tenth of a sample over half a burst.
+
+Performance
+-----------
+
+``check_performance.py`` runs 8 bursts of 512 symbols at each Es/N0 for
+each of six offset sets: none, the four corners of frequency
+(+-0.002 cycles a symbol), timing (+-0.5 sample) and clock (+-50 ppm),
+and (0.001, 0.25 sample, 25 ppm). Every symbol counts, the preamble
+included. A symbol's decision is the slicer on its ``z`` of that pass. The
+check fails if any pass-2 error occurs at QPSK 15 dB or 8PSK 20 or 25 dB.
+
+The table sums the six offset sets (24,576 symbols a row), from
+``python3 model/check_performance.py`` and
+``python3 model/check_performance.py --gains 0x0006C682``. The ideal rate
+is coherent detection on AWGN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - Es/N0 (dB)
+     - errors, pass 1 / pass 2, default gains
+     - errors, pass 1 / pass 2, 0x0006C682
+     - ideal symbol error rate
+   * - QPSK
+     - 10
+     - 61 / 57
+     - 82 / 84
+     - 1.6e-3
+   * - QPSK
+     - 12
+     - 0 / 0
+     - 5 / 5
+     - 6.9e-5
+   * - QPSK
+     - 15
+     - 0 / 0
+     - 0 / 0
+     - 1.9e-8
+   * - 8PSK
+     - 16
+     - 41 / 26
+     - 155 / 145
+     - 6.4e-4
+   * - 8PSK
+     - 18
+     - 2 / 3
+     - 19 / 24
+     - 1.7e-5
+   * - 8PSK
+     - 20
+     - 0 / 0
+     - 4 / 4
+     - 6.2e-8
+   * - 8PSK
+     - 25
+     - 0 / 0
+     - 0 / 0
+     - 6.3e-22
+
+With the default gains the check passes. With 0x0006C682 it fails, with
+one pass-2 error at 8PSK 20 dB in each of four offset sets.

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# Demodulator performance check
+
+import argparse
+import math
+import sys
+
+import numpy as np
+
+import bdm_model as model
+import burst_signal
+from burst_signal import Offsets
+
+LENGTH = 512
+BURSTS_PER_POINT = 8
+
+OFFSET_SETS = (
+    ("none", Offsets(0.0, 0.0, 0.0, 0.0)),
+    ("f+t+", Offsets(0.002, 60.0, 0.5, 50.0)),
+    ("f-t-", Offsets(-0.002, 170.0, -0.5, -50.0)),
+    ("f+t-", Offsets(0.002, 280.0, -0.5, 50.0)),
+    ("f-t+", Offsets(-0.002, 330.0, 0.5, -50.0)),
+    ("mid", Offsets(0.001, 100.0, 0.25, 25.0)),
+)
+
+# Operating points, each with the largest pass-2 symbol error rate allowed
+POINTS = (
+    (model.QPSK, 10.0, None),
+    (model.QPSK, 12.0, None),
+    (model.QPSK, 15.0, 0.0),
+    (model.PSK8, 16.0, None),
+    (model.PSK8, 18.0, None),
+    (model.PSK8, 20.0, 0.0),
+    (model.PSK8, 25.0, 0.0),
+)
+
+
+def ideal_error_rate(modulation, esn0_db):
+    """Symbol error rate of coherent detection on AWGN, for comparison."""
+    ratio = 10.0 ** (esn0_db / 10.0)
+    if modulation == model.QPSK:
+        tail = 0.5 * math.erfc(math.sqrt(ratio / 2.0))
+        return 2.0 * tail - tail * tail
+    return math.erfc(math.sqrt(ratio) * math.sin(math.pi / 8.0))
+
+
+def run_point(modulation, esn0_db, offsets, gains, taps, seed):
+    errors_first = errors_second = 0
+    for index in range(BURSTS_PER_POINT):
+        rng = np.random.default_rng([seed, index])
+        words, points = burst_signal.make_burst(rng, modulation, LENGTH, esn0_db, offsets)
+        result = model.demodulate(words, modulation, gains, taps)
+        first, second = model.symbol_errors(result, points)
+        errors_first += first
+        errors_second += second
+    return errors_first, errors_second
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Symbol error rates of the channel model.")
+    parser.add_argument("--gains", type=lambda text: int(text, 0),
+                        default=model.DEFAULT_GAINS_REGISTER)
+    parser.add_argument("--taps", type=int, default=model.DEFAULT_TAPS,
+                        choices=sorted(model.FARROW_TABLES))
+    args = parser.parse_args()
+    gains = model.gains_from_register(args.gains)
+
+    symbols = BURSTS_PER_POINT * LENGTH
+    print("gains 0x%08X (%s), %d taps, %d bursts of %d symbols a point" % (
+        args.gains, ", ".join("%s %d" % item for item in gains._asdict().items()),
+        args.taps, BURSTS_PER_POINT, LENGTH))
+    print("%-5s %6s %-5s %8s %8s %10s %10s %10s" % ("mod", "Es/N0", "offs", "errors1",
+                                                    "errors2", "SER1", "SER2", "ideal"))
+    failures = []
+    for point_index, (modulation, esn0_db, bound) in enumerate(POINTS):
+        for offset_index, (label, offsets) in enumerate(OFFSET_SETS):
+            seed = 1000 * point_index + offset_index
+            first, second = run_point(modulation, esn0_db, offsets, gains, args.taps, seed)
+            name = model.MODULATION_NAMES[modulation]
+            print("%-5s %6.1f %-5s %8d %8d %10.2e %10.2e %10.2e" % (
+                name, esn0_db, label, first, second, first / symbols, second / symbols,
+                ideal_error_rate(modulation, esn0_db)), flush=True)
+            if bound is not None and second / symbols > bound:
+                failures.append("%s %.1f dB %s: pass-2 SER %.2e above %.2e" % (
+                    name, esn0_db, label, second / symbols, bound))
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("FAIL" if failures else "PASS: no pass-2 errors at QPSK 15 dB and 8PSK 20 and 25 dB")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
