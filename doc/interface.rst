@@ -139,9 +139,11 @@ Once a burst's first word is taken, ``smp_ready`` stays high until its
 ``smp_last`` word is taken, so the channelizer can send a burst at one word
 a cycle.
 
-The interval between the first words of consecutive bursts sent at the full
-rate is at most ``max(L + 8, (3L + 112) / 4)`` cycles for bursts of L
-symbols: 520 cycles for 512 symbols and 76 cycles for 64 symbols.
+Sent at the full rate, bursts of L symbols start on average at most
+``max(L + 8, (3L + 112) / 4)`` cycles apart, measured over four or more
+bursts in steady state: 520 cycles for 512 symbols and 76 cycles for 64
+symbols. A single interval can be longer where a burst waits for its
+channel.
 
 If the number of words up to ``smp_last`` differs from the descriptor's
 length, the burst is aborted. ``smp_last`` always ends the burst, so the
@@ -166,8 +168,12 @@ Registers
 
 Registers are 32 bits wide at word addresses. Only word transfers are
 defined. ``ahb_hsize`` and ``ahb_hburst`` are not decoded, SEQ is taken
-as NONSEQ and BUSY as IDLE. Every transfer has zero wait states, except an
-ERROR response, which takes the usual two cycles. A read of an unmapped
+as NONSEQ and BUSY as IDLE. Every transfer has zero wait states, except a
+write to ``DESC_PUSH`` and an ERROR response. A push has one wait state,
+because its length arrives on ``ahb_hwdata`` in the data phase and the
+response outputs are registered. A push with a bad length then ends with
+the usual two-cycle ERROR. A push refused for a full queue or a core reset
+is decided in the address phase and takes the two-cycle ERROR alone. A read of an unmapped
 address returns 0, and a write to an unmapped or read-only address is
 ignored, both with OKAY.
 
@@ -313,7 +319,8 @@ finish and their LLRs leave. When all are gone the BIST runs over all 18
 SRAMs. At the end ``BUSY`` falls, ``DONE``, ``FAIL`` and ``BIST_FAIL`` hold
 the result, ``BIST_DONE`` is raised and the intake reopens if
 ``INTAKE_EN`` is 1. The BIST overwrites every SRAM, which holds no burst at
-that time. Descriptors queued before or during the run stay queued.
+that time. Descriptors queued before or during the run stay queued. A core
+reset abandons a running BIST, and ``BUSY`` then falls without ``DONE``.
 
 Resets
 ------

@@ -75,9 +75,12 @@ by an input delay on ``hclk``. A synchronizer would lose the first transfer
 after the release.
 
 ``rst_core_n`` passes a two-stage synchronizer at the top. The synchronized
-reset is registered once more in the west column and drives the four
-partitions' ``rst_core_n`` pins, which time it as a synchronous input. Each
-partition registers it again before use.
+reset passes two more registers in the west column, with no reset of their
+own, and drives the four partitions' ``rst_core_n`` pins, which time it as a
+synchronous input. Each partition registers it again before use. The
+partitions therefore enter reset three cycles after the top, which lets
+the top end a BIST run's SRAM enables before the channels' BIST pipeline
+is cut short.
 
 Each domain's reset is also synchronized into the other domain by a
 two-stage synchronizer. In the running domain, the crossing logic (the
