@@ -1,0 +1,305 @@
+// Reset and clock-domain crossings
+
+module cdc (
+  input  logic       clk_core,
+  input  logic       hclk,
+  input  logic       rst_core_n,
+  input  logic       hresetn,
+  input  logic       test_mode,
+
+  // Resets
+  output logic       core_rst_n,
+  output logic       partition_rst_n,
+  output logic       hresetn_core,
+  output logic       rst_core_n_hclk,
+
+  // Configuration, hclk to clk_core
+  input  logic       intake_enable_hclk,
+  input  logic       bist_start_hclk,
+  output logic       intake_enable,
+  output logic       bist_start,
+
+  // Events, clk_core to hclk
+  input  logic       burst_left,
+  input  logic       burst_abort,
+  input  logic       bist_done,
+  output logic [2:0] burst_left_events,
+  output logic [2:0] burst_abort_events,
+  output logic       bist_done_event,
+
+  // Status, clk_core to hclk
+  input  logic [3:0] channel_idle,
+  input  logic       intake_open,
+  input  logic       bist_busy,
+  output logic [3:0] channel_busy_hclk,
+  output logic       intake_open_hclk,
+  output logic       bist_busy_hclk
+);
+
+  function automatic logic [2:0] to_gray(input logic [2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [2:0] from_gray(input logic [2:0] value);
+    return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
+  endfunction
+
+  // Core reset synchronizer
+  logic core_rst_sync_n;
+
+  sync_2ff u_core_rst_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (core_rst_sync_n)
+  );
+
+  assign core_rst_n = test_mode ? rst_core_n : core_rst_sync_n;
+
+  // Partition reset pipeline
+  // Two registers without asynchronous reset, so that the channels enter
+  // reset three cycles after the top. The BIST controls pass two registers
+  // in a channel, and the zeros that the top's reset puts on them must reach
+  // its SRAMs before the channel's own reset does, or A_BIST_EN falls there
+  // one cycle after an access.
+  logic [1:0] partition_rst_q;
+
+  always_ff @(posedge clk_core) begin
+    partition_rst_q <= {partition_rst_q[0], core_rst_n};
+  end
+
+  assign partition_rst_n = test_mode ? rst_core_n : partition_rst_q[1];
+
+  // Each reset seen in the other domain
+  sync_2ff u_hresetn_sync (
+    .clk   (clk_core),
+    .rst_n (hresetn),
+    .d     (1'b1),
+    .q     (hresetn_core)
+  );
+
+  sync_2ff u_rst_core_hclk_sync (
+    .clk   (hclk),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (rst_core_n_hclk)
+  );
+
+  // Configuration request, hclk side
+  logic config_request_q;
+  logic config_intake_q;
+  logic config_bist_q;
+  logic sent_intake_q;
+  logic bist_pending_q;
+  logic acknowledge_sync;
+  logic acknowledge_seen_q;
+  logic config_send;
+
+  assign config_send = (config_request_q == acknowledge_seen_q) && ((intake_enable_hclk != sent_intake_q) || bist_pending_q);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      config_request_q <= 1'b0;
+      config_intake_q <= 1'b1;
+      config_bist_q <= 1'b0;
+      sent_intake_q <= 1'b1;
+      bist_pending_q <= 1'b0;
+      acknowledge_seen_q <= 1'b0;
+    end else if (!rst_core_n_hclk) begin
+      config_request_q <= 1'b0;
+      config_intake_q <= 1'b1;
+      config_bist_q <= 1'b0;
+      sent_intake_q <= 1'b1;
+      bist_pending_q <= 1'b0;
+      acknowledge_seen_q <= 1'b0;
+    end else begin
+      acknowledge_seen_q <= acknowledge_sync;
+      bist_pending_q <= (bist_pending_q && !config_send) || bist_start_hclk;
+      if (config_send) begin
+        config_request_q <= !config_request_q;
+        config_intake_q <= intake_enable_hclk;
+        config_bist_q <= bist_pending_q;
+        sent_intake_q <= intake_enable_hclk;
+      end
+    end
+  end
+
+  // Configuration request, core side
+  logic request_sync;
+  logic request_seen_q;
+  logic acknowledge_q;
+  logic intake_enable_q;
+  logic bist_start_q;
+
+  sync_2ff u_request_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (config_request_q),
+    .q     (request_sync)
+  );
+
+  sync_2ff u_acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (acknowledge_q),
+    .q     (acknowledge_sync)
+  );
+
+  // The held request data is stable for two clk_core cycles before request_seen_q changes
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_seen_q <= 1'b0;
+      acknowledge_q <= 1'b0;
+      intake_enable_q <= 1'b1;
+      bist_start_q <= 1'b0;
+    end else if (!hresetn_core) begin
+      request_seen_q <= 1'b0;
+      acknowledge_q <= 1'b0;
+      intake_enable_q <= 1'b1;
+      bist_start_q <= 1'b0;
+    end else begin
+      request_seen_q <= request_sync;
+      bist_start_q <= 1'b0;
+      if (request_seen_q != acknowledge_q) begin
+        acknowledge_q <= request_seen_q;
+        intake_enable_q <= config_intake_q;
+        bist_start_q <= config_bist_q;
+      end
+    end
+  end
+
+  assign intake_enable = intake_enable_q;
+  assign bist_start = bist_start_q;
+
+  // Event counters, core side
+  // Gray counters rather than toggles, because aborts of queued bursts can
+  // arrive on consecutive clk_core cycles, faster than hclk samples them.
+  logic [2:0] left_count_q;
+  logic [2:0] left_gray_q;
+  logic [2:0] abort_count_q;
+  logic [2:0] abort_gray_q;
+  logic       done_toggle_q;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      left_count_q <= '0;
+      left_gray_q <= '0;
+      abort_count_q <= '0;
+      abort_gray_q <= '0;
+      done_toggle_q <= 1'b0;
+    end else if (!hresetn_core) begin
+      left_count_q <= '0;
+      left_gray_q <= '0;
+      abort_count_q <= '0;
+      abort_gray_q <= '0;
+      done_toggle_q <= 1'b0;
+    end else begin
+      if (burst_left) begin
+        left_count_q <= left_count_q + 3'd1;
+        left_gray_q <= to_gray(left_count_q + 3'd1);
+      end
+      if (burst_abort) begin
+        abort_count_q <= abort_count_q + 3'd1;
+        abort_gray_q <= to_gray(abort_count_q + 3'd1);
+      end
+      if (bist_done) begin
+        done_toggle_q <= !done_toggle_q;
+      end
+    end
+  end
+
+  // Event counters, hclk side
+  logic [2:0] left_sync;
+  logic [2:0] abort_sync;
+  logic       done_sync;
+
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_event_sync
+    sync_2ff u_left_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (left_gray_q[bit_index]),
+      .q     (left_sync[bit_index])
+    );
+
+    sync_2ff u_abort_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (abort_gray_q[bit_index]),
+      .q     (abort_sync[bit_index])
+    );
+  end
+
+  sync_2ff u_done_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (done_toggle_q),
+    .q     (done_sync)
+  );
+
+  logic [2:0] left_seen_q;
+  logic [2:0] left_counted_q;
+  logic [2:0] abort_seen_q;
+  logic [2:0] abort_counted_q;
+  logic       done_seen_q;
+  logic       done_counted_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      left_seen_q <= '0;
+      left_counted_q <= '0;
+      abort_seen_q <= '0;
+      abort_counted_q <= '0;
+      done_seen_q <= 1'b0;
+      done_counted_q <= 1'b0;
+    end else if (!rst_core_n_hclk) begin
+      left_seen_q <= '0;
+      left_counted_q <= '0;
+      abort_seen_q <= '0;
+      abort_counted_q <= '0;
+      done_seen_q <= 1'b0;
+      done_counted_q <= 1'b0;
+    end else begin
+      left_seen_q <= left_sync;
+      left_counted_q <= from_gray(left_seen_q);
+      abort_seen_q <= abort_sync;
+      abort_counted_q <= from_gray(abort_seen_q);
+      done_seen_q <= done_sync;
+      done_counted_q <= done_seen_q;
+    end
+  end
+
+  assign burst_left_events = from_gray(left_seen_q) - left_counted_q;
+  assign burst_abort_events = from_gray(abort_seen_q) - abort_counted_q;
+  assign bist_done_event = done_seen_q ^ done_counted_q;
+
+  // Status
+  logic [3:0] channel_idle_sync;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_idle_sync
+    sync_2ff #(
+      .RESET_VALUE (1'b1)
+    ) u_idle_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (channel_idle[channel]),
+      .q     (channel_idle_sync[channel])
+    );
+  end
+
+  assign channel_busy_hclk = ~channel_idle_sync;
+
+  sync_2ff u_intake_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (intake_open),
+    .q     (intake_open_hclk)
+  );
+
+  sync_2ff u_bist_busy_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (bist_busy),
+    .q     (bist_busy_hclk)
+  );
+
+endmodule

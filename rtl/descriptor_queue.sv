@@ -1,0 +1,122 @@
+// Descriptor queue, hclk to clk_core
+
+module descriptor_queue (
+  // Write side, hclk
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        rst_core_n_hclk,
+  input  logic        push,
+  input  logic [29:0] push_data,
+  output logic [3:0]  push_count,
+
+  // Read side, clk_core
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        hresetn_core,
+  input  logic        pop,
+  output logic [29:0] head,
+  output logic [3:0]  pop_count
+);
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    return {value[3], value[3] ^ value[2], value[3] ^ value[2] ^ value[1], value[3] ^ value[2] ^ value[1] ^ value[0]};
+  endfunction
+
+  // Storage, written on hclk and read on clk_core
+  logic [29:0] storage_q [8];
+
+  logic [3:0] write_pointer_q;
+  logic [3:0] write_gray_q;
+  logic [3:0] read_pointer_q;
+  logic [3:0] read_gray_q;
+
+  always_ff @(posedge hclk) begin
+    if (push) begin
+      storage_q[write_pointer_q[2:0]] <= push_data;
+    end
+  end
+
+  // Write pointer
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      write_pointer_q <= '0;
+      write_gray_q <= '0;
+    end else if (!rst_core_n_hclk) begin
+      write_pointer_q <= '0;
+      write_gray_q <= '0;
+    end else if (push) begin
+      write_pointer_q <= write_pointer_q + 4'd1;
+      write_gray_q <= to_gray(write_pointer_q + 4'd1);
+    end
+  end
+
+  // Read pointer into hclk
+  logic [3:0] read_gray_sync;
+  logic [3:0] read_gray_seen_q;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_read_sync
+    sync_2ff u_sync (
+      .clk   (hclk),
+      .rst_n (hresetn),
+      .d     (read_gray_q[bit_index]),
+      .q     (read_gray_sync[bit_index])
+    );
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_gray_seen_q <= '0;
+    end else if (!rst_core_n_hclk) begin
+      read_gray_seen_q <= '0;
+    end else begin
+      read_gray_seen_q <= read_gray_sync;
+    end
+  end
+
+  assign push_count = write_pointer_q - from_gray(read_gray_seen_q);
+
+  // Write pointer into clk_core
+  logic [3:0] write_gray_sync;
+  logic [3:0] write_gray_seen_q;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_write_sync
+    sync_2ff u_sync (
+      .clk   (clk_core),
+      .rst_n (core_rst_n),
+      .d     (write_gray_q[bit_index]),
+      .q     (write_gray_sync[bit_index])
+    );
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_gray_seen_q <= '0;
+    end else if (!hresetn_core) begin
+      write_gray_seen_q <= '0;
+    end else begin
+      write_gray_seen_q <= write_gray_sync;
+    end
+  end
+
+  // Read pointer
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer_q <= '0;
+      read_gray_q <= '0;
+    end else if (!hresetn_core) begin
+      read_pointer_q <= '0;
+      read_gray_q <= '0;
+    end else if (pop) begin
+      read_pointer_q <= read_pointer_q + 4'd1;
+      read_gray_q <= to_gray(read_pointer_q + 4'd1);
+    end
+  end
+
+  assign pop_count = from_gray(write_gray_seen_q) - read_pointer_q;
+  assign head = storage_q[read_pointer_q[2:0]];
+
+endmodule

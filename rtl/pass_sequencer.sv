@@ -1,0 +1,312 @@
+// Pass sequencer
+
+module pass_sequencer #(
+  parameter int INTERP_TAPS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        words_done,
+  input  logic        est_valid,
+  input  logic        drain_busy,
+  input  logic [9:0]  length,
+  output logic        busy,
+  output logic        waiting_estimate,
+  output logic        datapath_enable,
+  output logic        drain_start,
+
+  output logic        sample0_read,
+  output logic        sample1_read,
+  output logic [7:0]  sample_addr,
+  input  logic [47:0] sample0_word,
+  input  logic [47:0] sample1_word,
+
+  output logic        pass_start,
+  output logic        pass,
+  output logic        win_valid,
+  output logic        win_dir,
+  output logic [47:0] win_data,
+  output logic        sym_valid,
+  output logic        sym_dir,
+  output logic [9:0]  sym_c,
+  input  logic        soft_rd_valid,
+  input  logic        soft_rd_dir,
+  input  logic [9:0]  soft_rd_c,
+  output logic [15:0] soft_rd_data,
+  input  logic        res_valid,
+  input  logic        res_dir,
+  input  logic [9:0]  res_c,
+  input  logic [15:0] res_data,
+
+  output logic        soft0_write,
+  output logic        soft0_read,
+  output logic [7:0]  soft0_addr,
+  output logic        soft1_write,
+  output logic        soft1_read,
+  output logic [7:0]  soft1_addr,
+  output logic [15:0] soft_din,
+  input  logic [15:0] soft0_word,
+  input  logic [15:0] soft1_word
+);
+
+  localparam int HALF_WINDOW = (INTERP_TAPS == 4) ? 1 : 2;
+  localparam logic [9:0] WINDOW_TOP = 10'(HALF_WINDOW);
+  localparam logic [9:0] WINDOW_BOTTOM = -10'(HALF_WINDOW);
+  localparam logic FORWARD = 1'b0;
+  localparam logic BACKWARD = 1'b1;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_ESTIMATE,
+    START,
+    FILL_FORWARD,
+    FILL_BACKWARD,
+    RUN,
+    RESULTS
+  } state_t;
+
+  state_t      state;
+  logic [9:0]  half;
+  logic [9:0]  forward_push_c;
+  logic [9:0]  backward_push_c;
+  logic [9:0]  forward_sym_c;
+  logic [9:0]  backward_sym_c;
+  logic        turn;
+  logic [9:0]  results_left;
+  logic        last_result;
+
+  // read-stage slot
+  logic        slot_start;
+  logic        slot_push;
+  logic        slot_push_dir;
+  logic [9:0]  slot_push_c;
+  logic        slot_in_burst;
+  logic        slot_sym;
+  logic        slot_sym_dir;
+  logic [9:0]  slot_sym_c;
+
+  // slot pipeline, two stages to match the SRAM read and its capture
+  logic        start_1;
+  logic        push_1;
+  logic        push_dir_1;
+  logic        push_zero_1;
+  logic        push_high_1;
+  logic        sym_1;
+  logic        sym_dir_1;
+  logic [9:0]  sym_c_1;
+  logic        push_2;
+  logic        push_dir_2;
+  logic        push_zero_2;
+  logic        push_high_2;
+  logic        soft_rd_dir_1;
+  logic        soft_rd_dir_2;
+
+  assign half = {1'b0, length[9:1]};
+  assign busy = (state != IDLE);
+  assign waiting_estimate = (state == WAIT_ESTIMATE);
+  assign datapath_enable = (state != IDLE) & (state != WAIT_ESTIMATE);
+  assign last_result = res_valid & (results_left == 10'd1);
+
+  // slot of the current state
+  always_comb begin
+    slot_start = 1'b0;
+    slot_push = 1'b0;
+    slot_push_dir = FORWARD;
+    slot_push_c = forward_push_c;
+    slot_sym = 1'b0;
+    slot_sym_dir = FORWARD;
+    slot_sym_c = forward_sym_c;
+    case (state)
+      START: begin
+        slot_start = 1'b1;
+      end
+
+      FILL_FORWARD: begin
+        slot_push = 1'b1;
+      end
+
+      FILL_BACKWARD: begin
+        slot_push = 1'b1;
+        slot_push_dir = BACKWARD;
+        slot_push_c = backward_push_c;
+      end
+
+      RUN: begin
+        slot_push = 1'b1;
+        if (turn == FORWARD) begin
+          slot_push_dir = BACKWARD;
+          slot_push_c = backward_push_c;
+          slot_sym = (forward_sym_c != half);
+        end else begin
+          slot_sym = 1'b1;
+          slot_sym_dir = BACKWARD;
+          slot_sym_c = backward_sym_c;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  assign slot_in_burst = ($signed(slot_push_c) >= -$signed(half)) && ($signed(slot_push_c) < $signed(half));
+
+  // sample reads
+  assign sample0_read = slot_push & slot_in_burst & slot_push_c[9];
+  assign sample1_read = slot_push & slot_in_burst & ~slot_push_c[9];
+  assign sample_addr = slot_push_c[7:0];
+
+  // pass control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pass <= 1'b0;
+      turn <= FORWARD;
+      forward_push_c <= '0;
+      backward_push_c <= '0;
+      forward_sym_c <= '0;
+      backward_sym_c <= '0;
+      results_left <= '0;
+      drain_start <= 1'b0;
+    end else begin
+      drain_start <= (state == RESULTS) & pass & last_result;
+
+      if (res_valid) begin
+        results_left <= results_left - 10'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (words_done) begin
+            state <= WAIT_ESTIMATE;
+          end
+        end
+
+        WAIT_ESTIMATE: begin
+          if (est_valid && !drain_busy) begin
+            pass <= 1'b0;
+            state <= START;
+          end
+        end
+
+        START: begin
+          forward_push_c <= WINDOW_BOTTOM;
+          backward_push_c <= WINDOW_TOP - 10'd1;
+          forward_sym_c <= '0;
+          backward_sym_c <= -10'd1;
+          turn <= FORWARD;
+          results_left <= length;
+          state <= FILL_FORWARD;
+        end
+
+        FILL_FORWARD: begin
+          forward_push_c <= forward_push_c + 10'd1;
+          if (forward_push_c == WINDOW_TOP) begin
+            state <= FILL_BACKWARD;
+          end
+        end
+
+        FILL_BACKWARD: begin
+          backward_push_c <= backward_push_c - 10'd1;
+          if (backward_push_c == WINDOW_BOTTOM) begin
+            state <= RUN;
+          end
+        end
+
+        RUN: begin
+          turn <= ~turn;
+          if (turn == FORWARD) begin
+            backward_push_c <= backward_push_c - 10'd1;
+            forward_sym_c <= forward_sym_c + 10'd1;
+            if (forward_sym_c == half) begin
+              state <= RESULTS;
+            end
+          end else begin
+            forward_push_c <= forward_push_c + 10'd1;
+            backward_sym_c <= backward_sym_c - 10'd1;
+          end
+        end
+
+        RESULTS: begin
+          if (last_result) begin
+            if (pass) begin
+              state <= IDLE;
+            end else begin
+              pass <= 1'b1;
+              state <= START;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // slot pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_1 <= 1'b0;
+      push_1 <= 1'b0;
+      push_dir_1 <= FORWARD;
+      sym_1 <= 1'b0;
+      sym_dir_1 <= FORWARD;
+      pass_start <= 1'b0;
+      push_2 <= 1'b0;
+      push_dir_2 <= FORWARD;
+      sym_valid <= 1'b0;
+      sym_dir <= FORWARD;
+      soft_rd_dir_1 <= 1'b0;
+      soft_rd_dir_2 <= 1'b0;
+    end else begin
+      start_1 <= slot_start;
+      push_1 <= slot_push;
+      push_dir_1 <= slot_push_dir;
+      sym_1 <= slot_sym;
+      sym_dir_1 <= slot_sym_dir;
+      pass_start <= start_1;
+      push_2 <= push_1;
+      push_dir_2 <= push_dir_1;
+      sym_valid <= sym_1;
+      sym_dir <= sym_dir_1;
+      soft_rd_dir_1 <= soft_rd_dir;
+      soft_rd_dir_2 <= soft_rd_dir_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_zero_1 <= ~slot_in_burst;
+    push_high_1 <= ~slot_push_c[9];
+    sym_c_1 <= slot_sym_c;
+    push_zero_2 <= push_zero_1;
+    push_high_2 <= push_high_1;
+    sym_c <= sym_c_1;
+  end
+
+  // window words
+  always_comb begin
+    if (push_zero_2) begin
+      win_data = '0;
+    end else if (push_high_2) begin
+      win_data = sample1_word;
+    end else begin
+      win_data = sample0_word;
+    end
+  end
+
+  assign win_valid = push_2;
+  assign win_dir = push_dir_2;
+
+  // soft SRAM ports: forward symbols in SRAM 1, backward in SRAM 0
+  assign soft1_write = res_valid & (res_dir == FORWARD);
+  assign soft0_write = res_valid & (res_dir == BACKWARD);
+  assign soft1_read = soft_rd_valid & (soft_rd_dir == FORWARD);
+  assign soft0_read = soft_rd_valid & (soft_rd_dir == BACKWARD);
+  assign soft1_addr = soft1_write ? res_c[7:0] : soft_rd_c[7:0];
+  assign soft0_addr = soft0_write ? res_c[7:0] : soft_rd_c[7:0];
+  assign soft_din = res_data;
+  assign soft_rd_data = (soft_rd_dir_2 == BACKWARD) ? soft0_word : soft1_word;
+
+endmodule

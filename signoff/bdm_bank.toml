@@ -1,0 +1,34 @@
+# Bank top sign-off
+include = "signoff/bdm_bank.limits.toml"
+design = "designs/bdm_bank.json"
+
+[files]
+synth = "build/bdm_bank/synth/bdm_bank.v"
+def = "build/bdm_bank/final/bdm_bank.def"
+gds = "build/bdm_bank/final/bdm_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bdm_bank.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdm_bank.sdc"]
+vars = { mode = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "bdm_channel"
+lef = "build/bdm_channel/views/bdm_channel.lef"
+gds = "build/bdm_channel/final/bdm_channel.gds"
+lib = { slow = "build/bdm_channel/views/bdm_channel_slow.lib", typical = "build/bdm_channel/views/bdm_channel_typ.lib", fast = "build/bdm_channel/views/bdm_channel_fast.lib" }
+report = "build/signoff/bdm_channel/report.json"

@@ -1,0 +1,43 @@
+# Channel partition sign-off
+include = "signoff/bdm_channel.limits.toml"
+design = "designs/bdm_channel.json"
+
+[files]
+synth = "build/bdm_channel/synth/bdm_channel.v"
+def = "build/bdm_channel/final/bdm_channel.def"
+gds = "build/bdm_channel/final/bdm_channel.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bdm_channel.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bdm_channel.sdc"]
+vars = { mode = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Partition pins, budgets derived in doc/constraints.rst
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+against = "mean"
