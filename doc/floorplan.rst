@@ -268,12 +268,14 @@ Scan
 
 The flip-flops are swapped for their scan versions after the floorplan,
 before the grid is built, and their scan enable is tied to ``scan_en``. The
-chains are stitched after the first global placement, in the order in which
-the flip-flops lie. Each chain takes a band of the flip-flops by height and
-runs east and back west in strips, so that it starts and ends near its pins
-on the west edge. The first stage of each synchronizer is followed in its
-chain by its own second stage, so no chain ends on a first stage. The chains
-are set by ``SCAN_CHAINS`` as clock and bit pairs.
+chains are stitched after the first global placement, which runs without the
+pins, in the order in which the flip-flops lie. The flip-flops of a clock are
+split by height into one band for each of its chains. A chain starts at the
+flip-flop nearest the southwest corner of its band and then always goes on
+to the nearest flip-flop that is left. The first stage of each synchronizer
+(``stage1_q``) is followed in its chain by its own second stage, so no chain
+ends on a first stage. ``SCAN_CHAINS`` lists the chains as clock and bit
+pairs.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +301,16 @@ orientations, the stack and its channels, the keep-out, pin sides, supply
 pins and taps, routing layers, the scan enable and its tree, and that each
 chain runs from its ``scan_in`` bit to its ``scan_out`` bit on one clock.
 It prints a line for each check and exits with 1 on a miss and 2 on
-anything that it can't read. It needs ``FLOW_HOME``. For example:
+anything that it can't read. For example:
 
 .. code-block:: sh
 
    python3 scripts/check_floorplan.py bdm_channel build/bdm_channel/place/bdm_channel.def \
      flow/bdm_channel/config.mk
 
-At the bank, the keep-out check must be given a legalized placement,
-because the global placement can leave cells a few microns across the edge
-of a blockage.
+At the bank, you must give the keep-out check a legalized placement
+(``3_place``), because global placement can leave cells inside a blockage
+until the detailed placement moves them out.
 
 ``scripts/layout_picture.tcl`` draws a layout with OpenROAD's offscreen
 GUI. It reads the LEF files in ``PICTURE_LEFS`` and the DEF in

@@ -1,0 +1,63 @@
+# Bank top level
+
+export DESIGN_NAME = bdm_bank
+export DESIGN_NICKNAME = bdm_bank
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
+CHANNEL_DIR ?= $(PROJECT_DIR)/build/bdm_channel/views
+
+# Netlist, constraints and libraries, with the placed channel's abstract
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bdm_bank/synth/bdm_bank.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/bdm_bank.sdc
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(CHANNEL_DIR)/bdm_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(CHANNEL_DIR)/bdm_channel_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(CHANNEL_DIR)/bdm_channel_typ.lib
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_DIR)/bdm_channel.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# Floorplan
+export DIE_AREA = 0 0 3663.84 2449.44
+export CORE_AREA = 4.8 3.78 3659.04 2445.66
+export KEEPOUT_AREA = 2979.84 1137.40 3663.84 2449.44
+export STACK_ORIGIN = 160.32 41.58
+export STACK_CHANNEL = 37.8
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_bank.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_bank.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_bank.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_taps.tcl
+
+# Scan, two chains on clk_core and one on hclk of the bank's own flops
+export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,39 @@
+# Floorplan hook
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Block the keep-out
+if {[info exists ::env(KEEPOUT_AREA)]} {
+  lassign [lmap value $::env(KEEPOUT_AREA) {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  set low [[$tech findLayer Metal1] getNumber]
+  set high [[$tech findLayer TopMetal2] getNumber]
+  foreach layer [$tech getLayers] {
+    if {[$layer getNumber] >= $low && [$layer getNumber] < $high} {
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    }
+  }
+  puts "keep-out: $::env(KEEPOUT_AREA) um, blocked below TopMetal2"
+}
+
+# Swap the flops before the grid is built, so that its global_connect also ties the new cells
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Report outline utilization
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

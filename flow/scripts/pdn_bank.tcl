@@ -1,0 +1,32 @@
+# Bank power grid
+
+# Connect supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -spacing 21.08 -offset 12.54
+# Pair the TopMetal2 straps 6 um apart at a fifth of the stack period, so that one pair runs along
+# each channel and margin and four cross each partition
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.2 -spacing 6.0 -offset 10.9 -starts_with POWER \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join partition supply pins
+define_pdn_grid -name channels -macro -cells bdm_channel -grid_over_boundary
+add_pdn_connect -grid channels -layers {TopMetal1 TopMetal2}
+
+# Cross SRAM supply pins
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -grid_over_boundary -halo 4
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.12 -spacing 5.56 -offset 3.78
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
