@@ -40,7 +40,7 @@ repository::
    python3 model/check_performance.py
 
 Each command prints its progress and exits non-zero on a failure.
-``gen_cases.py`` takes ``--taps N`` for another ``INTERP_TAPS`` (6 by
+``gen_cases.py`` takes ``--taps N`` for another ``INTERP_TAPS`` (4 by
 default), ``--out DIR`` for another folder, ``--peaks`` to print the
 largest magnitude of every intermediate over all cases, and ``--trace DIR``
 to write a per-symbol trace of the ``single`` case. The cases must be
@@ -123,7 +123,7 @@ one value a line, in lower case and without comments.
        ``tau0``, ``f0``, ``f1``, ``t1``, and the pass-1 and pass-2 symbol
        errors against the transmitted points
 
-The cases were written with 6 taps:
+The cases were written with 4 taps:
 
 .. list-table::
    :header-rows: 1
@@ -239,53 +239,49 @@ included. A symbol's decision is the slicer on its ``z`` of that pass. The
 check fails if any pass-2 error occurs at QPSK 15 dB or 8PSK 20 or 25 dB.
 
 The table sums the six offset sets (24,576 symbols a row), from
-``python3 model/check_performance.py`` and
-``python3 model/check_performance.py --gains 0x0006C682``. The ideal rate
-is coherent detection on AWGN.
+``python3 model/check_performance.py`` with the default gains and
+``INTERP_TAPS`` 4, the value that the design uses. The ideal rate is
+coherent detection on AWGN.
 
 .. list-table::
    :header-rows: 1
 
    * - modulation
      - Es/N0 (dB)
-     - errors, pass 1 / pass 2, default gains
-     - errors, pass 1 / pass 2, 0x0006C682
+     - errors, pass 1 / pass 2
      - ideal symbol error rate
    * - QPSK
      - 10
-     - 61 / 57
-     - 82 / 84
+     - 63 / 62
      - 1.6e-3
    * - QPSK
      - 12
-     - 0 / 0
-     - 5 / 5
+     - 3 / 4
      - 6.9e-5
    * - QPSK
      - 15
      - 0 / 0
-     - 0 / 0
      - 1.9e-8
    * - 8PSK
      - 16
-     - 41 / 26
-     - 155 / 145
+     - 54 / 29
      - 6.4e-4
    * - 8PSK
      - 18
-     - 2 / 3
-     - 19 / 24
+     - 6 / 2
      - 1.7e-5
    * - 8PSK
      - 20
-     - 0 / 0
-     - 4 / 4
+     - 2 / 2
      - 6.2e-8
    * - 8PSK
      - 25
      - 0 / 0
-     - 0 / 0
      - 6.3e-22
 
-With the default gains the check passes. With 0x0006C682 it fails, with
-one pass-2 error at 8PSK 20 dB in each of four offset sets.
+The check fails at 4 taps. Both 8PSK errors at 20 dB fall in the offset
+set with negative frequency and timing offsets (pass-2 symbol error rate
+4.9e-4 in that set). The cubic Lagrange interpolator of 4 taps is less
+accurate at two samples a symbol than the 6-tap table, with which the same
+run gave no pass-2 error at 8PSK 20 dB. The miss is listed in
+``signoff/pending``.

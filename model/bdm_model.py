@@ -33,7 +33,7 @@ FARROW_TABLES = {
         (101, -534, 1662, -2407, 1480, -450, 210, -76),
         (-59, 248, -704, 1296, -1296, 704, -248, 59)),
 }
-DEFAULT_TAPS = 6
+DEFAULT_TAPS = 4
 
 # Rotator tables, indexed by phase >> 10
 COS_TABLE = tuple(math.floor(2047 * math.cos(2 * math.pi * p / 1024) + 0.5)

@@ -48,7 +48,7 @@ module ahb_regs (
   localparam logic [9:0] ADDRESS_BIST_FAIL   = 10'h00B;
 
   localparam logic [31:0] ID_VALUE    = 32'h42444D31;
-  localparam logic [18:0] GAINS_RESET = 19'h6C682;
+  localparam logic [18:0] GAINS_RESET = 19'h65093;
 
   // Response and data-phase state
   logic        hreadyout_q;

@@ -41,7 +41,10 @@ module bdm_bank (
 );
 
   // Resets and crossings
-  logic       core_rst_n;
+  logic       west_port_rst_n;
+  logic       east_port_rst_n;
+  logic       west_rst_n;
+  logic       east_rst_n;
   logic       partition_rst_n;
   logic       hresetn_core;
   logic       rst_core_n_hclk;
@@ -68,7 +71,10 @@ module bdm_bank (
     .rst_core_n         (rst_core_n),
     .hresetn            (hresetn),
     .test_mode          (test_mode),
-    .core_rst_n         (core_rst_n),
+    .west_port_rst_n    (west_port_rst_n),
+    .east_port_rst_n    (east_port_rst_n),
+    .west_rst_n         (west_rst_n),
+    .east_rst_n         (east_rst_n),
     .partition_rst_n    (partition_rst_n),
     .hresetn_core       (hresetn_core),
     .rst_core_n_hclk    (rst_core_n_hclk),
@@ -137,7 +143,7 @@ module bdm_bank (
     .push_data       (push_data),
     .push_count      (push_count),
     .clk_core        (clk_core),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (east_rst_n),
     .hresetn_core    (hresetn_core),
     .pop             (desc_pop),
     .head            (desc_head),
@@ -145,21 +151,22 @@ module bdm_bank (
   );
 
   // Steering
-  logic        steering_idle;
-  logic        order_room;
-  logic        order_push;
-  logic [1:0]  order_channel;
-  logic [3:0]  ch_desc_valid;
-  logic [29:0] ch_desc_data;
-  logic [3:0]  ch_desc_ready;
-  logic [3:0]  ch_smp_valid;
-  logic [47:0] ch_smp_data;
-  logic        ch_smp_last;
-  logic [3:0]  ch_smp_ready;
+  logic             steering_idle;
+  logic             order_room;
+  logic             order_push;
+  logic [1:0]       order_channel;
+  logic [3:0]       ch_desc_valid;
+  logic [29:0]      ch_desc_data;
+  logic [3:0]       ch_desc_ready;
+  logic [3:0]       ch_smp_valid;
+  logic [3:0][47:0] ch_smp_data;
+  logic [3:0]       ch_smp_last;
+  logic [3:0]       ch_smp_ready;
 
   burst_steering u_burst_steering (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_rst_n),
+    .port_rst_n    (west_port_rst_n),
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
     .smp_last      (smp_last),
@@ -197,7 +204,7 @@ module bdm_bank (
 
   llr_merge u_llr_merge (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (east_rst_n),
     .order_push    (order_push),
     .order_channel (order_channel),
     .order_room    (order_room),
@@ -230,7 +237,8 @@ module bdm_bank (
 
   llr_queue u_llr_queue (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_rst_n),
+    .port_rst_n   (east_port_rst_n),
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_data   (write_data),
@@ -259,7 +267,7 @@ module bdm_bank (
 
   mbist_ctrl u_mbist_ctrl (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (east_rst_n),
     .scan_en       (scan_en),
     .start         (bist_start),
     .steering_idle (steering_idle),
@@ -297,8 +305,8 @@ module bdm_bank (
     .desc_data   (ch_desc_data),
     .smp_valid   (ch_smp_valid[0]),
     .smp_ready   (ch_smp_ready[0]),
-    .smp_data    (ch_smp_data),
-    .smp_last    (ch_smp_last),
+    .smp_data    (ch_smp_data[0]),
+    .smp_last    (ch_smp_last[0]),
     .llr_valid   (ch_llr_valid[0]),
     .llr_ready   (ch_llr_ready[0]),
     .llr_data    (ch_llr_data[0]),
@@ -329,8 +337,8 @@ module bdm_bank (
     .desc_data   (ch_desc_data),
     .smp_valid   (ch_smp_valid[1]),
     .smp_ready   (ch_smp_ready[1]),
-    .smp_data    (ch_smp_data),
-    .smp_last    (ch_smp_last),
+    .smp_data    (ch_smp_data[1]),
+    .smp_last    (ch_smp_last[1]),
     .llr_valid   (ch_llr_valid[1]),
     .llr_ready   (ch_llr_ready[1]),
     .llr_data    (ch_llr_data[1]),
@@ -361,8 +369,8 @@ module bdm_bank (
     .desc_data   (ch_desc_data),
     .smp_valid   (ch_smp_valid[2]),
     .smp_ready   (ch_smp_ready[2]),
-    .smp_data    (ch_smp_data),
-    .smp_last    (ch_smp_last),
+    .smp_data    (ch_smp_data[2]),
+    .smp_last    (ch_smp_last[2]),
     .llr_valid   (ch_llr_valid[2]),
     .llr_ready   (ch_llr_ready[2]),
     .llr_data    (ch_llr_data[2]),
@@ -393,8 +401,8 @@ module bdm_bank (
     .desc_data   (ch_desc_data),
     .smp_valid   (ch_smp_valid[3]),
     .smp_ready   (ch_smp_ready[3]),
-    .smp_data    (ch_smp_data),
-    .smp_last    (ch_smp_last),
+    .smp_data    (ch_smp_data[3]),
+    .smp_last    (ch_smp_last[3]),
     .llr_valid   (ch_llr_valid[3]),
     .llr_ready   (ch_llr_ready[3]),
     .llr_data    (ch_llr_data[3]),

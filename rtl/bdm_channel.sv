@@ -1,7 +1,7 @@
 // Demodulator channel partition
 
 module bdm_channel #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -40,8 +40,8 @@ module bdm_channel #(
   output logic [3:0]  bist_fail
 );
 
-  // Reset register. In test mode the raw pin bypasses it, so that shifting
-  // a 0 through this flop never resets the chains.
+  // Register the reset pin once. In test mode the raw pin bypasses the
+  // register, so that shifting a 0 through it never resets the chains.
   logic reset_q;
   logic rst_n;
 
@@ -51,10 +51,10 @@ module bdm_channel #(
 
   assign rst_n = test_mode ? rst_core_n : reset_q;
 
-  // Scan chains are stitched in layout
+  // Tie off the scan outputs, which layout stitches
   assign scan_out = 2'b00;
 
-  // BIST pin registers
+  // Register the BIST pins
   logic       bist_en_q;
   logic       bist_men_q;
   logic       bist_wen_q;
@@ -64,7 +64,7 @@ module bdm_channel #(
   logic       bist_check_q;
   logic       bist_expect_q;
   logic       bist_clear_q;
-  logic [2:0] bist_tail;
+  logic [1:0] bist_tail;
   logic       bist_active;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -89,24 +89,25 @@ module bdm_channel #(
       bist_check_q <= bist_check;
       bist_expect_q <= bist_expect;
       bist_clear_q <= bist_clear;
-      bist_tail <= {bist_tail[1:0], bist_active};
+      bist_tail <= {bist_tail[0], bist_active};
     end
   end
 
-  // The collar registers the controls again and delays check and clear by
-  // two cycles, so its clock runs three cycles past the last pin activity.
-  assign bist_active = bist_en_q | bist_check_q | bist_clear_q;
+  // Keep the collar clock running two cycles after bist_en or bist_clear
+  // falls at the pin registers. The collar registers the controls again and
+  // delays check and clear by two cycles.
+  assign bist_active = bist_en_q | bist_clear_q;
 
-  // Descriptor input
+  // Take descriptors
   logic        desc_ready_q;
   logic        desc_in_valid;
   logic        desc_buffer_valid;
   logic        desc_buffer_ready;
   logic [29:0] desc_buffer_data;
 
-  // The pin ready is registered, so a descriptor that arrives in its last
-  // open cycle closes it at once, and the second entry of the buffer is
-  // never needed.
+  // Close the registered pin ready in the cycle after a descriptor arrives.
+  // It then stands for a free channel, and the second buffer entry is never
+  // filled.
   assign desc_in_valid = desc_valid & desc_ready_q;
   assign desc_ready = desc_ready_q;
 
@@ -131,7 +132,7 @@ module bdm_channel #(
     .out_data  (desc_buffer_data)
   );
 
-  // Sample input
+  // Take sample words
   logic        word_valid;
   logic        word_ready;
   logic [47:0] word_data;
@@ -150,7 +151,7 @@ module bdm_channel #(
     .out_data  ({word_last, word_data})
   );
 
-  // Clock gates
+  // Gate the unit clocks
   logic datapath_clk;
   logic estimator_clk;
   logic drain_clk;
@@ -188,7 +189,7 @@ module bdm_channel #(
     .gated_clk (bist_clk)
   );
 
-  // Burst loader
+  // Load bursts
   logic        loader_busy;
   logic        sequencer_busy;
   logic        sample0_write;
@@ -234,7 +235,7 @@ module bdm_channel #(
     .abort_sent     (abort_sent)
   );
 
-  // Preamble estimator
+  // Estimate on the preamble
   logic        est_valid;
   logic [8:0]  tau0;
   logic [19:0] theta0;
@@ -257,7 +258,7 @@ module bdm_channel #(
     .f0         (f0)
   );
 
-  // Pass sequencer
+  // Sequence the passes
   logic        drain_busy;
   logic        drain_start;
   logic        sample0_read;
@@ -336,7 +337,7 @@ module bdm_channel #(
     .soft1_word       (soft1_word)
   );
 
-  // Datapath
+  // Demodulate
   demod_datapath #(
     .INTERP_TAPS (INTERP_TAPS)
   ) u_datapath (
@@ -369,7 +370,7 @@ module bdm_channel #(
     .res_data      (res_data)
   );
 
-  // LLR drain
+  // Drain the LLRs
   logic        drain_soft0_read;
   logic        drain_soft1_read;
   logic [7:0]  drain_addr;
@@ -410,7 +411,7 @@ module bdm_channel #(
     .out_data  ({llr_abort, llr_last, llr_data})
   );
 
-  // SRAM ports
+  // Share the SRAM ports
   logic [47:0] sample0_dout;
   logic [47:0] sample1_dout;
   logic [15:0] soft0_dout;
@@ -499,8 +500,8 @@ module bdm_channel #(
     .bist_din  ({16{sram_bist_data}})
   );
 
-  // Read capture. The sample words are only read during a pass, so their
-  // registers run on the datapath clock.
+  // Capture the read words. The sample words are only read during a pass,
+  // so their registers run on the datapath clock.
   always_ff @(posedge datapath_clk) begin
     sample0_word <= sample0_dout;
     sample1_word <= sample1_dout;
@@ -511,7 +512,7 @@ module bdm_channel #(
     soft1_word <= soft1_dout;
   end
 
-  // BIST collar
+  // Test the SRAMs
   logic [3:0] collar_fail;
 
   assign bist_enable = bist_active | (|bist_tail);
@@ -541,7 +542,7 @@ module bdm_channel #(
     .fail           (collar_fail)
   );
 
-  // Status outputs
+  // Register the status outputs
   logic sts_idle_q;
   logic [3:0] bist_fail_q;
 
@@ -558,18 +559,18 @@ module bdm_channel #(
   assign sts_idle = sts_idle_q;
   assign bist_fail = bist_fail_q;
 
-  // One access per SRAM and cycle
+  // Check one access per SRAM and cycle
   sample0_single : assert property (@(posedge clk_core) disable iff (!rst_n)
     !(sample0_write && sample0_read));
   sample1_single : assert property (@(posedge clk_core) disable iff (!rst_n)
     !(sample1_write && sample1_read));
   soft0_single : assert property (@(posedge clk_core) disable iff (!rst_n)
-    $onehot0({pass_soft0_write, pass_soft0_read, drain_soft0_read}));
+    !(pass_soft0_write && pass_soft0_read) && !(drain_soft0_read && (pass_soft0_write || pass_soft0_read)));
   soft1_single : assert property (@(posedge clk_core) disable iff (!rst_n)
-    $onehot0({pass_soft1_write, pass_soft1_read, drain_soft1_read}));
+    !(pass_soft1_write && pass_soft1_read) && !(drain_soft1_read && (pass_soft1_write || pass_soft1_read)));
 
-  // Functional ports idle while BIST owns the SRAMs
+  // Check that the functional ports idle while BIST owns the SRAMs
   functional_idle_in_bist : assert property (@(posedge clk_core) disable iff (!rst_n)
-    (bist_en_q || sram_bist_en) |-> !(sample0_write || sample0_read || sample1_write || sample1_read || soft0_men || soft1_men));
+    !(bist_en_q || sram_bist_en) || !(sample0_write || sample0_read || sample1_write || sample1_read || soft0_men || soft1_men));
 
 endmodule

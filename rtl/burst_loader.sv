@@ -58,7 +58,7 @@ module burst_loader (
   assign load_fire = word_fire & (state == LOAD);
   assign at_final = (word_c == final_c);
 
-  // sample writes
+  // Write the samples either side of the centre
   assign sample0_write = load_fire & word_c[9];
   assign sample1_write = load_fire & ~word_c[9];
   assign sample_addr = word_c[7:0];
@@ -68,7 +68,7 @@ module burst_loader (
   assign est_word_c = word_c;
   assign est_word_data = word_data;
 
-  // descriptor
+  // Hold the descriptor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '0;
@@ -83,7 +83,8 @@ module burst_loader (
     end
   end
 
-  // word count and burst end
+  // Count words and check the burst end. A burst whose smp_last comes
+  // early or late is aborted, and a late one drops its words up to smp_last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -99,7 +100,7 @@ module burst_loader (
         abort_pending <= 1'b0;
       end
 
-      case (state)
+      unique case (state)
         IDLE: begin
           if (desc_fire) begin
             word_c <= -{1'b0, desc_data[9:1]};
@@ -126,9 +127,6 @@ module burst_loader (
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -1,79 +1,82 @@
 // Burst steering
 
 module burst_steering (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_rst_n,
 
   // Sample port
-  input  logic        smp_valid,
-  input  logic [47:0] smp_data,
-  input  logic        smp_last,
-  output logic        smp_ready,
+  input  logic             smp_valid,
+  input  logic [47:0]      smp_data,
+  input  logic             smp_last,
+  output logic             smp_ready,
 
   // Descriptor queue
-  input  logic [3:0]  desc_count,
-  input  logic [29:0] desc_head,
-  output logic        desc_pop,
+  input  logic [3:0]       desc_count,
+  input  logic [29:0]      desc_head,
+  output logic             desc_pop,
 
   // Intake control
-  input  logic        intake_enable,
-  input  logic        bist_busy,
-  output logic        intake_open,
-  output logic        idle,
+  input  logic             intake_enable,
+  input  logic             bist_busy,
+  output logic             intake_open,
+  output logic             idle,
 
   // Order queue
-  input  logic        order_room,
-  output logic        order_push,
-  output logic [1:0]  order_channel,
+  input  logic             order_room,
+  output logic             order_push,
+  output logic [1:0]       order_channel,
 
   // Channels
-  output logic [3:0]  ch_desc_valid,
-  output logic [29:0] ch_desc_data,
-  input  logic [3:0]  ch_desc_ready,
-  output logic [3:0]  ch_smp_valid,
-  output logic [47:0] ch_smp_data,
-  output logic        ch_smp_last,
-  input  logic [3:0]  ch_smp_ready
+  output logic [3:0]       ch_desc_valid,
+  output logic [29:0]      ch_desc_data,
+  input  logic [3:0]       ch_desc_ready,
+  output logic [3:0]       ch_smp_valid,
+  output logic [3:0][47:0] ch_smp_data,
+  output logic [3:0]       ch_smp_last,
+  input  logic [3:0]       ch_smp_ready
 );
 
-  logic        gate_q;
-  logic        in_burst_q;
-  logic        intake_open_q;
-  logic [1:0]  last_channel_q;
-  logic [3:0][2:0] holdoff_q;
-  logic [3:0]  desc_valid_q;
-  logic [29:0] desc_data_q;
-  logic [3:0]  out_valid_q;
-  logic [47:0] out_data_q;
-  logic        out_last_q;
+  // Register the inputs
+  // admit_q gathers what the units in the east column allow, so that the
+  // start decision at the sample pins sees a single register from there.
+  // These registers follow their inputs in reset too and need no reset of
+  // their own, which keeps the west column's reset tree out of the east.
+  logic [3:0] desc_ready_q;
+  logic       admit_q;
+  logic       intake_open_q;
 
-  // Channel choice, round robin after the last one used
-  // A granted channel is skipped for seven cycles, until its desc_ready has fallen.
-  logic [3:0] eligible;
-  logic [1:0] next_channel;
-  logic [3:0] next_onehot;
-  logic       channel_found;
-
-  for (genvar channel = 0; channel < 4; channel++) begin : gen_eligible
-    assign eligible[channel] = ch_desc_ready[channel] && (holdoff_q[channel] == 3'd0);
+  always_ff @(posedge clk) begin
+    desc_ready_q <= ch_desc_ready;
+    admit_q <= intake_enable && !bist_busy && (desc_count != 4'd0) && order_room;
+    intake_open_q <= intake_enable && !bist_busy;
   end
+
+  // Choose the next channel
+  // A channel stays claimed from the cycle after its burst's first word until
+  // its desc_ready is seen low, because desc_ready_q lags the handshake by a
+  // cycle. The choice works on registers alone, so no sample pin reaches it.
+  logic [3:0] claimed_q;
+  logic [3:0] eligible;
+  logic [1:0] last_channel_q;
+  logic [1:0] burst_channel_q;
+  logic [1:0] next_channel_q;
+  logic [1:0] next_channel;
+
+  assign eligible = desc_ready_q & ~claimed_q;
 
   always_comb begin
     next_channel = last_channel_q;
-    channel_found = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      if (!channel_found && eligible[2'(last_channel_q + step)]) begin
+    for (int step = 4; step >= 1; step--) begin
+      if (eligible[2'(last_channel_q + step)]) begin
         next_channel = 2'(last_channel_q + step);
-        channel_found = 1'b1;
       end
     end
   end
 
-  assign next_onehot = 4'b0001 << next_channel;
-
-  // Sample pin stage
-  // smp_ready closes in the cycle after a smp_last word, unless the next
-  // burst can start at once, so the ready register sees smp_last directly.
+  // Take words at the sample pins
+  logic        gate_q;
+  logic        in_burst_q;
   logic        skid_in_ready;
   logic        skid_out_valid;
   logic        skid_out_ready;
@@ -81,15 +84,14 @@ module burst_steering (
   logic [1:0]  word_channel;
   logic        accept;
   logic        first_word;
-  logic        last_word;
   logic        in_burst_next;
+  logic        can_start;
 
   assign smp_ready = gate_q && skid_in_ready;
   assign accept = smp_valid && smp_ready;
   assign first_word = accept && !in_burst_q;
-  assign last_word = accept && smp_last;
-  assign in_burst_next = (in_burst_q || accept) && !last_word;
-  assign word_channel = in_burst_q ? last_channel_q : next_channel;
+  assign in_burst_next = (in_burst_q || accept) && !(accept && smp_last);
+  assign word_channel = in_burst_q ? burst_channel_q : next_channel_q;
 
   skid_buffer #(
     .WIDTH (51)
@@ -104,81 +106,147 @@ module burst_steering (
     .out_data  (skid_out_data)
   );
 
-  // Burst start
-  // desc_data_q follows the queue head while no descriptor is waiting for a
-  // channel, which keeps smp_valid out of its enable. The gate therefore
-  // stays shut until the last descriptor has been taken.
-  logic [3:0] desc_after;
-  logic [3:0] eligible_after;
-  logic       desc_waiting;
-  logic       can_start;
+  // Start bursts
+  // The gate stays shut from a burst's first word until its descriptor has
+  // reached the channel. That also covers the cycles until admit_q counts the
+  // pop and the order queue entry, which leave through pop_q a cycle later,
+  // and until the channel choice has seen the claim.
+  logic        first_q;
+  logic        pop_q;
+  logic [1:0]  order_channel_q;
+  logic [3:0]  desc_valid_q;
+  logic [29:0] desc_data_q;
 
-  assign desc_pop = first_word && (desc_count != 4'd0);
-  assign order_push = first_word;
-  assign order_channel = next_channel;
-  assign desc_after = desc_count - {3'd0, desc_pop};
-  assign eligible_after = first_word ? (eligible & ~next_onehot) : eligible;
-  assign desc_waiting = first_word || ((desc_valid_q & ~ch_desc_ready) != 4'b0000);
-  assign can_start = intake_open_q && !desc_waiting && (desc_after != 4'd0) && (eligible_after != 4'b0000) && order_room;
+  assign can_start = admit_q && (eligible != 4'b0000) && !first_word && !first_q && !pop_q && (desc_valid_q == 4'b0000);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The gate register clears at once on a core reset, so smp_ready falls with it
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       gate_q <= 1'b0;
       in_burst_q <= 1'b0;
-      intake_open_q <= 1'b0;
-      last_channel_q <= 2'd3;
-      holdoff_q <= '0;
-      desc_valid_q <= '0;
-      desc_data_q <= '0;
     end else begin
       gate_q <= in_burst_next || can_start;
       in_burst_q <= in_burst_next;
-      intake_open_q <= intake_enable && !bist_busy;
-      desc_valid_q <= desc_valid_q & ~ch_desc_ready;
-      for (int channel = 0; channel < 4; channel++) begin
-        if (holdoff_q[channel] != 3'd0) begin
-          holdoff_q[channel] <= holdoff_q[channel] - 3'd1;
-        end
-      end
-      if (desc_valid_q == 4'b0000) begin
-        desc_data_q <= desc_head;
-      end
-      if (first_word) begin
-        last_channel_q <= next_channel;
-        holdoff_q[next_channel] <= 3'd7;
-        desc_valid_q[next_channel] <= 1'b1;
-      end
     end
   end
-
-  // Word stage toward the channels
-  logic out_accept;
-  logic out_free;
-
-  assign out_accept = (out_valid_q & ch_smp_ready) != 4'b0000;
-  assign out_free = (out_valid_q == 4'b0000) || out_accept;
-  assign skid_out_ready = out_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q <= '0;
-      out_data_q <= '0;
-      out_last_q <= 1'b0;
-    end else if (skid_out_valid && out_free) begin
-      out_valid_q <= 4'b0001 << skid_out_data[50:49];
-      out_data_q <= skid_out_data[47:0];
-      out_last_q <= skid_out_data[48];
-    end else if (out_accept) begin
-      out_valid_q <= '0;
+      first_q <= 1'b0;
+      pop_q <= 1'b0;
+      burst_channel_q <= 2'd0;
+      last_channel_q <= 2'd3;
+      next_channel_q <= 2'd0;
+    end else begin
+      first_q <= first_word;
+      pop_q <= first_q;
+      next_channel_q <= next_channel;
+      if (first_word) begin
+        burst_channel_q <= next_channel_q;
+      end
+      if (first_q) begin
+        last_channel_q <= burst_channel_q;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    order_channel_q <= burst_channel_q;
+    if (first_q) begin
+      desc_data_q <= desc_head;
+    end
+  end
+
+  // Hand descriptors to the channels
+  // desc_valid is held until the registered ready shows the transfer. The
+  // channel closes desc_ready for a cycle after every descriptor it takes, so
+  // the extra cycle of desc_valid never passes a second one.
+  logic [3:0] desc_offered_q;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_descriptor
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_valid_q[channel] <= 1'b0;
+        desc_offered_q[channel] <= 1'b0;
+        claimed_q[channel] <= 1'b0;
+      end else begin
+        desc_offered_q[channel] <= desc_valid_q[channel];
+        if (first_q && (burst_channel_q == channel)) begin
+          desc_valid_q[channel] <= 1'b1;
+        end else if (desc_offered_q[channel] && desc_ready_q[channel]) begin
+          desc_valid_q[channel] <= 1'b0;
+        end
+        if (first_q && (burst_channel_q == channel)) begin
+          claimed_q[channel] <= 1'b1;
+        end else if (!first_q && !desc_valid_q[channel] && !desc_ready_q[channel]) begin
+          claimed_q[channel] <= 1'b0;
+        end
+      end
+    end
+
+    desc_ready_closes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !($past(ch_desc_valid[channel] && ch_desc_ready[channel]) && ch_desc_ready[channel]));
+  end
+
+  // Stage each word
+  logic        word_valid_q;
+  logic [1:0]  word_channel_q;
+  logic        word_last_q;
+  logic [47:0] word_data_q;
+  logic [3:0]  lane_ready;
+  logic        word_free;
+
+  assign word_free = !word_valid_q || lane_ready[word_channel_q];
+  assign skid_out_ready = word_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+    end else if (word_free) begin
+      word_valid_q <= skid_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_free && skid_out_valid) begin
+      word_channel_q <= skid_out_data[50:49];
+      word_last_q <= skid_out_data[48];
+      word_data_q <= skid_out_data[47:0];
+    end
+  end
+
+  // Drive the channel lanes
+  // Each lane's skid buffer drives its partition's pins and is the only logic
+  // that sees that partition's smp_ready.
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_lane
+    skid_buffer #(
+      .WIDTH (49)
+    ) u_lane_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (word_valid_q && (word_channel_q == channel)),
+      .in_ready  (lane_ready[channel]),
+      .in_data   ({word_last_q, word_data_q}),
+      .out_valid (ch_smp_valid[channel]),
+      .out_ready (ch_smp_ready[channel]),
+      .out_data  ({ch_smp_last[channel], ch_smp_data[channel]})
+    );
+  end
+
+  // Report idle to the memory BIST
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    idle_q <= !admit_q && !gate_q && !in_burst_q && !skid_out_valid && !word_valid_q && !first_q && !pop_q &&
+              (ch_smp_valid == 4'b0000) && (desc_valid_q == 4'b0000);
+  end
+
+  assign desc_pop = pop_q;
+  assign order_push = pop_q;
+  assign order_channel = order_channel_q;
   assign ch_desc_valid = desc_valid_q;
   assign ch_desc_data = desc_data_q;
-  assign ch_smp_valid = out_valid_q;
-  assign ch_smp_data = out_data_q;
-  assign ch_smp_last = out_last_q;
   assign intake_open = intake_open_q;
-  assign idle = !gate_q && !in_burst_q && !skid_out_valid && (out_valid_q == 4'b0000) && (desc_valid_q == 4'b0000);
+  assign idle = idle_q;
 
 endmodule

@@ -8,7 +8,10 @@ module cdc (
   input  logic       test_mode,
 
   // Resets
-  output logic       core_rst_n,
+  output logic       west_port_rst_n,
+  output logic       east_port_rst_n,
+  output logic       west_rst_n,
+  output logic       east_rst_n,
   output logic       partition_rst_n,
   output logic       hresetn_core,
   output logic       rst_core_n_hclk,
@@ -44,28 +47,59 @@ module cdc (
     return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
   endfunction
 
-  // Core reset synchronizer
-  logic core_rst_sync_n;
+  // Synchronize the core reset in each column
+  // Each column has its own, so that no recovery path crosses the partition
+  // stack. Both clear at once when rst_core_n is asserted, and their releases
+  // may differ by a cycle, which no logic between the columns can notice
+  // while the channels are still in reset. The port registers of smp_ready
+  // and llr_valid take them directly, because those ports must close as soon
+  // as rst_core_n is asserted.
+  logic west_rst_sync_n;
+  logic east_rst_sync_n;
 
-  sync_2ff u_core_rst_sync (
+  sync_2ff u_west_rst_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (1'b1),
-    .q     (core_rst_sync_n)
+    .q     (west_rst_sync_n)
   );
 
-  assign core_rst_n = test_mode ? rst_core_n : core_rst_sync_n;
+  sync_2ff u_east_rst_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (east_rst_sync_n)
+  );
+
+  assign west_port_rst_n = test_mode ? rst_core_n : west_rst_sync_n;
+  assign east_port_rst_n = test_mode ? rst_core_n : east_rst_sync_n;
+
+  // Register each column's reset
+  // Every other register of a column takes the synchronized reset through one
+  // more register, which keeps the large reset trees off the synchronizers.
+  // These units enter and leave reset one cycle after the synchronizers.
+  logic west_rst_q;
+  logic east_rst_q;
+
+  always_ff @(posedge clk_core) begin
+    west_rst_q <= west_rst_sync_n;
+    east_rst_q <= east_rst_sync_n;
+  end
+
+  assign west_rst_n = test_mode ? rst_core_n : west_rst_q;
+  assign east_rst_n = test_mode ? rst_core_n : east_rst_q;
 
   // Partition reset pipeline
-  // Two registers without asynchronous reset, so that the channels enter
-  // reset three cycles after the top. The BIST controls pass two registers
-  // in a channel, and the zeros that the top's reset puts on them must reach
-  // its SRAMs before the channel's own reset does, or A_BIST_EN falls there
-  // one cycle after an access.
+  // Two registers without asynchronous reset after the west column's reset
+  // register, so that the channels enter reset three cycles after the top's
+  // units. The BIST controls pass two registers in a channel, and the zeros
+  // that the top's reset puts on them must reach its SRAMs before the
+  // channel's own reset does, or A_BIST_EN falls there in the same cycle as
+  // A_BIST_MEN.
   logic [1:0] partition_rst_q;
 
   always_ff @(posedge clk_core) begin
-    partition_rst_q <= {partition_rst_q[0], core_rst_n};
+    partition_rst_q <= {partition_rst_q[0], west_rst_n};
   end
 
   assign partition_rst_n = test_mode ? rst_core_n : partition_rst_q[1];
@@ -133,7 +167,7 @@ module cdc (
 
   sync_2ff u_request_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (east_rst_n),
     .d     (config_request_q),
     .q     (request_sync)
   );
@@ -146,8 +180,8 @@ module cdc (
   );
 
   // The held request data is stable for two clk_core cycles before request_seen_q changes
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       request_seen_q <= 1'b0;
       acknowledge_q <= 1'b0;
       intake_enable_q <= 1'b1;
@@ -180,8 +214,8 @@ module cdc (
   logic [2:0] abort_gray_q;
   logic       done_toggle_q;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       left_count_q <= '0;
       left_gray_q <= '0;
       abort_count_q <= '0;

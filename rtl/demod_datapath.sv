@@ -1,7 +1,7 @@
 // Channel symbol datapath
 
 module demod_datapath #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,

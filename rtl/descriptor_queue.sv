@@ -103,6 +103,14 @@ module descriptor_queue (
   end
 
   // Read pointer
+  // A pop into an empty queue is dropped. It can only come from a burst that
+  // started as hresetn emptied the queue, and it would otherwise wrap the count.
+  logic [3:0] stored;
+  logic       pop_taken;
+
+  assign stored = from_gray(write_gray_seen_q) - read_pointer_q;
+  assign pop_taken = pop && (stored != 4'd0);
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer_q <= '0;
@@ -110,13 +118,13 @@ module descriptor_queue (
     end else if (!hresetn_core) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
-    end else if (pop) begin
+    end else if (pop_taken) begin
       read_pointer_q <= read_pointer_q + 4'd1;
       read_gray_q <= to_gray(read_pointer_q + 4'd1);
     end
   end
 
-  assign pop_count = from_gray(write_gray_seen_q) - read_pointer_q;
+  assign pop_count = stored;
   assign head = storage_q[read_pointer_q[2:0]];
 
 endmodule

@@ -56,14 +56,14 @@ module llr_drain (
   assign soft1_read = read_issue & ~issue_c[9];
   assign soft_addr = issue_c[7:0];
 
-  // pair assembly
+  // Assemble the pair
   assign read_word = read_high_2 ? soft1_word : soft0_word;
   assign pair_ready = read_valid_2 & read_odd_2;
   assign pair_sent = pair_ready & out_ready;
   assign pair_refused = pair_ready & ~out_ready;
   assign pair_last = (commit_c == last_c);
 
-  // output transfer: {abort, last, odd symbol, even symbol}
+  // Send {abort, last, odd symbol, even symbol}
   always_comb begin
     if (state == ABORT) begin
       out_valid = 1'b1;
@@ -76,7 +76,8 @@ module llr_drain (
 
   assign abort_sent = (state == ABORT) & out_ready;
 
-  // read tags, aligned with the captured read data
+  // Tag each read up to its captured word. When L/2 is odd the first
+  // symbol has an odd c, so the pair phase counts from the first symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
@@ -101,7 +102,7 @@ module llr_drain (
     end
   end
 
-  // burst walk
+  // Walk the burst
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -111,7 +112,7 @@ module llr_drain (
       last_c <= '0;
       odd_start <= 1'b0;
     end else begin
-      case (state)
+      unique case (state)
         IDLE: begin
           if (start) begin
             issue_c <= -{1'b0, length[9:1]};
@@ -145,9 +146,6 @@ module llr_drain (
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -39,23 +39,46 @@ module llr_merge (
   assign order_room = order_count < 4'd7;
   assign head = order_q[order_read_q[2:0]];
 
-  // Transfer from the head channel
+  // Register the channel outputs
+  logic [3:0]       valid_q;
+  logic [3:0][31:0] data_q;
+  logic [3:0]       last_q;
+  logic [3:0]       abort_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= ch_llr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= ch_llr_data;
+    last_q <= ch_llr_last;
+    abort_q <= ch_llr_abort;
+  end
+
+  // Decode the last cycle's transfer
+  // offered_q holds the ready that the pins saw in that cycle. At most one
+  // bit is set, because only the head channel gets a ready.
   logic [3:0]  ready_q;
+  logic [3:0]  offered_q;
   logic [3:0]  taken;
   logic        transfer;
   logic        transfer_last;
   logic        transfer_abort;
   logic [31:0] transfer_data;
 
-  assign taken = ch_llr_valid & ready_q;
+  assign taken = valid_q & offered_q;
   assign transfer = taken != 4'b0000;
-  assign transfer_last = (taken & ch_llr_last) != 4'b0000;
-  assign transfer_abort = (taken & ch_llr_abort) != 4'b0000;
+  assign transfer_last = (taken & last_q) != 4'b0000;
+  assign transfer_abort = (taken & abort_q) != 4'b0000;
 
   always_comb begin
     transfer_data = '0;
     for (int channel = 0; channel < 4; channel++) begin
-      transfer_data = transfer_data | (ready_q[channel] ? ch_llr_data[channel] : 32'd0);
+      transfer_data = transfer_data | (offered_q[channel] ? data_q[channel] : 32'd0);
     end
   end
 
@@ -82,12 +105,15 @@ module llr_merge (
     end
   end
 
-  // The ready registers open only for the head, with room for the transfer
-  // that a ready of this cycle may still bring, and close as its last is taken.
+  // Open the head channel's ready
+  // A transfer is known one cycle after it happens, so the ready of a channel
+  // is high every other cycle at most. That matches the channel's drain rate
+  // and closes the ready before a transfer of the channel's next burst.
   logic [3:0] ready_next;
 
   for (genvar channel = 0; channel < 4; channel++) begin : gen_ready
-    assign ready_next[channel] = order_valid && (head == channel) && !transfer_last && (buffer_count_next <= 2'd1) && queue_room;
+    assign ready_next[channel] = order_valid && (head == channel) && !ready_q[channel] && !transfer_last &&
+                                 (buffer_count_next <= 2'd1) && queue_room;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,12 +121,14 @@ module llr_merge (
       order_write_q <= '0;
       order_read_q <= '0;
       ready_q <= '0;
+      offered_q <= '0;
       buffer_write_q <= 1'b0;
       buffer_read_q <= 1'b0;
       buffer_count_q <= '0;
       burst_abort <= 1'b0;
     end else begin
       ready_q <= ready_next;
+      offered_q <= ready_q;
       buffer_count_q <= buffer_count_next;
       burst_abort <= transfer_abort;
       if (order_push) begin
@@ -123,6 +151,8 @@ module llr_merge (
       order_q[order_write_q[2:0]] <= order_channel;
     end
   end
+
+  single_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ready_q & (ready_q - 4'd1)) == 4'd0);
 
   assign ch_llr_ready = ready_q;
   assign idle = !order_valid && (buffer_count_q == 2'd0);

@@ -3,6 +3,7 @@
 module llr_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // From the merge
@@ -189,11 +190,12 @@ module llr_queue (
     end
   end
 
+  // The port skid buffer clears at once on a core reset, so llr_valid falls with it
   skid_buffer #(
     .WIDTH (32)
   ) u_llr_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (buffer_count_q != 3'd0),
     .in_ready  (skid_in_ready),
     .in_data   (buffer_q[buffer_read_q]),

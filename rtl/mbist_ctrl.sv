@@ -43,8 +43,25 @@ module mbist_ctrl (
 
   state_t      state_q;
   logic        busy_q;
-  logic [3:0]  channel_idle_q;
   logic        done_q;
+
+  // Register the channel outputs
+  // bist_fail leaves the channels on their west edge, so its registers have no
+  // reset from the east column. They are read only at the end of a run.
+  logic [3:0]      channel_idle_q;
+  logic [3:0][3:0] bist_fail_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_idle_q <= 4'b1111;
+    end else begin
+      channel_idle_q <= ch_sts_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail_q <= ch_bist_fail;
+  end
 
   // March position, on a clock that runs only during a run
   logic        march_clk;
@@ -127,12 +144,10 @@ module mbist_ctrl (
     if (!rst_n) begin
       state_q <= STATE_IDLE;
       busy_q <= 1'b0;
-      channel_idle_q <= 4'b1111;
       done_q <= 1'b0;
     end else begin
       state_q <= state_next;
       busy_q <= state_next != STATE_IDLE;
-      channel_idle_q <= ch_sts_idle;
       done_q <= (state_q == STATE_LEAVE) && (state_next == STATE_IDLE);
     end
   end
@@ -175,7 +190,7 @@ module mbist_ctrl (
         queue_fail_q[1] <= 1'b1;
       end
       if ((state_q == STATE_LEAVE) && (state_next == STATE_IDLE)) begin
-        result_q <= {queue_fail_q, ch_bist_fail};
+        result_q <= {queue_fail_q, bist_fail_q};
       end
     end
   end

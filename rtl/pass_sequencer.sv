@@ -1,7 +1,7 @@
 // Pass sequencer
 
 module pass_sequencer #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -85,7 +85,16 @@ module pass_sequencer #(
   logic        slot_sym_dir;
   logic [9:0]  slot_sym_c;
 
-  // slot pipeline, two stages to match the SRAM read and its capture
+  // Slot pipeline. Stage 0 drives the SRAM read, and two more stages cover
+  // the access and the capture.
+  logic        start_0;
+  logic        push_0;
+  logic        push_dir_0;
+  logic        push_zero_0;
+  logic        push_high_0;
+  logic        sym_0;
+  logic        sym_dir_0;
+  logic [9:0]  sym_c_0;
   logic        start_1;
   logic        push_1;
   logic        push_dir_1;
@@ -107,7 +116,7 @@ module pass_sequencer #(
   assign datapath_enable = (state != IDLE) & (state != WAIT_ESTIMATE);
   assign last_result = res_valid & (results_left == 10'd1);
 
-  // slot of the current state
+  // Decode the slot of the current state
   always_comb begin
     slot_start = 1'b0;
     slot_push = 1'b0;
@@ -131,6 +140,8 @@ module pass_sequencer #(
         slot_push_c = backward_push_c;
       end
 
+      // The last backward fill word goes with the first forward symbol. One
+      // backward word past the burst follows the last backward symbol.
       RUN: begin
         slot_push = 1'b1;
         if (turn == FORWARD) begin
@@ -151,12 +162,21 @@ module pass_sequencer #(
 
   assign slot_in_burst = ($signed(slot_push_c) >= -$signed(half)) && ($signed(slot_push_c) < $signed(half));
 
-  // sample reads
-  assign sample0_read = slot_push & slot_in_burst & slot_push_c[9];
-  assign sample1_read = slot_push & slot_in_burst & ~slot_push_c[9];
-  assign sample_addr = slot_push_c[7:0];
+  // Drive the SRAM pins from registers. The SRAM clock runs ahead of the
+  // surrounding registers, which takes that much from these paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample0_read <= 1'b0;
+      sample1_read <= 1'b0;
+      sample_addr <= '0;
+    end else begin
+      sample0_read <= slot_push & slot_in_burst & slot_push_c[9];
+      sample1_read <= slot_push & slot_in_burst & ~slot_push_c[9];
+      sample_addr <= slot_push_c[7:0];
+    end
+  end
 
-  // pass control
+  // Step through the passes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -169,13 +189,13 @@ module pass_sequencer #(
       results_left <= '0;
       drain_start <= 1'b0;
     end else begin
-      drain_start <= (state == RESULTS) & pass & last_result;
+      drain_start <= pass & last_result;
 
       if (res_valid) begin
         results_left <= results_left - 10'd1;
       end
 
-      case (state)
+      unique case (state)
         IDLE: begin
           if (words_done) begin
             state <= WAIT_ESTIMATE;
@@ -238,16 +258,18 @@ module pass_sequencer #(
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
 
-  // slot pipeline
+  // Delay the slot to the push stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_0 <= 1'b0;
+      push_0 <= 1'b0;
+      push_dir_0 <= FORWARD;
+      sym_0 <= 1'b0;
+      sym_dir_0 <= FORWARD;
       start_1 <= 1'b0;
       push_1 <= 1'b0;
       push_dir_1 <= FORWARD;
@@ -261,11 +283,16 @@ module pass_sequencer #(
       soft_rd_dir_1 <= 1'b0;
       soft_rd_dir_2 <= 1'b0;
     end else begin
-      start_1 <= slot_start;
-      push_1 <= slot_push;
-      push_dir_1 <= slot_push_dir;
-      sym_1 <= slot_sym;
-      sym_dir_1 <= slot_sym_dir;
+      start_0 <= slot_start;
+      push_0 <= slot_push;
+      push_dir_0 <= slot_push_dir;
+      sym_0 <= slot_sym;
+      sym_dir_0 <= slot_sym_dir;
+      start_1 <= start_0;
+      push_1 <= push_0;
+      push_dir_1 <= push_dir_0;
+      sym_1 <= sym_0;
+      sym_dir_1 <= sym_dir_0;
       pass_start <= start_1;
       push_2 <= push_1;
       push_dir_2 <= push_dir_1;
@@ -277,15 +304,18 @@ module pass_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    push_zero_1 <= ~slot_in_burst;
-    push_high_1 <= ~slot_push_c[9];
-    sym_c_1 <= slot_sym_c;
+    push_zero_0 <= ~slot_in_burst;
+    push_high_0 <= ~slot_push_c[9];
+    sym_c_0 <= slot_sym_c;
+    push_zero_1 <= push_zero_0;
+    push_high_1 <= push_high_0;
+    sym_c_1 <= sym_c_0;
     push_zero_2 <= push_zero_1;
     push_high_2 <= push_high_1;
     sym_c <= sym_c_1;
   end
 
-  // window words
+  // Select the window word
   always_comb begin
     if (push_zero_2) begin
       win_data = '0;
@@ -299,7 +329,7 @@ module pass_sequencer #(
   assign win_valid = push_2;
   assign win_dir = push_dir_2;
 
-  // soft SRAM ports: forward symbols in SRAM 1, backward in SRAM 0
+  // Map forward symbols to soft SRAM 1 and backward symbols to SRAM 0
   assign soft1_write = res_valid & (res_dir == FORWARD);
   assign soft0_write = res_valid & (res_dir == BACKWARD);
   assign soft1_read = soft_rd_valid & (soft_rd_dir == FORWARD);

@@ -22,7 +22,7 @@ module skid_buffer #(
   assign in_fire = in_valid & in_ready;
   assign out_free = out_ready | ~out_valid;
 
-  // the spare entry fills only while the output register is stalled
+  // Fill the spare entry only while the output is stalled
   always_comb begin
     if (out_free) begin
       spare_next = 1'b0;
@@ -31,7 +31,7 @@ module skid_buffer #(
     end
   end
 
-  // control
+  // Update the valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -46,15 +46,21 @@ module skid_buffer #(
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (in_fire && !out_free) begin
-      spare_data <= in_data;
-    end
-    if (out_free && spare_valid) begin
+  // Reset the output data too, so that every pin it drives is known from
+  // reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_free && spare_valid) begin
       out_data <= spare_data;
     end else if (out_free && in_fire) begin
       out_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fire && !out_free) begin
+      spare_data <= in_data;
     end
   end
 
