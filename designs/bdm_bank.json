@@ -56,6 +56,7 @@
  "bench": {
   "top": "bdm_bank_tb",
   "files": [
+   "tb/ahb_lite_master.sv",
    "tb/bdm_bank_tb.sv"
   ],
   "inc": [],
@@ -64,15 +65,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=mixed",
-   "+test=short",
+   "+test=workload +seed=1",
+   "+test=mixed +seed=2",
+   "+test=short +seed=3",
    "+test=backpressure +seed=4",
-   "+test=ahb",
+   "+test=ahb +seed=5",
    "+test=reset_core +seed=6",
    "+test=reset_ahb +seed=7",
    "+test=bist +seed=8",
-   "+test=idle_abort +seed=9"
+   "+test=idle_abort +seed=9",
+   "+test=stress +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

@@ -44,6 +44,7 @@
    "rtl/mbist_ctrl.sv",
    "rtl/cdc.sv",
    "rtl/bdm_bank.sv",
+   "tb/ahb_lite_master.sv",
    "tb/bdm_bank_tb.sv"
   ],
   "inc": [],
@@ -53,15 +54,16 @@
   "seconds": 40,
   "instance": "dut.u_ch0",
   "plusargs": [
-   "+test=workload",
-   "+test=mixed",
-   "+test=short",
+   "+test=workload +seed=1",
+   "+test=mixed +seed=2",
+   "+test=short +seed=3",
    "+test=backpressure +seed=4",
-   "+test=ahb",
+   "+test=ahb +seed=5",
    "+test=reset_core +seed=6",
    "+test=reset_ahb +seed=7",
    "+test=bist +seed=8",
-   "+test=idle_abort +seed=9"
+   "+test=idle_abort +seed=9",
+   "+test=stress +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

@@ -278,7 +278,9 @@ Configuration
 
 ``CTRL`` reaches the core domain through a request and acknowledge
 handshake, and takes effect there within 12 ``hclk`` cycles of the write.
-Writes closer together than that are merged, and the last value wins.
+If a second write comes before the first has taken effect, the first value
+can act in the core domain for a few cycles. The last value written always
+takes effect.
 Clearing ``INTAKE_EN`` during a burst lets the burst finish, and no burst
 starts after it until ``INTAKE_EN`` is set again. ``CTRL`` and
 ``BIST_CTRL`` writes get ERROR while the core domain is in reset.
@@ -306,7 +308,7 @@ outcome is:
    * - ``BIST_CTRL`` start while ``BUSY``
      - ignored
    * - ``CTRL`` writes within 12 cycles
-     - merged, last value wins
+     - the last value takes effect, an earlier one can act briefly
    * - counter read while it counts
      - either the old or the new value
 

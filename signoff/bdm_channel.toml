@@ -23,6 +23,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# LLR queue SRAM of the top, for the testbench only
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Partition pins, budgets derived in doc/constraints.rst
 [[timing.port]]
 name = "*"

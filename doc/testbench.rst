@@ -1,0 +1,265 @@
+Testbench
+=========
+
+The testbench ``tb/bdm_bank_tb.sv`` checks the bank at its ports against
+:doc:`interface` and the reference model. It places ``bdm_bank`` once, as
+``dut``, and drives it with three parts of its own: an AHB-Lite master
+(``tb/ahb_lite_master.sv``), a burst source on the sample port and an LLR
+sink that compares every transfer with the model. It does not look inside
+the design, so the same runs serve the RTL and the netlists.
+
+Each run loads one case from ``tests/cases`` (written by
+``model/gen_cases.py``). For every burst the case gives the descriptor, the
+``GAINS`` value to program before its push, its sample words and its
+expected LLR transfers. Both resets are applied at the start, and no output
+is judged before they have acted.
+
+Running it
+----------
+
+Sign-off builds the bench with Verilator and runs it once for each entry of
+``bench.plusargs`` in ``designs/bdm_bank.json``::
+
+   signoff run signoff/bdm_bank.toml --only design,bench
+
+To run it by hand, build it from the project's root with every RTL file
+that ``designs/bdm_bank.json`` lists, both bench files, the PDK's SRAM
+models with ``FUNCTIONAL`` defined, and a model of ``sg13g2_slgcp_1`` (a
+latch that is transparent while ``CLK`` is low, and ``GCLK`` as ``CLK``
+and the latched ``GATE | SCE``), here ``slgcp_model.v``. Then start the
+binary from the project's root::
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   mkdir -p build/bench
+   verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module bdm_bank_tb \
+       tb/bdm_bank_tb.sv tb/ahb_lite_master.sv rtl/*.sv \
+       $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+       $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       slgcp_model.v --Mdir build/bench -o bench
+   build/bench/bench +test=reset_core +seed=6 +period_ns=7.27
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run, from the table below
+   * - ``+seed=N``
+     - 1
+     - seed of the gaps on ``smp_valid``, the ``llr_ready`` patterns and
+       the idle noise on the sample port
+   * - ``+period_ns=T``
+     - 7.27
+     - period of ``clk_core``; ``hclk`` is fixed at 20 ns
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - folder of the case files
+   * - ``+max_errors=N``
+     - 1
+     - errors printed before the run stops
+
+A run passes when it ends with ``BENCH PASS``. Every error prints a line
+that begins with ``ERROR`` and the simulated time, and then
+``BENCH FAIL``. Each run has a watchdog of 60 to 250 us of simulated time.
+All ten runs take under a second together on the RTL, and most of a sign-off
+bench check is the build.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 50 14
+
+   * - plusargs
+     - case
+     - what it checks
+     - review
+   * - ``+test=workload +seed=1``
+     - ``workload``
+     - Twelve 512-symbol 8PSK bursts back to back at the full input rate,
+       with ``llr_ready`` held high. Every LLR transfer and ``llr_last``.
+       ``STATUS.CH_BUSY`` must show all four channels busy once. The mean
+       interval between burst starts over starts 4 to 11 must be at most
+       520 cycles. This run also gives the activity for power.
+     - R9 (throughput)
+   * - ``+test=mixed +seed=2``
+     - ``mixed``
+     - QPSK and 8PSK bursts of 64 to 512 symbols, with 25% random gaps on
+       ``smp_valid``. Each descriptor is pushed only when the queue is
+       empty, after a random delay, so the next burst's first word waits
+       on ``smp_ready`` at every queue pointer. ``GAINS`` is written before
+       each push while earlier bursts are still in flight.
+     - S5
+   * - ``+test=short +seed=3``
+     - ``short``
+     - Sixteen 64-symbol bursts back to back. The mean interval between
+       starts 4 to 15 must be at most (3 x 64 + 112) / 4 = 76 cycles.
+     - R9
+   * - ``+test=backpressure +seed=4``
+     - ``mixed``
+     - ``llr_ready`` is held low until the first bursts fill the LLR queue
+       (see below), and the queued transfers must then leave one a
+       cycle. Random ``llr_ready`` at 75% and 30%, runs of stalls up to
+       700 cycles, ``llr_ready`` toggling every cycle and long runs of
+       high follow, so the queue passes through its fill levels. One burst
+       is aborted while the channels are held up behind the full queue.
+     - R6, R7
+   * - ``+test=ahb +seed=5``
+     - ``short``
+     - Register reset values, read masks, writes to read-only and unmapped
+       addresses, SEQ, BUSY and unselected transfers, and a read in the
+       data phase of a write to the same register, all back to back and
+       with IDLE between. Pushes with bad lengths (ERROR after the wait
+       state), a queue filled to 7 followed by two back-to-back pushes
+       (OKAY, then ERROR with nothing queued), a push to a full queue,
+       ``IRQ_STATUS`` write-1-to-clear and ``ahb_irq`` one cycle after
+       each register change. ``INTAKE_EN`` cleared, two back-to-back ``CTRL``
+       writes whose last value is 0, and ``INTAKE_EN`` set again. The
+       burst whose push was refused waits until it is pushed again.
+       ``BURST_COUNT`` and ``BURST_DONE``.
+     - R7, S1
+   * - ``+test=reset_core +seed=6``
+     - ``single``
+     - ``rst_core_n`` alone while two bursts are in flight and one
+       descriptor is queued. During the reset ``smp_ready`` and
+       ``llr_valid`` stay 0, ``STATUS`` shows ``CORE_RESET`` and an empty
+       queue, and a push, a ``CTRL`` write and a ``BIST_CTRL`` write get
+       ERROR while the other registers keep their values. The next burst's
+       first word is offered in the first cycle after the release, pushes
+       are retried from the release until one is accepted, and no burst
+       may start before it. No LLR of a discarded burst may leave, and
+       nothing is counted for them. Then a BIST run is abandoned by a core
+       reset (``BUSY`` falls without ``DONE``) and a burst runs after it.
+     - R1, S3, S5
+   * - ``+test=reset_ahb +seed=7``
+     - ``single``
+     - ``hresetn`` alone while two bursts are in flight, two descriptors
+       are queued, ``INTAKE_EN`` is 0 and ``ahb_irq`` is 1. During the
+       reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and ``ahb_irq`` 0.
+       A write and a read of ``IRQ_ENABLE`` start in the first cycle after
+       the release. The registers read their reset values, both bursts
+       finish with correct LLRs, and the queued descriptors are gone (the
+       next burst waits for a new push). Then ``hresetn`` during a BIST
+       run: the run finishes, its result is lost, and the next burst starts
+       only after it.
+     - R1, R2, S3
+   * - ``+test=bist +seed=8``
+     - ``single``
+     - ``BIST_CTRL.START`` in the middle of the second burst. ``BUSY``,
+       ``STATUS.BIST_BUSY`` and a closed intake during the run, a second
+       start while ``BUSY``, a push during the run, and then ``DONE``
+       without ``FAIL``, ``BIST_FAIL`` 0, ``BIST_DONE`` and ``ahb_irq``.
+       No burst starts while the intake is closed, every burst's LLRs are
+       correct, and traffic resumes.
+     - R4
+   * - ``+test=idle_abort +seed=9``
+     - ``short``
+     - One burst to each channel after 2,000 idle cycles from reset, with
+       all four channels seen busy. After another idle time, four bursts
+       and then twelve aborted bursts, with ``smp_last`` two words early,
+       on the first word or six words late in turn, so that each channel
+       sees each kind while it still drains. No aborted burst sends an
+       LLR. Twelve normal bursts follow at the full rate, and their mean
+       start interval after the first four must be at most 76 cycles,
+       which needs all four channels. ``ABORT_COUNT`` is 12 and
+       ``BURST_ABORT`` raises ``ahb_irq``.
+     - R8, S4
+   * - ``+test=stress +seed=10``
+     - ``stress``
+     - The model's saturation and clamp cases, with 10% gaps on
+       ``smp_valid`` and ``llr_ready`` random at 85%.
+     - 
+
+Checks in every run
+-------------------
+
+Inputs change on the falling edge of their clock, and outputs are sampled
+1 ns later, which is what the next rising edge sees. These rules hold in
+every run after reset:
+
+* Every LLR transfer matches the expected file, in the order in which the
+  bursts' first words were taken, with ``llr_last`` on the last transfer
+  of each burst and on no other. A transfer with no burst outstanding is
+  an error.
+* ``llr_valid`` and ``llr_data`` hold until the transfer is taken.
+* A burst starts only while a descriptor is queued. The bench counts the
+  pushes that got OKAY and the bursts started since the last reset of
+  either domain.
+* ``smp_ready`` stays 1 from a burst's first word until its ``smp_last``
+  word is taken, even across gaps in ``smp_valid``. While ``smp_valid``
+  is 0 the sample port carries noise and a random ``smp_last``.
+* Every AHB transfer has zero wait states, except a push to
+  ``DESC_PUSH``, which has one, and an ERROR, which takes two
+  cycles. A push with a bad length therefore ends after three cycles and
+  a refused push after two. With no transfer in the data phase the
+  response is OKAY. While the bus is idle it carries IDLE writes to
+  ``CTRL``, which must change nothing.
+* ``STATUS`` has no reserved bit set, ``QUEUE_COUNT`` is at most 8 and
+  ``QUEUE_FULL`` is set at 8 and only there.
+* At the end, ``BURST_COUNT``, ``ABORT_COUNT`` and ``STATUS`` match the
+  bursts sent.
+
+Bounds that the bench derives
+-----------------------------
+
+Some checks need a bound that the interface implies but does not state:
+
+* A burst of L symbols that starts at cycle s has all its L/2 transfers in
+  the LLR queue by s + 3L + 112 + L cycles (the channel's turnaround plus
+  one transfer every two cycles). The backpressure run adds 128 cycles for
+  the merge and the queue. It holds ``llr_ready`` low until that time has
+  passed for enough bursts to fill the queue's 512 words, and then
+  requires 512 transfers in 512 cycles.
+* March C- makes 10 accesses to each of 256 addresses, so a BIST run lasts
+  at least 2,560 cycles. No burst may start sooner than that after the
+  run could have begun.
+* After ``INTAKE_EN`` is set, the first burst must start within 12
+  ``hclk`` cycles and 64 ``clk_core`` cycles.
+* A burst that ended within 20 ``hclk`` cycles of ``hresetn`` may or may
+  not be counted in ``BURST_COUNT``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run
+     - meaning
+   * - ``FIGURE burst_interval_cycles N``
+     - ``workload``
+     - mean number of ``clk_core`` cycles between accepted burst starts
+       over starts 4 to 11, rounded up; the sign-off goal is at most 520
+   * - ``FIGURE cycles N``
+     - every run
+     - ``clk_core`` cycles from time 0 to the end of the run
+
+Progress lines give the simulated time in microseconds, each burst's start
+and completion, and each phase of a run. The short run also prints its
+mean interval.
+
+What it does not check
+----------------------
+
+* Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, and
+  ``scan_out`` is not judged.
+* A BIST failure. No fault can be placed in an SRAM from the ports, so
+  ``FAIL`` and the bits of ``BIST_FAIL`` are only seen at 0. The guard
+  cycles around ``A_BIST_EN`` and the single access a cycle at the LLR
+  queue SRAMs are checked by assertions in the RTL, not by the bench.
+* That a ``BIST_CTRL`` start while ``BUSY`` is ignored. The write is made,
+  but a restart could not be told apart at the ports.
+* A write of 1 to an ``IRQ_STATUS`` bit in the cycle of its event, a
+  counter read while it counts, and counter wrap.
+* The LLR queue's fill level, which the ports do not show. The
+  backpressure run only makes every level likely.
+* ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot``, which are held at word,
+  single and 0b0011. ``hresetn`` is only asserted with the bus idle, and
+  both resets together only at the start.
+* The 12-cycle limit of a ``CTRL`` write on its own, other than through
+  the intake bound above.
