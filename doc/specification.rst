@@ -74,13 +74,17 @@ requires, so the ``hclk`` domain uses it directly and its release is timed
 by an input delay on ``hclk``. A synchronizer would lose the first transfer
 after the release.
 
-``rst_core_n`` passes a two-stage synchronizer at the top. The synchronized
-reset passes two more registers in the west column, with no reset of their
-own, and drives the four partitions' ``rst_core_n`` pins, which time it as a
-synchronous input. Each partition registers it again before use. The
-partitions therefore enter reset three cycles after the top, which lets
-the top end a BIST run's SRAM enables before the channels' BIST pipeline
-is cut short.
+``rst_core_n`` passes a two-stage synchronizer in each column of the top,
+west and east. Only the registers behind ``smp_ready`` and ``llr_valid``
+take the synchronizer's output directly, so that those ports close as soon
+as the reset is asserted. Every other register of the top takes its reset
+through one plain register of its column, which keeps each recovery path
+local on the 3.7 mm die and adds one cycle of reset latency. The west
+column's register also feeds two more registers, with no reset of their
+own, which drive the four partitions' ``rst_core_n`` pins. The partitions
+time that pin as a synchronous input and register it again before use.
+They therefore enter reset after the top, which lets the top end a BIST
+run's SRAM enables before the channels' BIST pipeline is cut short.
 
 Each domain's reset is also synchronized into the other domain by a
 two-stage synchronizer. In the running domain, the crossing logic (the
@@ -92,9 +96,10 @@ clear arrives first and the running domain never samples logic that the
 other reset clears asynchronously. Either reset therefore empties the
 descriptor queue.
 
-With ``test_mode`` at 1, a mux after each reset synchronizer, after the
-top's reset pipeline register ahead of each partition pin, and after each
-partition's own reset register selects the raw reset pin. The tester holds
+With ``test_mode`` at 1, a mux after each reset synchronizer, after each
+column reset register, after the top's reset pipeline ahead of the
+partition pins, and after each partition's own reset register selects the
+raw reset pin. The tester holds
 that pin inactive, so shifting never resets a chain.
 
 What each reset alone does at the ports is given in :doc:`interface`.

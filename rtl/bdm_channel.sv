@@ -560,17 +560,17 @@ module bdm_channel #(
   assign bist_fail = bist_fail_q;
 
   // Check one access per SRAM and cycle
-  sample0_single : assert property (@(posedge clk_core) disable iff (!rst_n)
+  sample0_single : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(sample0_write && sample0_read));
-  sample1_single : assert property (@(posedge clk_core) disable iff (!rst_n)
+  sample1_single : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(sample1_write && sample1_read));
-  soft0_single : assert property (@(posedge clk_core) disable iff (!rst_n)
+  soft0_single : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(pass_soft0_write && pass_soft0_read) && !(drain_soft0_read && (pass_soft0_write || pass_soft0_read)));
-  soft1_single : assert property (@(posedge clk_core) disable iff (!rst_n)
+  soft1_single : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(pass_soft1_write && pass_soft1_read) && !(drain_soft1_read && (pass_soft1_write || pass_soft1_read)));
 
   // Check that the functional ports idle while BIST owns the SRAMs
-  functional_idle_in_bist : assert property (@(posedge clk_core) disable iff (!rst_n)
+  functional_idle_in_bist : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     !(bist_en_q || sram_bist_en) || !(sample0_write || sample0_read || sample1_write || sample1_read || soft0_men || soft1_men));
 
 endmodule

@@ -195,8 +195,8 @@ module demod_datapath #(
     end
   end
 
-  start_before_issue: assert property (@(posedge clk) disable iff (!rst_n) !(pass_start && sym_valid));
-  start_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !(pass_start && in_flight));
-  read_apart_from_write: assert property (@(posedge clk) disable iff (!rst_n) !(soft_rd_valid && res_valid && (soft_rd_dir == res_dir)));
+  start_before_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_start && sym_valid));
+  start_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_start && in_flight));
+  read_apart_from_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(soft_rd_valid && res_valid && (soft_rd_dir == res_dir)));
 
 endmodule
