@@ -38,11 +38,10 @@ Cell and net delays are derated by 5% in both directions (0.95 early,
 1.05 late), on clock and data paths alike.
 
 Every input, clocks included, is driven by ``sg13g2_buf_2``. Every output
-drives 10 fF, and the top's LLR outputs drive 20 fF. When you write the
-partition's timing views, set ``drivers`` to 0 (as a Tcl variable, or
-``SDC_DRIVERS=0`` in the environment). The file then leaves out the
-drivers, because a driver on ``clk_core`` would be counted into every arc
-of the view.
+drives 10 fF, and the top's LLR outputs drive 20 fF. The partition's timing
+views are written from a copy of the constraints without the drivers,
+because a driver on ``clk_core`` would be counted into every arc of the
+view.
 
 Modes
 -----
@@ -99,11 +98,11 @@ clock tree is built this is the clock alone. Every minimum delay is 0.
      - 10 ns
    * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - ``clk_core``
-     - 0
+     - 1 ns
      - 10 ns
    * - ``scan_in[10]``, ``scan_out[10]``
      - ``hclk``
-     - 0
+     - 1 ns
      - 10 ns
    * - ``rst_core_n``
      - ``clk_core``
@@ -111,9 +110,14 @@ clock tree is built this is the clock alone. Every minimum delay is 0.
      - 10 ns
 
 Scan chains 0 to 9 shift on ``clk_core`` and chain 10 is the top's own
-``hclk`` chain. The scan ports carry nothing in mode ``func``. Their budget
-there is zero, which leaves the whole period to the wires between the
-partitions' scan pins and the south edge, so they cost no repair.
+``hclk`` chain. The scan ports carry nothing in mode ``func``, but the
+sign-off command wants a budget above zero on every timed port. They get
+1 ns, which leaves nearly the whole period to the wires between the
+partitions' scan pins and the south edge, so they cost no repair. The
+locked limits give no budget for ``hresetn``, the scan ports and the
+drivers of the clocks, ``rst_core_n``, ``scan_en`` and ``test_mode`` in
+mode ``func``, so ``signoff/bdm_bank.toml`` must state the values of this
+table for them.
 
 Partition budgets
 -----------------
@@ -125,9 +129,10 @@ included. In mode ``shift`` every port has 10 ns.
 The budgets follow from the longest wire that the top has to drive between
 a partition pin and one of its own registers. That is the LLR bus of
 ``u_ch3``, which leaves the partition at the southeast corner, runs south
-in the east channel past the keep-out (927 um) and turns east into the
-east column, where ``llr_merge`` captures it. Allowing for the route
-around the SRAM strip, the plan takes this run as 1.5 mm.
+in the east channel to the foot of the keep-out and turns east into the
+east column, where ``llr_merge`` captures it. In the floorplan of
+``flow/bdm_bank`` this is about 1 mm, and with detours around the SRAMs
+the budgets allow for 1.5 mm.
 
 A 1.5 mm wire with the flow's wire values (``setRC.tcl``) and the 5% late
 derate was timed at the slow corner with a buffer every 500 um. It took

@@ -32,3 +32,23 @@ lef = "build/bdm_channel/views/bdm_channel.lef"
 gds = "build/bdm_channel/final/bdm_channel.gds"
 lib = { slow = "build/bdm_channel/views/bdm_channel_slow.lib", typical = "build/bdm_channel/views/bdm_channel_typ.lib", fast = "build/bdm_channel/views/bdm_channel_fast.lib" }
 report = "build/signoff/bdm_channel/report.json"
+
+# AHB reset, timed on hclk as the AHB system releases it
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+
+# Scan ports in mission mode, where scan_en holds them off every path
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"

@@ -1,0 +1,94 @@
+# Lautoka-BDM build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVELS := bdm_channel bdm_bank
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+THREADS := 4
+SIGNOFF := signoff
+CI_CHECKS := lock,design,bench,mutants
+
+include tools/tools.mk
+
+.PHONY: all synth place eqcheck early test ci signoff clean
+
+all: synth
+
+# Targets of one level
+define level_rules
+.PHONY: synth-$(1) place-$(1) final-$(1) eqcheck-$(1) eqcheck-synth-$(1) early-$(1) bench-$(1) sim-$(1) signoff-$(1)
+
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/synth/$(1).v: designs/$(1).json $$(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl
+	$$(call synthesize,$(1))
+
+place-$(1): build/$(1)/place/$(1).def
+
+build/$(1)/place/$(1).def: build/$(1)/synth/$(1).v constraints/$(1).sdc $$(wildcard flow/$(1)/*.mk flow/scripts/*.tcl)
+	$$(call global_place,$(1))
+	$$(call export_placed,$(1))
+
+eqcheck-synth-$(1): build/$(1)/synth/$(1).v
+	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/eqcheck/synth,constants: {test_mode: 0})
+
+eqcheck-$(1): build/$(1)/place/$(1).def
+	$$(call equivalence,$(1),build/$(1)/place/$(1).v,build/$(1)/eqcheck/place,constants: {scan_en: 0$$(comma) test_mode: 0})
+
+final-$(1): build/$(1)/final/$(1).def
+
+build/$(1)/final/$(1).def: build/$(1)/synth/$(1).v constraints/$(1).sdc $$(wildcard flow/$(1)/*.mk flow/scripts/*.tcl)
+	$$(call finish,$(1))
+
+bench-$(1):
+	mkdir -p build
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(CI_CHECKS)
+
+sim-$(1):
+	$$(call simulate,$(1))
+
+signoff-$(1): final-$(1)
+	$$(SIGNOFF) run signoff/$(1).toml
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Early sign-off: the placed partition and the synthesized top
+early-bdm_channel: build/bdm_channel/place/bdm_channel.def
+	$(SIGNOFF) run signoff/bdm_channel.toml --early build/bdm_channel/place/bdm_channel.def
+
+early-bdm_bank: build/bdm_bank/synth/bdm_bank.v
+	$(SIGNOFF) run signoff/bdm_bank.toml --early build/bdm_bank/synth/bdm_bank.v
+
+# Floorplan and scan targets of the placed partition
+.PHONY: floorplan-check-bdm_channel
+floorplan-check-bdm_channel: build/bdm_channel/place/bdm_channel.def
+	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
+	python3 scripts/check_floorplan.py bdm_channel build/bdm_channel/place/bdm_channel.def flow/bdm_channel/config.mk
+
+# Stages over all levels
+synth: $(LEVELS:%=synth-%)
+place: place-bdm_channel
+eqcheck: eqcheck-bdm_channel
+early: early-bdm_channel early-bdm_bank
+
+# Checks of every landing
+test: bench-bdm_channel bench-bdm_bank place-bdm_channel eqcheck-bdm_channel early-bdm_channel early-bdm_bank floorplan-check-bdm_channel
+ci: test
+
+# Partition views for the top
+.PHONY: views-bdm_channel
+views-bdm_channel: build/bdm_channel/views/bdm_channel.lef
+
+build/bdm_channel/views/bdm_channel.lef: build/bdm_channel/final/bdm_channel.def
+	$(call write_views,bdm_channel)
+
+# Sign-off of every level, partition first
+build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/bdm_channel.lef
+signoff-bdm_bank: signoff-bdm_channel
+signoff: signoff-bdm_channel signoff-bdm_bank
+
+clean:
+	rm -rf build/bdm_channel build/bdm_bank build/signoff
