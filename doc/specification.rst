@@ -630,3 +630,45 @@ that passes between two TopMetal2 straps through a partition's TopMetal1
 straps, so a flat IR and EM run of the top with all four partition grids,
 fed only at the ten supply pins, must also hold every segment to 42% of its
 limit and the total drop to 1.6%.
+
+Size and interpolator length
+----------------------------
+
+The plan estimated 17,000 cells for a partition and 12,000 for the top's
+own logic. The first synthesis of the partition with 6 taps gave 35,339
+cells (460,825 um2 of cells), of which the datapath alone took about
+26,000, so ``INTERP_TAPS`` is set to 4, the smallest length that the
+requirements accept. The counts below come from ``make synth-bdm_channel``
+and ``make synth-bdm_bank`` on the current RTL at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cells without buffers and ties
+     - registers
+     - cell area (um2)
+   * - ``bdm_channel``, 4 taps
+     - 29,022
+     - 28,342
+     - 3,005
+     - 391,694
+   * - ``bdm_bank``, own logic
+     - 6,472
+     - 6,012
+     - 1,745
+     - 126,570
+
+The partition is still 1.7 times the planned count with the parameter at
+its lowest, so the bank places about 122,500 cells against the 80,000 of
+the estimate. No function was cut to reach the estimate. Both levels stay
+within the locked cell ceilings (34,000 and 24,000). The 4-tap
+interpolator costs accuracy: the model run in :doc:`model` shows two
+pass-2 symbol errors at 8PSK 20 dB in 24,576 symbols, where 6 taps gave
+none.
+
+The partition outline follows from the cell area as
+``(1.15 x cell area + SRAM area) / 0.52``, where 1.15 allows for the clock
+tree, repair and hold cells and 52% is the routed utilization. The
+derived outline and the die are given in :doc:`floorplan`.
