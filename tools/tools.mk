@@ -20,11 +20,15 @@ define synthesize
 	grep -h 'FLOW-040' build/$(1)/synth/synth.log
 endef
 
-# Layout flow through global placement: LEVEL
+# Layout flow through placement: LEVEL
+# CI stops the partition at global placement. The top goes on through detailed placement,
+# because global placement can leave cells inside the keep-out and the channel blockages.
 # The netlist and constraints are copied in as the flow's synthesis results, and -o keeps the
 # flow from building them again with its own synthesis. Because -o also hides a newer netlist
 # from the flow, every run starts from an empty results folder.
 flow_results = $(CURDIR)/build/$(1)/flow/results
+placed_stage = $(if $(filter bdm_bank,$(1)),3_place,3_3_place_gp)
+placed_libs = $(call slow_libs,$(1)) $(if $(filter bdm_bank,$(1)),$(CURDIR)/build/bdm_channel/views/bdm_channel_slow.lib,)
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1)/flow \
@@ -43,14 +47,19 @@ define global_place
 	mkdir -p $(call flow_results,$(1))
 	cp build/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
 	cp constraints/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc
-	$(call flow_make,$(1)) $(call flow_results,$(1))/3_3_place_gp.odb
+	$(call flow_make,$(1)) $(call flow_results,$(1))/$(call placed_stage,$(1)).odb
+endef
+
+# Detailed placement after global placement, in the same results folder: LEVEL
+define detail_place
+	$(call flow_make,$(1)) $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_place.sdc
 endef
 
 # Placed design: DEF, netlist and the checks that CI holds it to: LEVEL
 define export_placed
 	mkdir -p build/$(1)/place
-	LEVEL=$(1) ODB=$(call flow_results,$(1))/3_3_place_gp.odb OUT_DIR=build/$(1)/place \
-	  SLOW_LIBS="$(call slow_libs,$(1))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	LEVEL=$(1) ODB=$(call flow_results,$(1))/$(call placed_stage,$(1)).odb OUT_DIR=build/$(1)/place \
+	  SLOW_LIBS="$(call placed_libs,$(1))" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  $(PNR_TOOL) -exit tools/placed.tcl 2>&1 | tee build/$(1)/place/checks.log
 	if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/place/checks.log build/$(1)/flow/logs/1_synth.log; then \
 	  echo "placed $(1): FAIL constraints above match nothing"; exit 1; fi
@@ -106,19 +115,32 @@ define finish
 	cp $(call flow_results,$(1))/6_final.def build/$(1)/final/$(1).def
 endef
 
-# Partition views, one corner a session: LEVEL
+# Partition views, one corner a session: LEVEL, FOLDER, STAGE
 # Each view is written in a session of its own, because with several corners loaded every view
 # takes the slow clock-to-output. The drivers are left out of the constraints, because a
-# driver on the clock port would be counted into every arc.
+# driver on the clock port would be counted into every arc. STAGE names the database in FOLDER,
+# 6_final for the routed partition or 3_place for the placed one.
 define write_views
 	rm -rf build/$(1)/views
 	mkdir -p build/$(1)/views/work
-	cp build/$(1)/final/6_final.odb build/$(1)/views/work/
-	if [ -f build/$(1)/final/6_final.spef ]; then cp build/$(1)/final/6_final.spef build/$(1)/views/work/; fi
-	grep -v '^set_driving_cell' build/$(1)/final/6_final.sdc > build/$(1)/views/work/6_final.sdc
+	cp $(2)/$(3).odb build/$(1)/views/work/
+	if [ -f $(2)/$(3).spef ]; then cp $(2)/$(3).spef build/$(1)/views/work/; fi
+	grep -v '^set_driving_cell' $(2)/$(3).sdc > build/$(1)/views/work/$(3).sdc
 	for corner in fast typ slow; do \
-	  $(call flow_make,$(1)) RESULTS_DIR=$(CURDIR)/build/$(1)/views/work CORNERS=$$corner do-generate_abstract; \
+	  $(call flow_make,$(1)) RESULTS_DIR=$(CURDIR)/build/$(1)/views/work CORNERS=$$corner ABSTRACT_SOURCE=$(3) \
+	    do-generate_abstract; \
 	done
 	cp build/$(1)/views/work/$(1)_fast.lib build/$(1)/views/work/$(1)_typ.lib build/$(1)/views/work/$(1)_slow.lib build/$(1)/views/
 	cp build/$(1)/views/work/$(1).lef build/$(1)/views/
+endef
+
+# Unknown-output check after reset in the four-state simulator: LEVEL
+define xcheck
+	mkdir -p build/$(1)/xcheck
+	python3 tools/bench_runs.py designs/$(1).json build/$(1)/xcheck
+	grep -v '^tb/' build/$(1)/xcheck/files.f > build/$(1)/xcheck/xcheck.f
+	echo tb/xcheck_tb.sv >> build/$(1)/xcheck/xcheck.f
+	$(SIM_TOOL) sim -f build/$(1)/xcheck/xcheck.f --top xcheck_tb --seed 1 > build/$(1)/xcheck/xcheck.log 2>&1 || { grep -v warning build/$(1)/xcheck/xcheck.log | tail -20; exit 1; }
+	grep -v warning build/$(1)/xcheck/xcheck.log | tail -3
+	grep -q '^XCHECK PASS' build/$(1)/xcheck/xcheck.log
 endef
