@@ -62,11 +62,20 @@ early-bdm_channel: build/bdm_channel/place/bdm_channel.def
 early-bdm_bank: build/bdm_bank/synth/bdm_bank.v
 	$(SIGNOFF) run signoff/bdm_bank.toml --early build/bdm_bank/synth/bdm_bank.v
 
-# Floorplan and scan targets of the placed partition
-.PHONY: floorplan-check-bdm_channel
+# Floorplan and scan targets of the placed levels
+.PHONY: floorplan-check-bdm_channel floorplan-check-bdm_bank
 floorplan-check-bdm_channel: build/bdm_channel/place/bdm_channel.def
 	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
 	python3 scripts/check_floorplan.py bdm_channel build/bdm_channel/place/bdm_channel.def flow/bdm_channel/config.mk
+
+floorplan-check-bdm_bank: build/bdm_bank/place/bdm_bank.def
+	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
+	python3 scripts/check_floorplan.py bdm_bank build/bdm_bank/place/bdm_bank.def flow/bdm_bank/config.mk
+
+# Unknown control outputs after reset, in the four-state simulator
+.PHONY: xcheck-bdm_bank
+xcheck-bdm_bank:
+	$(call xcheck,bdm_bank)
 
 # Stages over all levels
 synth: $(LEVELS:%=synth-%)
@@ -75,18 +84,29 @@ eqcheck: eqcheck-bdm_channel
 early: early-bdm_channel early-bdm_bank
 
 # Checks of every landing
-test: bench-bdm_channel bench-bdm_bank place-bdm_channel eqcheck-bdm_channel early-bdm_channel early-bdm_bank floorplan-check-bdm_channel
+test: xcheck-bdm_bank bench-bdm_channel bench-bdm_bank place-bdm_channel eqcheck-bdm_channel early-bdm_channel early-bdm_bank floorplan-check-bdm_channel
 ci: test
 
 # Partition views for the top
-.PHONY: views-bdm_channel
-views-bdm_channel: build/bdm_channel/views/bdm_channel.lef
+# Both kinds of views are written to build/bdm_channel/views, and the database copied into its
+# work folder tells which kind is there: 6_final.odb from the routed partition, 3_place.odb from
+# the placed one. The top is placed on the placed partition and routed on the routed one.
+.PHONY: views-bdm_channel views-placed-bdm_channel
+views-bdm_channel: build/bdm_channel/views/work/6_final.odb
 
-build/bdm_channel/views/bdm_channel.lef: build/bdm_channel/final/bdm_channel.def
-	$(call write_views,bdm_channel)
+build/bdm_channel/views/work/6_final.odb: build/bdm_channel/final/bdm_channel.def
+	$(call write_views,bdm_channel,build/bdm_channel/final,6_final)
+
+views-placed-bdm_channel: build/bdm_channel/views/work/3_place.odb
+
+build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.def
+	$(call detail_place,bdm_channel)
+	$(call write_views,bdm_channel,$(call flow_results,bdm_channel),3_place)
+
+build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
 # Sign-off of every level, partition first
-build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/bdm_channel.lef
+build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/work/6_final.odb
 signoff-bdm_bank: signoff-bdm_channel
 signoff: signoff-bdm_channel signoff-bdm_bank
 
