@@ -438,6 +438,7 @@ module bdm_channel #(
 
   sram_256x48 u_sample0 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (sample0_write | sample0_read),
     .wen       (sample0_write),
     .ren       (sample0_read),
@@ -454,6 +455,7 @@ module bdm_channel #(
 
   sram_256x48 u_sample1 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (sample1_write | sample1_read),
     .wen       (sample1_write),
     .ren       (sample1_read),
@@ -470,6 +472,7 @@ module bdm_channel #(
 
   sram_256x16 u_soft0 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (soft0_men),
     .wen       (pass_soft0_write),
     .ren       (soft0_ren),
@@ -486,6 +489,7 @@ module bdm_channel #(
 
   sram_256x16 u_soft1 (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .men       (soft1_men),
     .wen       (pass_soft1_write),
     .ren       (soft1_ren),

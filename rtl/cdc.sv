@@ -77,13 +77,20 @@ module cdc (
   // Register each column's reset
   // Every other register of a column takes the synchronized reset through one
   // more register, which keeps the large reset trees off the synchronizers.
-  // These units enter and leave reset one cycle after the synchronizers.
+  // The register is cleared by rst_core_n itself, so these units enter reset
+  // with the synchronizers and leave it one cycle after them. Its release
+  // is safe because its input is still low when rst_core_n rises.
   logic west_rst_q;
   logic east_rst_q;
 
-  always_ff @(posedge clk_core) begin
-    west_rst_q <= west_rst_sync_n;
-    east_rst_q <= east_rst_sync_n;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      west_rst_q <= 1'b0;
+      east_rst_q <= 1'b0;
+    end else begin
+      west_rst_q <= west_rst_sync_n;
+      east_rst_q <= east_rst_sync_n;
+    end
   end
 
   assign west_rst_n = test_mode ? rst_core_n : west_rst_q;

@@ -100,6 +100,7 @@ module llr_queue (
 
   sram_256x32 u_sram0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (read0 || write0),
     .wen       (write0),
     .ren       (read0),
@@ -116,6 +117,7 @@ module llr_queue (
 
   sram_256x32 u_sram1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (read1 || write1),
     .wen       (write1),
     .ren       (read1),

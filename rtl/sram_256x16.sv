@@ -2,6 +2,7 @@
 
 module sram_256x16 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -36,11 +37,12 @@ module sram_256x16 (
     .A_BIST_BM   ({16{1'b1}})
   );
 
-  // Check the guard cycles around a BIST switch. Case equality lets the
-  // unknown values before reset pass, because the wrapper has no reset.
-  bist_guard : assert property (@(posedge clk)
+  // Check the guard cycles around a BIST switch
+  // The reset input serves the checks alone. Until the reset has acted, the
+  // BIST registers can hold any value, and case equality lets unknown ones pass.
+  bist_guard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (bist_en === $past(bist_en)) || (men !== 1'b1 && bist_men !== 1'b1 && $past(men) !== 1'b1 && $past(bist_men) !== 1'b1));
-  bist_guard_after : assert property (@(posedge clk)
+  bist_guard_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($past(bist_en) === $past(bist_en, 2)) || (men !== 1'b1 && bist_men !== 1'b1));
 
 endmodule

@@ -283,7 +283,13 @@ module bdm_bank_tb;
   longint core_cycle = 0;
   longint start_cycle [MAX_PLAN];
   realtime start_time [MAX_PLAN];
+  bit start_checked [MAX_PLAN];
+  int start_length [MAX_PLAN];
+  realtime load_end_time [MAX_PLAN];
   int start_count = 0;
+  int live_first = 0;
+  int core_resets = 0;
+  realtime ahb_release_time = 0;
   realtime done_time [MAX_PLAN];
   int done_count = 0;
   int transfer_count = 0;
@@ -294,10 +300,12 @@ module bdm_bank_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_RUNS = 3;
   localparam int READY_TOGGLE = 4;
+  localparam int READY_PERIODIC = 5;
 
   int gap_percent = 0;
   int llr_mode = READY_ALWAYS;
   int llr_duty = 100;
+  int llr_period = 1;
   int llr_high_max = 1;
   int llr_low_max = 1;
   int llr_run_left = 0;
@@ -333,6 +341,9 @@ module bdm_bank_tb;
       starts_since_reset++;
       start_cycle[start_count] = core_cycle;
       start_time[start_count] = $realtime;
+      start_checked[start_count] = plan_check[plan_pos];
+      start_length[start_count] = burst_length[burst];
+      load_end_time[start_count] = 0;
       start_count++;
       in_burst = 1'b1;
       if (plan_check[plan_pos]) begin
@@ -347,6 +358,7 @@ module bdm_bank_tb;
     end
     word_pos++;
     if (smp_last) begin
+      load_end_time[start_count - 1] = $realtime;
       in_burst = 1'b0;
       word_pos = 0;
       plan_pos++;
@@ -404,6 +416,7 @@ module bdm_bank_tb;
       READY_STALL: llr_ready = 1'b0;
       READY_RANDOM: llr_ready = random_below(STREAM_SINK, 100) < llr_duty;
       READY_TOGGLE: llr_ready = ~llr_ready;
+      READY_PERIODIC: llr_ready = (core_cycle % llr_period == 0);
       default: begin
         if (llr_run_left <= 0) begin
           llr_ready = ~llr_ready;
@@ -431,6 +444,8 @@ module bdm_bank_tb;
     if (!rst_core_n && !core_in_reset) begin
       // Discard the burst in progress and everything outstanding
       core_in_reset = 1'b1;
+      core_resets++;
+      live_first = start_count;
       plan_pos = plan_count;
       word_pos = 0;
       in_burst = 1'b0;
@@ -482,6 +497,9 @@ module bdm_bank_tb;
       llr_last_seen = llr_last;
     end
   end
+
+  always @(posedge hresetn)
+    ahb_release_time = $realtime;
 
   // Waits
   task automatic core_wait(input int cycles);
@@ -599,8 +617,29 @@ module bdm_bank_tb;
     batch_finish();
   endtask
 
+  // A channel holds a burst from its first word until at least 2L cycles
+  // after its last word, the two passes of L symbols. The margin covers the
+  // steering and the status crossing.
+  localparam real HOLD_MARGIN_NS = 300.0;
+
+  function automatic bit burst_held(input realtime read_start, input realtime read_end);
+    if (!core_checks || core_in_reset || read_start < ahb_release_time + HOLD_MARGIN_NS)
+      return 1'b0;
+    for (int i = live_first; i < start_count; i++)
+      if (start_checked[i] && start_time[i] + HOLD_MARGIN_NS <= read_start &&
+          (load_end_time[i] == 0 || load_end_time[i] + 2 * start_length[i] * core_period_ns >= read_end))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic read_status(output logic [31:0] status);
+    realtime issued;
+    int resets_before;
+    issued = $realtime;
+    resets_before = core_resets;
     reg_read(ADDR_STATUS, status);
+    if (status[5:2] == 4'h0 && core_resets == resets_before && burst_held(issued, $realtime))
+      error($sformatf("STATUS %08h shows no busy channel while a burst is held", status));
     if ((status & ~STATUS_USED) != 0)
       error($sformatf("STATUS %08h has reserved bits set", status));
     if (status[11:8] > 8)
@@ -683,7 +722,11 @@ module bdm_bank_tb;
   endtask
 
   // Resets
+  // Assert the core reset with an edge, so that asynchronous clears act
+  // before the first clock edge from any start state
   task automatic startup();
+    rst_core_n = 1'b1;
+    #1;
     rst_core_n = 1'b0;
     ahb.idle(6);
     ahb.release_reset();
@@ -797,12 +840,37 @@ module bdm_bank_tb;
 
   bit feeding = 1'b0;
 
+  // A burst starting at s is drained by s + 3L + 112 + L; allow 128 cycles for merge and queue.
+  function automatic realtime queued_by(input int first_start, input int last_start);
+    realtime deadline;
+    realtime candidate;
+    deadline = 0;
+    for (int i = first_start; i <= last_start; i++) begin
+      candidate = start_time[i] + (4 * start_length[i] + 112 + 128) * core_period_ns;
+      if (candidate > deadline)
+        deadline = candidate;
+    end
+    return deadline;
+  endfunction
+
+  task automatic feed_in_background(input int first, input int last);
+    feeding = 1'b1;
+    fork
+      begin
+        feed_and_wait(first, last);
+        feeding = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic test_backpressure();
     int queued;
     int last_needed;
     realtime deadline;
-    realtime candidate;
     int target;
+    int first_plan;
+    int first_start;
+    int fill_count;
 
     load_case("mixed");
     startup();
@@ -828,22 +896,9 @@ module bdm_bank_tb;
       if (burst == last_needed + 1)
         plan_add(0, burst_length[0] - 24, 1'b0);
     end
-    feeding = 1'b1;
-    fork
-      begin
-        feed_and_wait(0, plan_count - 1);
-        feeding = 1'b0;
-      end
-    join_none
+    feed_in_background(0, plan_count - 1);
     wait (start_count > last_needed);
-
-    // A burst starting at s is drained by s + 3L + 112 + L; allow 128 cycles for merge and queue.
-    deadline = 0;
-    for (int burst = 0; burst <= last_needed; burst++) begin
-      candidate = start_time[burst] + (4 * burst_length[burst] + 112 + 128) * core_period_ns;
-      if (candidate > deadline)
-        deadline = candidate;
-    end
+    deadline = queued_by(0, last_needed);
     if (deadline > $realtime)
       #(deadline - $realtime);
     @(posedge clk_core);
@@ -881,7 +936,41 @@ module bdm_bank_tb;
     note($sformatf("all %0d transfers checked", transfer_count));
     llr_mode = READY_ALWAYS;
     wait (!feeding);
-    final_counters(burst_total, 1);
+
+    // Queue bursts with an odd number of transfers behind a full LLR queue.
+    // The middle transfer of such a burst pairs symbol c = -1 with c = 0, one
+    // from each half of the burst. Taking a transfer every fifth cycle stops
+    // a draining channel between the two symbols of some transfers, and
+    // that stop must land on the middle one too.
+    note("bursts with an odd number of transfers behind a full LLR queue");
+    llr_mode = READY_STALL;
+    first_plan = plan_count;
+    first_start = start_count;
+    queued = 0;
+    for (int burst = 0; burst < burst_total && queued < 512; burst++) begin
+      if (burst_length[burst] % 4 == 0) begin
+        plan_add(burst);
+        queued += burst_length[burst] / 2;
+      end
+    end
+    fill_count = plan_count - first_plan;
+    for (int burst = 0; burst < burst_total; burst++)
+      if (burst_length[burst] % 4 == 2)
+        plan_add(burst);
+    feed_in_background(first_plan, plan_count - 1);
+    wait (start_count >= first_start + fill_count);
+    deadline = queued_by(first_start, first_start + fill_count - 1);
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+    @(posedge clk_core);
+    note($sformatf("llr_ready every fifth cycle for %0d bursts", plan_count - first_plan - fill_count));
+    llr_mode = READY_PERIODIC;
+    llr_period = 5;
+    while (!all_done())
+      @(posedge clk_core);
+    llr_mode = READY_ALWAYS;
+    wait (!feeding);
+    final_counters(burst_total + plan_count - first_plan, 1);
   endtask
 
   task automatic test_ahb();
