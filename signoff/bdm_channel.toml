@@ -45,3 +45,10 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 against = "mean"
+
+# Scan chains are stitched in layout, after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement"
