@@ -200,7 +200,8 @@ ignored, both with OKAY.
      - read
      - 
      - bit 0 ``CORE_RESET`` (the core domain is in reset), bit 1
-       ``INTAKE_OPEN``, bits 5:2 ``CH_BUSY``, bit 6 ``BIST_BUSY``, bits
+       ``INTAKE_OPEN``, bits 5:2 ``CH_BUSY`` (channel k holds a burst in
+       any stage or has LLR transfers waiting), bit 6 ``BIST_BUSY``, bits
        11:8 ``QUEUE_COUNT`` (descriptors pushed and not yet taken), bit 12
        ``QUEUE_FULL``
    * - 0x00C

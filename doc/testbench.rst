@@ -64,8 +64,8 @@ binary from the project's root::
 A run passes when it ends with ``BENCH PASS``. Every error prints a line
 that begins with ``ERROR`` and the simulated time, and then
 ``BENCH FAIL``. Each run has a watchdog of 60 to 250 us of simulated time.
-All ten runs take under a second together on the RTL, and most of a sign-off
-bench check is the build.
+All ten runs take about two seconds together on the RTL, and most of a
+sign-off bench check is the build.
 
 Runs
 ----
@@ -107,6 +107,10 @@ Runs
        700 cycles, ``llr_ready`` toggling every cycle and long runs of
        high follow, so the queue passes through its fill levels. One burst
        is aborted while the channels are held up behind the full queue.
+       Last, the bursts whose length is not a multiple of 4 run again behind
+       a full queue while ``llr_ready`` is 1 in every fifth cycle, so that
+       a draining channel stops between the two symbols of a transfer,
+       the middle one included.
      - R6, R7
    * - ``+test=ahb +seed=5``
      - ``short``
@@ -200,6 +204,8 @@ every run after reset:
   ``CTRL``, which must change nothing.
 * ``STATUS`` has no reserved bit set, ``QUEUE_COUNT`` is at most 8 and
   ``QUEUE_FULL`` is set at 8 and only there.
+* ``STATUS.CH_BUSY`` is not 0 while a channel must hold a burst (see
+  below).
 * At the end, ``BURST_COUNT``, ``ABORT_COUNT`` and ``STATUS`` match the
   bursts sent.
 
@@ -221,6 +227,11 @@ Some checks need a bound that the interface implies but does not state:
   ``hclk`` cycles and 64 ``clk_core`` cycles.
 * A burst that ended within 20 ``hclk`` cycles of ``hresetn`` may or may
   not be counted in ``BURST_COUNT``.
+* A channel holds a burst from its first word until at least 2L cycles
+  after its last word, because each pass takes L cycles of symbols. A
+  ``STATUS`` read that starts 300 ns after a burst's first word (and after
+  the release of ``hresetn``) and ends within that time must show a busy
+  channel. The 300 ns cover the steering and the status crossing.
 
 Figures
 -------
@@ -263,3 +274,108 @@ What it does not check
   both resets together only at the start.
 * The 12-cycle limit of a ``CTRL`` write on its own, other than through
   the intake bound above.
+
+Mutants
+-------
+
+The sign-off mutant check passes its bars at both levels. The table lists
+the mutants that it left alive, with the test that catches each one now or
+the reason why none can. The numbers are those of the check's draw at each
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - survivor
+     - where
+     - at the ports
+     - test or reason
+   * - channel 9
+     - ``loop_filter.sv``, ``integ`` also written in the cycle after
+       ``pass_start``
+     - no
+     - ``pass_start`` clears every phase error register, so the extra write
+       stores ``integ`` plus zero, its own value.
+   * - channel 13
+     - ``clock_gate.sv``, clock of the channel's BIST collar stuck
+     - no
+     - The collar stays in its reset state, so the channel's SRAMs are
+       neither tested nor failed. Fault-free SRAMs give the same result,
+       and no fault can be placed from the ports.
+   * - channel 18
+     - ``bdm_channel.sv``, ``sts_idle`` ignores the pass sequencer
+     - yes
+     - ``STATUS.CH_BUSY`` reads 0 during the passes of a lone burst. The
+       check on ``CH_BUSY`` fails in every run but ``workload``, where
+       other channels are busy. A BIST start would not show it, because
+       the BIST also waits until the last transfer of every started
+       burst has left the merge.
+   * - channel 23
+     - ``preamble_estimator.sv``, magnitude and division steps
+       restarted at a burst's start
+     - no
+     - The extra steps end within 16 cycles. A burst has at least 64
+       words, and the steps at the end of the load rewrite every register
+       they use before ``tau0`` is taken at the pass start.
+   * - channel 95
+     - ``burst_loader.sv``, ``length`` loaded in every cycle
+     - no
+     - The descriptor buffer of the channel changes only when a descriptor
+       enters it, and the loader always takes that descriptor in the next
+       cycle, because ``desc_ready`` is 1 only while the loader can take
+       one. ``length`` therefore changes in the same cycle as in the design.
+       Changes of ``desc_data`` while ``desc_valid`` is 0 never reach the
+       buffer.
+   * - channel 100
+     - ``pass_sequencer.sv``, soft SRAM 0 read whenever
+       ``soft_rd_dir`` is backward
+     - no
+     - Only extra reads (write-through during a write) of soft SRAM 0.
+       Every user captures the read word of its own request two cycles
+       later, and no request of soft SRAM 0 meets a write to it.
+   * - channel 109
+     - ``llr_drain.sv``, ``even_word`` loaded in every cycle
+     - yes
+     - Where a drain stops between the reads of symbols c = -1 and c = 0,
+       which lie in different soft SRAMs, ``llr_data[15:0]`` of that
+       transfer is wrong. This needs L/2 odd. The last phase of the
+       ``backpressure`` run fails on it.
+   * - bank 17
+     - ``clock_gate.sv``, clock of ``u_ch3``'s BIST collar inverted
+     - no
+     - The collar then registers on the falling edge. Each operation still
+       reaches the SRAMs at the same rising edge, and the same read word is
+       compared, so a fault-free BIST gives the same result.
+   * - bank 20
+     - ``llr_queue.sv``, address bit 5 of queue SRAM 0 inverted
+     - no
+     - The bit is inverted for writes and reads alike, and every word is
+       read from where it was written.
+   * - bank 95
+     - ``pass_sequencer.sv``, bit 0 of ``forward_sym_c`` inverted
+     - no
+     - The five fill cycles after ``START`` bring the register back to 0,
+       and it then holds the same value as in the design in every forward
+       slot. It differs only in backward slots and outside ``RUN``, where
+       no forward symbol is issued.
+   * - bank 96
+     - ``burst_steering.sv``, ``word_free`` condition inverted
+     - no
+     - A lane buffer never fills. A channel is chosen only while its loader
+       can take a descriptor, and the loader then takes a word in every
+       cycle until ``smp_last``, so ``lane_ready`` is 1 whenever a word
+       waits. In the first cycle after reset, where ``lane_ready`` is 0, no
+       word waits.
+   * - bank 108
+     - ``preamble_estimator.sv``, ``low_bits`` reloaded in every step
+       of the division
+     - yes
+     - With ``d = abs(m_+1 - m_-1)``, the dividend ``128 d`` becomes
+       ``128 d + 85 d[1] + 42 d[0]``, so ``tau0`` moves by one unit where
+       that passes a multiple of ``den``.
+       None of the 52 bursts in ``tests/cases`` does so, which the model
+       shows. A unit of ``tau0`` changes LLR words in 15 of the 16 bursts
+       of ``mixed`` and ``single``, so a case burst with that property,
+       sent to ``u_ch1``, would catch it. No such case exists yet.
+
