@@ -3,24 +3,31 @@ Floorplan and power grid
 
 The bank is a 3:2 rectangle. The four channel partitions (``u_ch0`` to
 ``u_ch3``) are stacked from south to north in orientation N, with the
-bank's own logic in a west column, in the channels between the partitions
-and in an east column below the keep-out. Samples enter on the west edge,
-LLRs leave on the east edge below the keep-out, and AHB-Lite and the test
-pins are on the south edge. The keep-out for the process monitor takes the
-northeast corner and holds nothing below TopMetal2.
+bank's own logic in a west column and in an east column below the keep-out.
+The channels between the partitions carry wires only. Samples enter on the
+west edge, LLRs leave on the east edge below the keep-out, and AHB-Lite and
+the test pins are on the south edge. The keep-out for the process monitor
+takes the northeast corner and holds nothing below TopMetal2.
 
 The layout settings are in ``flow/bdm_channel/config.mk`` and
 ``flow/bdm_bank/config.mk``, arranged by stage of the flow, and the steps
 that the stock flow does not cover are Tcl hooks in ``flow/scripts/``. The
-commands that run the flow are in ``tools/``.
+commands that run the flow are in ``tools/``. Every size below follows from
+the synthesized netlist, so when the netlist changes you must derive the
+outline again in the same way and update ``DIE_AREA`` and ``CORE_AREA`` of
+both levels, ``KEEPOUT_AREA``, ``STACK_ORIGIN`` and ``SUPPLY_TAPS``. The
+TopMetal2 pitch is computed by the grid script from the partition's height.
 
 Partition outline
 -----------------
 
 The partition is sized so that the routed partition, SRAMs included and
-fill left out, uses 52% of its core. The cell area is taken from the
-netlist after the scan flip-flop swap and grown by 15% for the clock tree,
-timing repair and hold cells. The SRAM areas come from their LEF sizes:
+fill left out, uses 52% of its core. The cell area is the one that the
+floorplan step reports after it has added tie cells and swapped every
+flip-flop for its scan version, grown by 15% for the clock tree, timing
+repair and hold cells. The synthesized area alone is too small a base,
+because the floorplan step adds 60,000 um2 to it. An outline grown from
+391,694 um2 would already be 53% full at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +43,23 @@ timing repair and hold cells. The SRAM areas come from their LEF sizes:
      - 2 x 28,127.1
    * - SRAMs
      -
-     - 197,954.0
-   * - cells of the first synthesis
-     - 35,235 cells
-     - 460,102
-   * - cells after the floorplan repair and the scan swap
-     - 3,200 scan flip-flops
-     - 523,895
+     - 197,954
+   * - cells of the synthesis (4 taps)
+     - 29,022 cells
+     - 391,694
+   * - cells after the floorplan step
+     - 3,005 scan flip-flops, 2,330 tie cells
+     - 451,695
 
-The core area is therefore (1.15 x 523,895 + 197,954) / 0.52 = 1,539,295
-um2. Its height is chosen so that the bank comes out at 3:2 (see below),
-which gives 147 rows of 3.78 um (555.66 um) and a width of 2,770.56 um
-(5,772 sites of 0.48 um), or 1,539,489 um2. One row at the south and north
-and 4.8 um at each end are added for the pins, so the partition outline is
-2,780.16 x 563.22 um.
-
-The first synthesis has about twice the cells of the plan (17,000 cells and
-290,000 um2), so the partition and the bank are larger than the plan's
-2,200 x 464 um and 3,084 x 2,056 um. When the netlist changes, you must
-derive the outline again in the same way and update ``DIE_AREA`` and
-``CORE_AREA`` of both levels, ``KEEPOUT_AREA``, the TopMetal2 pitch and the
-tap positions.
+The core area is therefore (1.15 x 451,695 + 197,954) / 0.52 = 1,379,622
+um2. Its height is chosen so that the bank comes out nearest to 3:2 (see
+below), which gives 139 rows of 3.78 um (525.42 um) and a width of
+2,626.08 um (5,471 sites of 0.48 um), or 1,379,795 um2. One row at the
+south and north and 4.8 um at each end are added for the pins, so the
+partition outline is 2,635.68 x 532.98 um. With 138 or 140 rows the bank
+would come out at 1.526 or 1.490. Since the flow times with the kit's
+standard-cell views, its floorplan step reports 451,793 um2, which would
+need 43 um2 more core. The 15% allowance covers that many times over.
 
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
@@ -70,19 +73,22 @@ Rows are cut 4 um around each SRAM.
 Bank outline
 ------------
 
-The bank's height is four partitions, three channels of ten rows (37.8 um)
-and a margin of eleven rows (41.58 um) at the south and north:
+The channels between the partitions are 39.9 um (95 tracks of 0.42 um) and
+the east channel is 39.84 um (83 sites of 0.48 um), the widest that stay on
+the routing grid within the limit of 40 um. The margins at the south and
+north are 44.1 um, which puts the partitions on the track grid and makes
+the core a whole number of rows (617). The bank's height is four
+partitions, three channels and two margins:
 
-4 x 563.22 + 3 x 37.8 + 2 x 41.58 = 2,449.44 um.
+4 x 532.98 + 3 x 39.9 + 2 x 44.1 = 2,339.82 um.
 
 Its width is the west column, the stack, the east channel and the east
 column:
 
-160.32 + 2,780.16 + 39.36 + 684.0 = 3,663.84 um,
+160.32 + 2,635.68 + 39.84 + 684.0 = 3,519.84 um,
 
-a ratio of 1.496 and an area of 8.97 mm2. The partitions are placed on
-multiples of the row height and the site width, so that their pins lie on
-the bank's routing tracks.
+a ratio of 1.504 and an area of 8.24 mm2. The west column and the east
+column keep the widths of the first floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -92,43 +98,58 @@ the bank's routing tracks.
      - y (um)
    * - west column (steering, clock root, reset pipeline)
      - 0 to 160.32
-     - 0 to 2,449.44
+     - 0 to 2,339.82
    * - ``u_ch0``
-     - 160.32 to 2,940.48
-     - 41.58 to 604.80
+     - 160.32 to 2,796.00
+     - 44.10 to 577.08
    * - ``u_ch1``
-     - 160.32 to 2,940.48
-     - 642.60 to 1,205.82
+     - 160.32 to 2,796.00
+     - 616.98 to 1,149.96
    * - ``u_ch2``
-     - 160.32 to 2,940.48
-     - 1,243.62 to 1,806.84
+     - 160.32 to 2,796.00
+     - 1,189.86 to 1,722.84
    * - ``u_ch3``
-     - 160.32 to 2,940.48
-     - 1,844.64 to 2,407.86
+     - 160.32 to 2,796.00
+     - 1,762.74 to 2,295.72
    * - east channel (LLR buses of the partitions beside the keep-out)
-     - 2,940.48 to 2,979.84
-     - 0 to 2,449.44
+     - 2,796.00 to 2,835.84
+     - 0 to 2,339.82
    * - east column (LLR merge and queue, AHB-Lite, BIST, crossings)
-     - 2,979.84 to 3,663.84
-     - 0 to 1,137.40
+     - 2,835.84 to 3,519.84
+     - 0 to 1,135.68
    * - keep-out
-     - 2,979.84 to 3,663.84
-     - 1,137.40 to 2,449.44
+     - 2,835.84 to 3,519.84
+     - 1,135.68 to 2,339.82
 
-The channels between the partitions are 37.8 um wide and the east channel
-39.36 um, against the limit of 40 um.
-
-The keep-out is a tenth of the bank: 0.1 x 3,663.84 x 2,449.44 = 897,437
-um2, which is 684 x 1,312.04 um at the northeast corner. The floorplan hook
-puts a placement blockage and a routing obstruction on every layer from
-Metal1 to TopVia2 over it, and the rows inside it are cut, so neither cells
-nor any grid below TopMetal2 can enter it. The TopMetal2 straps pass over
-it.
+The keep-out is a tenth of the bank: 0.1 x 3,519.84 x 2,339.82 = 823,580
+um2, which is 684 um wide and 1,204.06 um tall at the northeast corner. Its
+south edge is rounded down to the track grid at y 1,135.68, which gives
+823,632 um2. The floorplan hook puts a placement blockage and a routing
+obstruction on every layer from Metal1 to TopVia2 over it, so neither
+cells nor any grid below TopMetal2 can enter it. The TopMetal2 straps pass
+over it.
 
 The two LLR queue SRAMs (256x32) are centred in the east column, the upper
 one in orientation N with its top 16 um or more below the keep-out, and the
 lower one in FS 120 um further south, so that their pins face the merge
 logic between them.
+
+Channels and placement
+----------------------
+
+The macro placement hook puts a hard placement blockage over each channel
+between two partitions, taken from the partitions' placed boxes, and the
+row hook removes the rows under every hard blockage, the keep-out
+included. The placer and the repair can then only place top cells in the
+two columns, the east channel and the margins.
+
+Global placement still leaves a few cells inside the blockages, where a
+net between the two columns pulls them. The top therefore legalizes its
+placement right after global placement (``flow/scripts/legalize.tcl``),
+before the repair buffers the long nets. Without that step the legalizer
+moved such cells by up to 1.1 mm after the repair, and the burst intake
+gate (``u_burst_steering.gate_q``) missed by 6 ns. The runs are recorded
+in ``runs/``.
 
 Pins
 ----
@@ -177,10 +198,11 @@ and ``VDDARRAY!`` are both connected to ``VDD``.
 The bank's TopMetal2 straps run east to west over the whole die and join
 every partition TopMetal1 pin that they cross through a macro grid that has
 only connections. They come in pairs, VDD 6 um south of VSS, at a fifth of
-the stack's period (601.02 um). One pair lies in each channel between the
-partitions and in each margin, which feeds the rails there, and four pairs
-cross each partition. In the bank's own regions, TopMetal1 straps join the
-Metal1 rails to TopMetal2.
+the stack's period: (532.98 + 39.9) / 5 = 114.58 um. The first VDD strap
+is placed so that one pair is centred in each channel between the
+partitions, and one pair then also lies in each margin, which feeds the
+rails there. Four pairs cross each partition. In the bank's own regions,
+TopMetal1 straps join the Metal1 rails to TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +253,8 @@ Metal1 rails to TopMetal2.
      - TopMetal2
      - straps over the whole die
      - 10.0
-     - 120.2, VSS 16 north of VDD
-     - VDD centre at y 14.68
+     - 114.58, VSS 16 north of VDD
+     - VDD centre at y 16.13
 
 Each rail enters the bank only through five TopMetal2 taps from the chip
 ring, three on the north edge and two on the south edge. A tap is 10 um
@@ -240,6 +262,13 @@ wide and runs from the die edge to the nearest strap of its own rail. Where
 it crosses a strap of the other rail, that strap has an 18 um gap around
 it. The grid makes pins where its straps meet the die edge, and the hook
 removes them, because every pin would be a feed point for the IR analysis.
+
+The north taps stand in VDD and VSS pairs with 30 um between them. Each
+pair is centred within 10 um of the middle of one third of the stack
+(599.6, 1,478.2 and 2,356.7 um). The stack's south pair lies halfway
+between the first two north pairs, and the other south pair is centred
+under the east column (3,177.8 um), which has no north tap because the
+keep-out lies above it.
 
 .. list-table::
    :header-rows: 1
@@ -249,19 +278,16 @@ removes them, because every pin would be a feed point for the IR analysis.
      - x of the west side (um)
    * - VDD
      - north
-     - 620, 1,560, 2,500
+     - 580, 1,460, 2,340
    * - VSS
      - north
-     - 660, 1,600, 2,540
+     - 620, 1,500, 2,380
    * - VDD
      - south
-     - 1,100, 3,300
+     - 1,020, 3,150
    * - VSS
      - south
-     - 1,140, 3,340
-
-The north taps lie over the stack, west of the keep-out. Of the south taps,
-one of each rail is under the stack and one under the east column.
+     - 1,060, 3,190
 
 Scan
 ----
@@ -292,25 +318,114 @@ pairs.
 
 The flow's timing repair builds the buffer tree of ``scan_en``.
 
+Placement results
+-----------------
+
+All figures are at the slow corner (slow_1p08V_125C) with ideal clocks and
+wires estimated from the placement. The SRAM figures come from the kit's
+slow views, and the partition's figures at the top from its placed views,
+so the top's slack is an estimate until it is timed on the routed
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - made by
+   * - partition utilization at global placement
+     - 48.2%
+     - ``make floorplan-check-bdm_channel``
+   * - partition worst slack and TNS at global placement
+     - +0.385 ns, 0
+     - ``make place-bdm_channel``
+   * - partition worst slack and TNS after detailed placement
+     - +0.365 ns, 0
+     - ``make views-placed-bdm_channel``
+   * - partition trial global route, overflow
+     - 1
+     - global route of the detailed placement
+   * - bank worst slack and TNS after detailed placement
+     - +0.507 ns, 0
+     - ``make place-bdm_bank``
+   * - bank cells in the channels and the keep-out
+     - 0
+     - ``make floorplan-check-bdm_bank``
+   * - routed partition utilization, SRAMs included, fill left out
+     - 48.9%
+     - ``make final-bdm_channel``
+   * - routed partition worst setup and hold slack, extracted
+     - -0.15 ns, +0.085 ns
+     - ``make final-bdm_channel``
+
+The placed bank shows the four partitions as their abstracts, the
+TopMetal2 strap pairs with one pair in each channel and margin, the top's
+cells at mid-height in the west column near the sample pins and beside and
+below the LLR queue SRAMs in the east column, and the empty keep-out in the
+northeast corner:
+
+.. image:: images/bdm_bank_placed.png
+   :width: 100%
+
+The placed partition shows the sample SRAMs at the west end, the
+soft-decision SRAMs at the east end, the standard cells in clusters
+between them and the upright TopMetal1 straps. The Metal1 rails, Metal5
+and the vias are hidden in both pictures:
+
+.. image:: images/bdm_channel_placed.png
+   :width: 100%
+
+The carrier loop's four stages are reported by ``flow/scripts/loop_stages.tcl``
+after global and after detailed placement of the partition. Each stage is
+named by the registers that end it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - slack at global placement (ns)
+     - slack after detailed placement (ns)
+   * - C0, loop filter and phase accumulator
+     - ``u_loop_filter`` ``phase``, ``integ``, ``phase_index``
+     - +0.697
+     - +0.694
+   * - C1, sine and cosine table
+     - ``u_nco_rotator`` ``sine``, ``cosine``
+     - +0.930
+     - +0.979
+   * - C2, rotator
+     - ``u_nco_rotator`` ``z_i``, ``z_q``
+     - +0.595
+     - +0.592
+   * - C3, slicer and phase error
+     - ``u_soft_demapper`` ``phase_error``
+     - +0.385
+     - +0.365
+
 Checks
 ------
 
 ``scripts/check_floorplan.py`` reads a placed DEF and the level's flow
 settings and checks them against the targets above: utilization, macro
-orientations, the stack and its channels, the keep-out, pin sides, supply
-pins and taps, routing layers, the scan enable and its tree, and that each
-chain runs from its ``scan_in`` bit to its ``scan_out`` bit on one clock.
-It prints a line for each check and exits with 1 on a miss and 2 on
-anything that it can't read. For example:
+orientations, the stack and its channels, the cells and blockages in the
+channels, the keep-out, pin sides, supply pins and taps, routing layers,
+the scan enable and its tree, and that each chain runs from its ``scan_in``
+bit to its ``scan_out`` bit on one clock. It prints a line for each check
+and exits with 1 on a miss and 2 on anything that it can't read. The
+Makefile runs it on both levels:
 
 .. code-block:: sh
 
-   python3 scripts/check_floorplan.py bdm_channel build/bdm_channel/place/bdm_channel.def \
-     flow/bdm_channel/config.mk
+   make floorplan-check-bdm_channel
+   make floorplan-check-bdm_bank
 
-At the bank, you must give the keep-out check a legalized placement
-(``3_place``), because global placement can leave cells inside a blockage
-until the detailed placement moves them out.
+The top's placement goes on through detailed placement and is exported
+from ``3_place``, because only a legalized placement shows whether a cell
+is left in a blockage. It reads the partition's views from
+``build/bdm_channel/views``, which ``make views-placed-bdm_channel`` writes
+from the placed partition and ``make views-bdm_channel`` from the routed
+one.
 
 ``scripts/layout_picture.tcl`` draws a layout with OpenROAD's offscreen
 GUI. It reads the LEF files in ``PICTURE_LEFS`` and the DEF in
@@ -321,3 +436,7 @@ pixel:
 
    QT_QPA_PLATFORM=offscreen PICTURE_LEFS="..." PICTURE_DEF=bdm_bank.def \
      PICTURE_PNG=layout.png openroad -gui -exit scripts/layout_picture.tcl
+
+The pictures in ``doc/images`` were drawn from the placed DEF files at 2.64
+um a pixel (partition) and 3.52 um a pixel (bank), about 1,000 pixels wide,
+and reduced to 16 colours with ``convert -colors 16`` to keep them small.

@@ -16,6 +16,7 @@ PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 INVERTER = re.compile(r"^sg13g2_inv")
 SCAN_ENABLE_FANOUT = 8
+ROUNDING_UM = 1e-6
 
 # Interfaces and their sides, by level
 PIN_SIDES = {
@@ -236,7 +237,10 @@ def read_def(path):
             placed["wires"] += route_shapes(words[position:], kind, name, use, scale)
 
     for words in statements(sections.get("BLOCKAGES", "")):
-        kind = "placement" if words[1] == "PLACEMENT" else words[2]
+        if words[1] == "PLACEMENT":
+            kind = "soft placement" if "SOFT" in words or "PARTIAL" in words else "placement"
+        else:
+            kind = words[2]
         for position, word in enumerate(words):
             if word == "RECT":
                 numbers = [int(value) / scale for value in words[position + 1:position + 9]
@@ -298,7 +302,9 @@ def route_shapes(words, kind, net, use, scale):
 # Geometry helpers
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only touch do not overlap. The margin takes up the rounding of a DEF position plus a LEF size.
+    return (a[0] < b[2] - ROUNDING_UM and b[0] < a[2] - ROUNDING_UM
+            and a[1] < b[3] - ROUNDING_UM and b[1] < a[3] - ROUNDING_UM)
 
 
 def component_box(component, masters):
@@ -447,6 +453,22 @@ def check_bank_macros(report, placed, masters, keepout):
     report.result("LLR queue SRAMs", passed, ", ".join(
         f"{name} {component['orient']} at {box[0]:.2f} {box[1]:.2f}" for (name, component), box in
         zip(queue, queue_boxes)) + " in the east column below the keep-out")
+
+
+def check_stack_channels(report, placed, masters):
+    stack = sorted((component_box(component, masters) for _, component in instances_of(placed, "bdm_channel")),
+                   key=lambda box: box[1])
+    channels = [(lower[0], lower[3], lower[2], upper[1]) for lower, upper in zip(stack, stack[1:])]
+    cells = [name for name, component in placed["components"].items()
+             if component["x"] is not None and masters[component["master"]]["class"] != "BLOCK"
+             and any(overlaps(component_box(component, masters), channel) for channel in channels)]
+    report.result("channel cells", channels and not cells, f"{len(cells)} cells in the {len(channels)} channels "
+                  "between partitions" + (f", such as {cells[0]}" if cells else ""))
+    unblocked = [channel for channel in channels
+                 if not any(kind == "placement" and box[0] <= channel[0] and box[1] <= channel[1]
+                            and box[2] >= channel[2] and box[3] >= channel[3] for kind, box in placed["blockages"])]
+    report.result("channel blockages", channels and not unblocked,
+                  f"{len(channels) - len(unblocked)} of {len(channels)} channels under a placement blockage")
 
 
 def check_keepout(report, placed, masters, keepout, layers, vias):
@@ -701,6 +723,7 @@ def main():
             if len(keepout) != 4:
                 raise CheckError("KEEPOUT_AREA needs four numbers")
             check_bank_macros(report, placed, masters, keepout)
+            check_stack_channels(report, placed, masters)
             check_keepout(report, placed, masters, keepout, layers, vias)
         check_pins(report, placed, keepout)
         check_supply_pins(report, placed)

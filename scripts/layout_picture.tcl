@@ -16,6 +16,12 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 
+# Hide the Metal1 rails, Metal5 and the vias, which cover the cells at a few um a pixel
+gui::set_display_controls "Layers/Metal1" visible false
+gui::set_display_controls "Layers/Metal5" visible false
+gui::set_display_controls "Layers/Via*" visible false
+gui::set_display_controls "Layers/TopVia*" visible false
+
 # Save the die, given as an area because an offscreen window has no size of its own
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 4.0}]
 set die [[ord::get_db_block] getDieArea]

@@ -7,6 +7,7 @@ export PLATFORM = ihp-sg13g2
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
 CHANNEL_DIR ?= $(PROJECT_DIR)/build/bdm_channel/views
 
@@ -14,24 +15,26 @@ CHANNEL_DIR ?= $(PROJECT_DIR)/build/bdm_channel/views
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bdm_bank/synth/bdm_bank.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bdm_bank.sdc
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Take the standard cells' timing from the kit, as synthesis and sign-off do. The platform's copy
+# is an older revision and times the partition's worst path 0.28 ns faster at the slow corner.
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(CHANNEL_DIR)/bdm_channel_slow.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
   $(CHANNEL_DIR)/bdm_channel_fast.lib
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
   $(CHANNEL_DIR)/bdm_channel_typ.lib
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_DIR)/bdm_channel.lef
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Floorplan
-export DIE_AREA = 0 0 3663.84 2449.44
-export CORE_AREA = 4.8 3.78 3659.04 2445.66
-export KEEPOUT_AREA = 2979.84 1137.40 3663.84 2449.44
-export STACK_ORIGIN = 160.32 41.58
-export STACK_CHANNEL = 37.8
+export DIE_AREA = 0 0 3519.84 2339.82
+export CORE_AREA = 4.8 3.78 3515.04 2336.04
+export KEEPOUT_AREA = 2835.84 1135.68 3519.84 2339.82
+export STACK_ORIGIN = 160.32 44.10
+export STACK_CHANNEL = 39.9
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -44,6 +47,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_bank.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_bank.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_taps.tcl
+export SUPPLY_TAPS = VDD north 580 VSS north 620 VDD north 1460 VSS north 1500 VDD north 2340 VSS north 2380 \
+  VDD south 1020 VSS south 1060 VDD south 3150 VSS south 3190
 
 # Scan, two chains on clk_core and one on hclk of the bank's own flops
 export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10
@@ -53,6 +58,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/legalize.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

@@ -7,24 +7,27 @@ export PLATFORM = ihp-sg13g2
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # Netlist, constraints and libraries
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/bdm_channel/synth/bdm_channel.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bdm_channel.sdc
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Take the standard cells' timing from the kit, as synthesis and sign-off do. The platform's copy
+# is an older revision and times the partition's worst path 0.28 ns faster at the slow corner.
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Floorplan
-export DIE_AREA = 0 0 2780.16 563.22
-export CORE_AREA = 4.8 3.78 2775.36 559.44
+export DIE_AREA = 0 0 2635.68 532.98
+export CORE_AREA = 4.8 3.78 2630.88 529.20
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -41,10 +44,12 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_channel.tcl
 export SCAN_CHAINS = clk_core:0 clk_core:1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# Placement
+# Placement, with the carrier loop stages reported after each step
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

@@ -35,6 +35,16 @@ foreach inst $channels {
   set y [expr {$y + [[$inst getMaster] getHeight] + $gap}]
 }
 
+# Block the channels between partitions
+# The channels are for wires only, and without a hard blockage the placer fills them with top cells.
+foreach lower [lrange $channels 0 end-1] upper [lrange $channels 1 end] {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  odb::dbBlockage_create $block [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]
+  puts [format "channel blockage %s to %s, y %.2f to %.2f um" [$lower getName] [$upper getName] \
+    [ord::dbu_to_microns [$lower_box yMax]] [ord::dbu_to_microns [$upper_box yMin]]]
+}
+
 # Pair LLR queue SRAMs, pins facing
 lassign $::env(KEEPOUT_AREA) keepout_x keepout_y
 set queue [instances_of $block RM_IHPSG13_1P_256x32_*]

@@ -16,8 +16,16 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -spacing 21.08 -offset 12.54
 # Pair the TopMetal2 straps 6 um apart at a fifth of the stack period, so that one pair runs along
 # each channel and margin and four cross each partition
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 120.2 -spacing 6.0 -offset 10.9 -starts_with POWER \
-  -extend_to_boundary
+set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster bdm_channel] getHeight]]
+set stack_period [expr {$partition_height + $::env(STACK_CHANNEL)}]
+set strap_pitch [expr {round($stack_period / 5.0 * 100) / 100.0}]
+set core_y [lindex $::env(CORE_AREA) 1]
+
+# Centre a pair on the first channel, where the VDD strap's centre lies 8 um below the pair's middle
+set channel_middle [expr {[lindex $::env(STACK_ORIGIN) 1] + $partition_height + $::env(STACK_CHANNEL) / 2.0}]
+set strap_offset [expr {fmod($channel_middle - 8.0 - $core_y, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $strap_pitch -spacing 6.0 -offset $strap_offset \
+  -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

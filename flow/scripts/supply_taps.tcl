@@ -7,14 +7,8 @@ set die [$block getDieArea]
 set tap_width [ord::microns_to_dbu 10.0]
 set clearance [ord::microns_to_dbu 4.0]
 
-# List the taps by west side in um
-set taps {
-  VDD north 620   VSS north 660
-  VDD north 1560  VSS north 1600
-  VDD north 2500  VSS north 2540
-  VDD south 1100  VSS south 1140
-  VDD south 3300  VSS south 3340
-}
+# Read the taps as rail, edge and west side in um
+set taps $::env(SUPPLY_TAPS)
 
 proc strap_boxes {net layer} {
   set boxes {}

@@ -1,0 +1,131 @@
+Runs
+====
+
+Each layout run that decided something has a record in this folder, with
+its worst paths, the diagnosis and the change that followed. The table
+lists every run in order. Slacks are at the slow corner
+(slow_1p08V_125C), in ns, with ideal clocks and wires estimated from the
+placement unless the stage says otherwise. Hold is judged only after the
+clock tree, and the DRC count only after detailed routing. A dash means
+that the run did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - made by
+   * - 01
+     - partition, 6 taps, detailed placement
+     - +0.40 (global), +0.52
+     - 0
+     - -
+     - 1
+     - -
+     - 47.8%, 35,235 cells
+     - flow of commit 94740ef on the 6-tap netlist
+   * - 02
+     - top, detailed placement
+     - -4.00
+     - -127.34
+     - -
+     - 105 tracks on 85 edges
+     - -
+     - 72.7% with partitions
+     - flow of commit 94740ef, 6-tap views
+   * - 03
+     - top, detailed placement
+     - +0.52
+     - 0
+     - -
+     - -
+     - -
+     - 234 cells in the channels
+     - RTL of commit 25a4001, 6-tap views
+   * - 04a
+     - partition, 4 taps, global placement
+     - +0.207
+     - 0
+     - -
+     - -
+     - -
+     - 48.0%
+     - ``make place-bdm_channel``, platform Liberty in the flow
+   * - 04b
+     - partition, 4 taps, global placement
+     - +0.385
+     - 0
+     - -
+     - -
+     - -
+     - 48.2%, 466,729 um2 of cells
+     - ``make place-bdm_channel``
+   * - 04c
+     - partition, 4 taps, detailed placement
+     - +0.365
+     - 0
+     - -
+     - 1 (trial)
+     - -
+     - 48.2%
+     - ``make views-placed-bdm_channel``
+   * - 05a
+     - top on routed partition views, detailed placement
+     - -1.36
+     - -23.63
+     - -
+     - -
+     - -
+     - -
+     - ``make place-bdm_bank`` before the views targets were split
+   * - 05b
+     - top, channels blocked, detailed placement
+     - -6.04
+     - -8.02
+     - -
+     - -
+     - -
+     - -
+     - ``make place-bdm_bank`` without ``legalize.tcl``
+   * - 05c
+     - top, legalized after global placement, density sweep
+     - -0.41 to +1.31
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make place-bdm_bank PLACE_DENSITY=...``
+   * - 05d
+     - top, final floorplan, detailed placement
+     - +0.507
+     - 0
+     - -
+     - -
+     - -
+     - 71.9% with partitions, 166,477 um2 of cells
+     - ``make place-bdm_bank``
+   * - 06
+     - partition, 4 taps, routed
+     - -0.15 (extracted)
+     - -0.16
+     - +0.085
+     - 2
+     - 0
+     - 48.9%, 476,148 um2 of cells
+     - ``make final-bdm_channel``
+
+Records:
+
+* ``01_partition_6tap.rst``, run 01
+* ``02_top_first.rst``, run 02
+* ``03_top_registered_interfaces.rst``, run 03
+* ``04_partition_4tap_outline.rst``, runs 04a to 04c
+* ``05_top_channel_blockages.rst``, runs 05a to 05d
+* ``06_partition_routed.rst``, run 06
