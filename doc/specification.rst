@@ -670,5 +670,8 @@ none.
 
 The partition outline follows from the cell area as
 ``(1.15 x cell area + SRAM area) / 0.52``, where 1.15 allows for the clock
-tree, repair and hold cells and 52% is the routed utilization. The
+tree, repair and hold cells and 52% is the routed utilization. The cell
+area is taken after the floorplan step, with the scan flip-flops and tie
+cells that it adds (451,695 um2), because the synthesized area alone
+(391,694 um2) would fill the partition to 53% before the clock tree. The
 derived outline and the die are given in :doc:`floorplan`.
