@@ -144,3 +144,102 @@ define xcheck
 	grep -v warning build/$(1)/xcheck/xcheck.log | tail -3
 	grep -q '^XCHECK PASS' build/$(1)/xcheck/xcheck.log
 endef
+
+# Final netlists in the four-state simulator
+# The flow writes each level's netlist beside its final DEF, without fill and decap cells. The
+# top's netlist keeps bdm_channel as a module of its own, so the partition's netlist goes with it.
+gate_netlist = $(call flow_results,$(1))/6_final.v
+gate_netlists = $(call gate_netlist,$(1)) $(if $(filter bdm_bank,$(1)),$(call gate_netlist,bdm_channel),)
+gate_models = $(STDCELL_DIR)/verilog/sg13g2_udp.v $(STDCELL_DIR)/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,256x16 256x32 256x48,$(SRAM_DIR)/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+scan_chains = $(if $(filter bdm_bank,$(1)),11,2)
+
+# Scan shift through every chain of the final netlist: LEVEL
+# The bench is told how many scan flops the netlist holds, with each partition instance of the
+# top counted by the partition's own netlist, and checks that the chains hold exactly that many.
+define scan_shift
+	mkdir -p build/$(1)/scan
+	for netlist in $(call gate_netlists,$(1)); do \
+	  if [ ! -s $$netlist ]; then echo "scan $(1): FAIL $$netlist is missing"; exit 1; fi; \
+	done
+	{ echo -nospecify; \
+	  echo +define+FUNCTIONAL; \
+	  echo +define+SCAN_TOP=$(1); \
+	  echo +define+SCAN_CHAINS=$(call scan_chains,$(1)); \
+	  for model in $(gate_models); do echo "-v $$model"; done; \
+	  for netlist in $(call gate_netlists,$(1)) tb/scan_shift_tb.sv; do echo $$netlist; done; \
+	} > build/$(1)/scan/scan.f
+	flops=$$(grep -cE '^ +sg13g2_[a-z]*df[a-z0-9_]* ' $(call gate_netlist,$(1))); \
+	if [ "$(1)" = bdm_bank ]; then \
+	  partitions=$$(grep -cE '^ +bdm_channel ' $(call gate_netlist,$(1))); \
+	  partition_flops=$$(grep -cE '^ +sg13g2_[a-z]*df[a-z0-9_]* ' $(call gate_netlist,bdm_channel)); \
+	  flops=$$((flops + partitions * partition_flops)); \
+	fi; \
+	echo "scan $(1): $$flops scan flops"; \
+	$(SIM_TOOL) sim -f build/$(1)/scan/scan.f --top scan_shift_tb --seed 1 +flops=$$flops \
+	  > build/$(1)/scan/scan.log 2>&1 || { grep -v -i warning build/$(1)/scan/scan.log | tail -20; exit 1; }
+	grep -E '^(scan|SCAN)' build/$(1)/scan/scan.log
+	grep -q '^SCAN PASS' build/$(1)/scan/scan.log
+endef
+
+# Memory BIST run of the testbench on the final netlist: LEVEL
+# Each module of the netlists replaces its RTL file. For the partition, the rest of the bank
+# stays RTL.
+define bist_netlist
+	mkdir -p build/$(1)/bist
+	for netlist in $(call gate_netlists,$(1)); do \
+	  if [ ! -s $$netlist ]; then echo "bist $(1): FAIL $$netlist is missing"; exit 1; fi; \
+	done
+	python3 tools/bench_runs.py designs/bdm_bank.json build/$(1)/bist
+	sed -n -e 's|^module \([A-Za-z0-9_]*\).*|rtl/\1.sv|p' $(call gate_netlists,$(1)) > build/$(1)/bist/replaced.txt
+	grep -v -x -F -f build/$(1)/bist/replaced.txt build/$(1)/bist/files.f | grep -v '^tb/' > build/$(1)/bist/bist.f
+	for line in +define+FUNCTIONAL $(call gate_netlists,$(1)); do echo $$line; done >> build/$(1)/bist/bist.f
+	grep '^tb/' build/$(1)/bist/files.f >> build/$(1)/bist/bist.f
+	plusargs=$$(awk '$$1 ~ /^test-bist/ { $$1 = ""; print }' build/$(1)/bist/runs.txt); \
+	if [ -z "$$plusargs" ]; then echo "bist $(1): FAIL the bench has no bist run"; exit 1; fi; \
+	echo "bist $(1): run$$plusargs on the final netlist"; \
+	$(SIM_TOOL) sim -f build/$(1)/bist/bist.f --top $$(cat build/$(1)/bist/top) --seed 1 $$plusargs \
+	  > build/$(1)/bist/bist.log 2>&1 || { grep -v -i warning build/$(1)/bist/bist.log | tail -20; exit 1; }
+	grep -v -i warning build/$(1)/bist/bist.log | tail -3
+	grep -q '^BENCH PASS' build/$(1)/bist/bist.log
+endef
+
+# Flat timing of the bank with its four channels
+# Each level's netlist is written from its final database. Its SPEF is the sign-off run's
+# extraction at the corner where that is newer than the level's final DEF, and otherwise the
+# flow's own, which has one set of wire values for both corners. The fast SRAM view is the kit's
+# fast_1p32V_m55C, which stands for the fast corner.
+flat_dir := build/bdm_bank/flat
+flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+flat_sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
+flat_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(call flat_corner,$(1)).lib \
+	$(foreach sram,$(call srams,bdm_channel) $(call srams,bdm_bank),$(SRAM_DIR)/lib/$(sram)_$(call flat_sram_corner,$(1)).lib)
+signoff_spef = build/signoff/$(1)/parasitics/$(call flat_corner,$(2)).spef
+flat_spef = $(if $(shell [ $(call signoff_spef,$(1),$(2)) -nt build/$(1)/final/$(1).def ] && echo newer),$(call signoff_spef,$(1),$(2)),build/$(1)/final/6_final.spef)
+flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" \
+	FLAT_TOP_SPEF=$(call flat_spef,bdm_bank,$(1)) FLAT_PARTITION_SPEF=$(call flat_spef,bdm_channel,$(1)) \
+	FLAT_REPORTS=$(flat_dir)/$(2)_$(1) $(PNR_TOOL) -threads $(THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+	| tee $(flat_dir)/$(2)_$(1).log | grep '^flat' || status=1; \
+	if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(flat_dir)/$(2)_$(1).log; then \
+	  echo "flat bdm_bank $(2) $(1): FAIL constraints above match nothing"; status=1; fi;
+
+# Final netlist from the final database: LEVEL
+define flat_netlist
+	mkdir -p $(flat_dir)
+	echo "read_db build/$(1)/final/6_final.odb" > $(flat_dir)/$(1)_netlist.tcl
+	echo "write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $(flat_dir)/$(1).v" >> $(flat_dir)/$(1)_netlist.tcl
+	$(PNR_TOOL) -threads $(THREADS) -exit $(flat_dir)/$(1)_netlist.tcl 2>&1 | tee $(flat_dir)/$(1)_netlist.log
+endef
+
+# Flat timing at both corners in both modes
+# Every run goes ahead after a failing one, and the recipe fails at the end if any failed.
+define flat_timing
+	export FLAT_TOP=bdm_bank FLAT_SDC=constraints/bdm_bank.sdc FLAT_TOP_NETLIST=$(flat_dir)/bdm_bank.v \
+	  FLAT_PARTITION=bdm_channel FLAT_PARTITION_NETLIST=$(flat_dir)/bdm_channel.v \
+	  FLAT_INSTANCES="u_ch0 u_ch1 u_ch2 u_ch3" FLAT_UNANNOTATED_LIMIT=0; \
+	status=0; \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call flat_run,$(corner),$(mode)))) \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
+	echo "flat timing: PASS"
+endef
