@@ -77,6 +77,47 @@ floorplan-check-bdm_bank: build/bdm_bank/place/bdm_bank.def
 xcheck-bdm_bank:
 	$(call xcheck,bdm_bank)
 
+# Scan shift and memory BIST on the final netlists
+.PHONY: scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank
+scan-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	$(call scan_shift,bdm_channel)
+
+scan-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	$(call scan_shift,bdm_bank)
+
+bist-netlist-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	$(call bist_netlist,bdm_channel)
+
+bist-netlist-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	$(call bist_netlist,bdm_bank)
+
+# Supply electromigration and the IR-drop split, from the sign-off runs' IR results
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+sram_lefs = $(foreach sram,$(call srams,$(1)),$(SRAM_DIR)/lef/$(sram).lef)
+
+.PHONY: em-bdm_channel em-bdm_bank ir-split own-checks
+em-bdm_channel:
+	python3 scripts/check_em.py bdm_channel build/signoff/bdm_channel/ir build/bdm_channel/final/bdm_channel.def \
+	  $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_channel) --pin-layer TopMetal1
+
+em-bdm_bank:
+	python3 scripts/check_em.py bdm_bank build/signoff/bdm_bank/ir build/bdm_bank/final/bdm_bank.def \
+	  $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_bank) build/bdm_channel/views/bdm_channel.lef --pin-layer TopMetal2
+
+ir-split:
+	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
+
+# Checks that the sign-off command does not make
+own-checks: em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank
+
+# Flat timing of the bank with its routed channels
+.PHONY: flat-timing
+flat-timing: build/bdm_channel/final/bdm_channel.def build/bdm_bank/final/bdm_bank.def
+	$(call flat_netlist,bdm_channel)
+	$(call flat_netlist,bdm_bank)
+	$(call flat_timing)
+
 # Stages over all levels
 synth: $(LEVELS:%=synth-%)
 place: place-bdm_channel
@@ -109,6 +150,7 @@ build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/work/6_final.odb
 signoff-bdm_bank: signoff-bdm_channel
 signoff: signoff-bdm_channel signoff-bdm_bank
+	$(MAKE) --no-print-directory -k own-checks
 
 clean:
 	rm -rf build/bdm_channel build/bdm_bank build/signoff
