@@ -379,3 +379,54 @@ level.
        of ``mixed`` and ``single``, so a case burst with that property,
        sent to ``u_ch1``, would catch it. No such case exists yet.
 
+
+Own checks
+----------
+
+The sign-off command does not judge unknown outputs after reset, current
+density, the split of the IR drop between the levels, scan shifting or the
+memory BIST on the final netlist. The project checks these itself. Each
+check prints its progress and ends with a PASS or FAIL line. A check fails
+when an input is missing or a line can't be read. Each was seen to fail on
+a bad input: a skid buffer that kept its valid bit through reset (22
+unknown cycles), segment currents scaled by 40 (worst use 359%), a netlist
+with one scan link cut, and a netlist with an SRAM's BIST data bit tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - rule
+   * - unknown outputs
+     - ``xcheck-bdm_bank``
+     - In the four-state simulator, with both resets held and then
+       released, ``smp_ready``, ``llr_valid``, ``llr_last``,
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq`` are never unknown
+       from the tenth reset cycle over 420 core cycles.
+   * - supply EM
+     - ``em-LEVEL``
+     - Every supply wire and via carries at most 42% of its LEF DC limit,
+       from the sign-off run's ``ir/NET.current.csv``. Widths come from the
+       DEF and the cell and macro LEFs, and a cut layer's limit is taken per
+       cut. Every segment must be matched to a wire or via.
+   * - IR split
+     - ``ir-split``
+     - ``ir_drop_pct`` at most 0.5 in the partition, 1.1 at the top and
+       1.6 summed.
+   * - scan shift
+     - ``scan-LEVEL``
+     - On the final netlist, with the resets inactive and ``test_mode`` and
+       ``scan_en`` at 1, both clocks at 40 ns. Every chain is measured, and
+       the chains together must hold every scan flop of the netlist. A
+       random pattern must come out of every chain unchanged after as many
+       cycles as the chain has flops.
+   * - memory BIST
+     - ``bist-netlist-LEVEL``
+     - The testbench's ``+test=bist`` run with the level's final netlist in
+       place of its RTL. The log is kept as ``build/LEVEL/bist/bist.log``.
+
+``make own-checks`` runs them all, and ``make signoff`` runs them after the
+sign-off command. The EM check also prints the worst segments, the worst use
+on each layer and the current at each supply pin: the TopMetal1 pins of the
+partition and the TopMetal2 pins of the top.
