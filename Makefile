@@ -109,7 +109,7 @@ ir-split:
 	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
 
 # Checks that the sign-off command does not make
-own-checks: em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank
+own-checks: em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing xcheck-bdm_bank
 
 # Flat timing of the bank with its routed channels
 .PHONY: flat-timing

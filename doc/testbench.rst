@@ -421,6 +421,14 @@ with one scan link cut, and a netlist with an SRAM's BIST data bit tied to 1.
        the chains together must hold every scan flop of the netlist. A
        random pattern must come out of every chain unchanged after as many
        cycles as the chain has flops.
+   * - flat timing
+     - ``flat-timing``
+     - The bank and its four channels timed together from the final
+       netlists and the extracted parasitics (the channel's read once for
+       each instance), at the slow and fast corners in modes ``func`` and
+       ``shift``. Fails on negative setup or hold slack, on a cell in no
+       library, a missing partition instance, a driver without
+       parasitics, or a constraint that matches nothing.
    * - memory BIST
      - ``bist-netlist-LEVEL``
      - The testbench's ``+test=bist`` run with the level's final netlist in
