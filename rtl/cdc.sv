@@ -51,9 +51,7 @@ module cdc (
   // Each column has its own, so that no recovery path crosses the partition
   // stack. Both clear at once when rst_core_n is asserted, and their releases
   // may differ by a cycle, which no logic between the columns can notice
-  // while the channels are still in reset. The port registers of smp_ready
-  // and llr_valid take them directly, because those ports must close as soon
-  // as rst_core_n is asserted.
+  // while the channels are still in reset.
   logic west_rst_sync_n;
   logic east_rst_sync_n;
 
@@ -71,8 +69,6 @@ module cdc (
     .q     (east_rst_sync_n)
   );
 
-  assign west_port_rst_n = test_mode ? rst_core_n : west_rst_sync_n;
-  assign east_port_rst_n = test_mode ? rst_core_n : east_rst_sync_n;
 
   // Register each column's reset
   // Every other register of a column takes the synchronized reset through one
@@ -95,6 +91,14 @@ module cdc (
 
   assign west_rst_n = test_mode ? rst_core_n : west_rst_q;
   assign east_rst_n = test_mode ? rst_core_n : east_rst_q;
+
+  // Reset the port registers from the same column register
+  // The register clears with rst_core_n itself, so smp_ready and llr_valid
+  // still close as soon as the reset is asserted, and each synchronizer's
+  // last stage feeds the column register alone, which makes the three a
+  // reset synchronizer chain.
+  assign west_port_rst_n = west_rst_n;
+  assign east_port_rst_n = east_rst_n;
 
   // Partition reset pipeline
   // Two registers without asynchronous reset after the west column's reset
