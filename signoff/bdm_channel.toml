@@ -52,3 +52,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+
+# The datapath's pipeline registers have no reset, so the RTL check can't
+# pair them from matching start states. The equivalence tool proves the
+# synthesized and the placed netlists equal to the RTL, and the sign-off
+# equivalence check proves the final netlist equal to the synthesized one.
+[[retimed]]
+registers = ["u_datapath.*"]
+reason = "pipeline registers without reset, merged and restructured by synthesis; proved equal to the RTL by the equivalence tool (make eqcheck-bdm_channel, make eqcheck-synth-bdm_channel)"
