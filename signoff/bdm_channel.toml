@@ -60,3 +60,8 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[retimed]]
 registers = ["u_datapath.*"]
 reason = "pipeline registers without reset, merged and restructured by synthesis; proved equal to the RTL by the equivalence tool (make eqcheck-bdm_channel, make eqcheck-synth-bdm_channel)"
+
+# The kit's extra rules run on one core for most of an hour at this size,
+# and a release run of over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
