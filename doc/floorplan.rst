@@ -289,6 +289,94 @@ keep-out lies above it.
      - south
      - 1,060, 3,190
 
+The tap pins stay in the layout for the chip's integration, but the IR
+analysis of the sign-off run is fed only at one point of each tap, 5 um
+in from its west side and 2 um inside the die edge (y 2,337.82 um on the
+north edge and 2.0 um on the south edge). These ten points are the
+``[power]`` sources of ``signoff/bdm_bank.toml``. If you move a tap in
+``SUPPLY_TAPS``, you must move its source point with it.
+
+Clock trees
+-----------
+
+The partition's tree is built by the router's tree builder with clusters
+of at most 8 sinks, because the kit's Liberty limits every fanout to 8,
+clock nets included. The four SRAM clock pins (``A_CLK`` and
+``A_BIST_CLK`` of each SRAM) are taken off ``clk_core`` before the tree is
+built (``flow/scripts/cts_sram_off.tcl``) and hung back afterwards
+(``flow/scripts/sram_clocks.tcl``). Each SRAM gets a ``sg13g2_buf_4`` of its
+own next to its clock pins, fed from the tree net whose arrival at the slow
+corner comes nearest to the registers' mean latency less 0.5 ns
+(``SRAM_CLOCK_LEAD``). Only nets with fewer than 8 loads are taken, and
+the hook moves a buffer to another net up to three times until the SRAM
+arrives within 50 ps of that aim. The lead gives the SRAM inputs part of
+their hold time of 0.85 to 1.1 ns and gives the read paths the same margin.
+Delay cells close the rest of the hold.
+
+After the tree, ``flow/scripts/cts_repair.tcl`` reads the constraints
+again with ``clock_tree_built`` set, so that the port budgets count from
+the registers' mean clock arrival and not from the clock port, and only
+then repairs setup and hold with a hold margin of 0.1 ns. The stock
+repair inside the tree step is switched off (``SKIP_CTS_REPAIR_TIMING``),
+because it works against the budgets of ideal clocks. The port net
+``clk_core`` and the output net of the first tree buffer get the rule
+``clock_double``, which doubles the width and the spacing of every layer.
+
+At the top, the four partition clock pins are also taken off
+``clk_core`` before the tree is built, and ``flow/scripts/clock_trunk.tcl``
+builds their trunk afterwards in the west column. Three ``sg13g2_buf_8``
+stand on one upright line at x 140 um. Each of the two level-one buffers
+stands midway between the clock pins of two neighbouring partitions, and
+the root stands midway between the level-one buffers, so every pin is
+the same wire length from the root. With the partition pitch of 572.88 um
+the positions are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - drives
+     - y (um)
+   * - ``clock_trunk_root``
+     - both level-one buffers
+     - 1,107.96
+   * - ``clock_trunk_south``
+     - ``u_ch0``, ``u_ch1`` (pins at 248.64 and 821.52)
+     - 535.08
+   * - ``clock_trunk_north``
+     - ``u_ch2``, ``u_ch3`` (pins at 1,394.40 and 1,967.28)
+     - 1,680.84
+
+The top's own registers keep the tree that the tree builder made from the
+port, which reaches the east column as a separate trunk. The hook then
+balances the two sides at the slow corner. A partition's registers see the
+clock at the trunk's arrival at its pin plus the latency behind the pin,
+which is the ``max_clock_tree_path`` of the partition's slow view. The
+hook puts delay cells (``sg13g2_dlygate4sd3_1``) or buffers in front of the
+earlier side until the two differ by at most 0.1 ns. The trunk nets and
+the port net get ``clock_double``. ``hclk`` has its own tree, which stays
+in the east column with its registers.
+
+The LLR queue SRAMs of the top are hung 0.5 ns ahead of the top's
+registers in the same way as the partition's SRAMs.
+
+Before global routing, ``flow/scripts/partition_antennas.tcl`` places an
+``sg13g2_antennanp`` 3 um outside each partition input pin and beside each
+gate that a partition output drives, because the partition's abstract has
+no antenna values and the router's antenna check cannot see these wires.
+
+``scripts/check_clock_ndr.py`` reads a routed DEF and the technology LEF
+and checks that each named net is routed, carries a non-default rule, and
+that the rule has at least twice the LEF's width and spacing on every
+layer that the net uses. The router narrows a wire to the default width
+where it enters a pin, and a narrow run of up to 5 um is accepted for
+that. Run it on both levels with:
+
+.. code-block:: sh
+
+   make clock-rule-bdm_channel
+   make clock-rule-bdm_bank
+
 Scan
 ----
 

@@ -120,6 +120,34 @@ that the run did not measure the figure.
      - 0
      - 48.9%, 476,148 um2 of cells
      - ``make final-bdm_channel``
+   * - 07
+     - partition, SRAM clocks and repair after the tree, routed
+     - +0.19 (extracted), +0.461 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 5 tracks, all with free tracks
+     - 0
+     - 48%, 662,702 um2 with the SRAMs
+     - ``make final-bdm_channel``, RTL of a371dc2 with the flow that adds
+       ``flow/scripts/cts_repair.tcl``
+   * - 08a
+     - top on the routed partition, trunk and diodes, routed
+     - +0.83 (extracted), +1.016 (sign-off)
+     - 0
+     - -0.007 (sign-off, removal in shift)
+     - 67 tracks, all with free tracks
+     - 0
+     - 72%, 5,894,782 um2 with partitions and SRAMs
+     - flow of ``make final-bdm_bank``, RTL of a371dc2
+   * - 08b
+     - top, as 08a, routed
+     - +0.54 (extracted), +0.690 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 9 tracks, all with free tracks
+     - 0
+     - 72%, 5,896,635 um2 with partitions and SRAMs
+     - flow of ``make final-bdm_bank``, RTL of d2dd829
 
 Records:
 
@@ -129,3 +157,5 @@ Records:
 * ``04_partition_4tap_outline.rst``, runs 04a to 04c
 * ``05_top_channel_blockages.rst``, runs 05a to 05d
 * ``06_partition_routed.rst``, run 06
+* ``07_partition_clock_tree.rst``, run 07
+* ``08_top_routed.rst``, runs 08a and 08b

@@ -27,7 +27,8 @@ export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
   $(CHANNEL_DIR)/bdm_channel_typ.lib
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(CHANNEL_DIR)/bdm_channel.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+  $(PROJECT_DIR)/build/bdm_channel/final/bdm_channel.gds
 
 # Floorplan
 export DIE_AREA = 0 0 3519.84 2339.82
@@ -61,9 +62,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/legalize.tcl
 
 # Clock tree and repair
+# The partitions' clock pins and the LLR queue SRAMs come off clk_core before the tree is built.
+# After it, a balanced trunk feeds the partitions, the top's own tree is delayed to match their
+# latency and the SRAMs are hung back 0.5 ns ahead of the top's registers.
+export CLOCK_PORT = clk_core
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/bdm_bank.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram_off.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export TRUNK_MASTER = bdm_channel
+export TRUNK_VIEW_SLOW = $(CHANNEL_DIR)/bdm_channel_slow.lib
+export TRUNK_X = 140
+export TRUNK_BUFFER = sg13g2_buf_8
+export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export TRUNK_BALANCE = 0.1
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_antennas.tcl
+export ANTENNA_DIODE = sg13g2_antennanp
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

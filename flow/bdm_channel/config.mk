@@ -52,9 +52,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
 
 # Clock tree and repair
+# The repair after the tree runs in the hook, once the constraints are read again with the
+# built tree. The SRAM clock pins come off the tree before it is built and are hung back 0.5 ns
+# ahead of the registers, which gives their inputs hold and their read paths setup.
+export CLOCK_PORT = clk_core
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/bdm_channel.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram_off.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
