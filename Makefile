@@ -72,6 +72,16 @@ floorplan-check-bdm_bank: build/bdm_bank/place/bdm_bank.def
 	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
 	python3 scripts/check_floorplan.py bdm_bank build/bdm_bank/place/bdm_bank.def flow/bdm_bank/config.mk
 
+# Double width and spacing on the first clock nets of the routed levels
+# The partition's first tree net is named by the tree builder, the top's trunk nets by
+# flow/scripts/clock_trunk.tcl.
+.PHONY: clock-rule-bdm_channel clock-rule-bdm_bank
+clock-rule-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clknet_0_clk_core
+
+clock-rule-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clock_trunk_root_net clock_trunk_south_net clock_trunk_north_net
+
 # Unknown control outputs after reset, in the four-state simulator
 .PHONY: xcheck-bdm_bank
 xcheck-bdm_bank:
@@ -149,6 +159,7 @@ build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 # Sign-off of every level, partition first
 build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/work/6_final.odb
 signoff-bdm_bank: signoff-bdm_channel
+signoff: clock-rule-bdm_channel clock-rule-bdm_bank
 signoff: signoff-bdm_channel signoff-bdm_bank
 	$(MAKE) --no-print-directory -k own-checks
 
