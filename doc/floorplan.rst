@@ -440,11 +440,17 @@ partition.
      - 0
      - ``make floorplan-check-bdm_bank``
    * - routed partition utilization, SRAMs included, fill left out
-     - 48.9%
-     - ``make final-bdm_channel``
-   * - routed partition worst setup and hold slack, extracted
-     - -0.15 ns, +0.085 ns
-     - ``make final-bdm_channel``
+     - 48%
+     - ``make final-bdm_channel`` with the clock tree of ``runs/07``
+   * - routed partition setup and hold slack, sign-off extraction
+     - +0.461 ns, +0.080 ns
+     - ``signoff run signoff/bdm_channel.toml`` (``runs/07``)
+   * - routed bank setup and hold slack, sign-off extraction
+     - +0.690 ns, +0.052 ns
+     - ``signoff run signoff/bdm_bank.toml`` without the decks (``runs/08``)
+
+Before the flow read the constraints again after the clock tree, the
+routed partition missed setup by 0.15 ns on a port path (``runs/06``).
 
 The placed bank shows the four partitions as their abstracts, the
 TopMetal2 strap pairs with one pair in each channel and margin, the top's

@@ -175,7 +175,8 @@ def def_vias(statements, lef_vias, layer_order):
                 values[parts[0]] = [part for part in parts[1:] if part != ";"]
         if "VIARULE" in values:
             bottom, cut, top = values["LAYERS"]
-            rows, cols = (int(value) for value in values["ROWCOL"])
+            # A via rule without ROWCOL has a single cut
+            rows, cols = (int(value) for value in values.get("ROWCOL", ["1", "1"]))
             cut_width, cut_height = (int(value) for value in values["CUTSIZE"])
             space_x, space_y = (int(value) for value in values["CUTSPACING"])
             enclosure = [int(value) for value in values["ENCLOSURE"]]
