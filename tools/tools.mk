@@ -65,26 +65,28 @@ define export_placed
 	  echo "placed $(1): FAIL constraints above match nothing"; exit 1; fi
 endef
 
-# Equivalence of a netlist with the RTL: LEVEL, NETLIST, FOLDER, CONSTANTS
+# Equivalence of a netlist with the RTL: LEVEL, NETLIST, FOLDER, INPUTS HELD AT 0
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the
 # resolved folder with its inputs one level below. Netlists are compared in mission mode
-# (test_mode at 0), and one with scan also holds scan_en at 0 and loses scan_out on both sides.
+# (the top's test_mode at 0), and one with scan also holds scan_en at 0 and loses scan_out on
+# both sides.
 comma := ,
 space := $(eval) $(eval)
 equiv_options = $(if $(filter bdm_bank,$(1)),--blackbox bdm_channel,)
 equiv_clocks = $(if $(filter bdm_bank,$(1)),'clk_core'$(comma) 'hclk','clk_core')
 equiv_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(call slow_libs,$(1)),'$(lib)'))
+equiv_constants = constants: {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(foreach port,$(1),$(port):@0)))}
 define equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/ref $(3)/net
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(call slow_libs,$(1)),--lib $(lib)) $(call equiv_options,$(1)) \
-	  $(if $(findstring scan_en,$(4)),--remove-port scan_out,) -o $(3)/ref/$(1).v $(call rtl_files,$(1)) 2>&1 | tee $(3)/ref.log
-	tools/strip_ports.py $(2) $(3)/net/$(1).v $(if $(findstring scan_en,$(4)),scan_out,)
+	  $(if $(filter scan_en,$(4)),--remove-port scan_out,) -o $(3)/ref/$(1).v $(call rtl_files,$(1)) 2>&1 | tee $(3)/ref.log
+	tools/strip_ports.py $(2) $(3)/net/$(1).v $(if $(filter scan_en,$(4)),scan_out,)
 	cp -r build/$(1)/synth/stages $(3)/stages
 	sed -e "s|@TOP@|$(1)|g" \
 	    -e "s|@LIBS@|$(call equiv_libs,$(1))|" \
 	    -e "s|@CLOCKS@|$(call equiv_clocks,$(1))|" \
-	    -e "s|@CONSTANTS@|$(4)|" \
+	    -e "s|@CONSTANTS@|$(call equiv_constants,$(4))|" \
 	    -e "s|@CONTROL_RULE@|$(if $(filter bdm_bank,$(1)),control_rule: off,)|" \
 	    tools/eqcheck/job.yaml > $(3)/job.yaml
 	cd $$(realpath $(3)) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log
