@@ -9,9 +9,12 @@ LEVELS := bdm_channel bdm_bank
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 THREADS := 4
 SIGNOFF := signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/tools.mk
+
+# Inputs held at 0 to compare a netlist in mission mode: the top's reset bypass select
+mission_ports = $(if $(filter bdm_bank,$(1)),test_mode,)
 
 .PHONY: all synth place eqcheck early test ci signoff clean
 
@@ -33,10 +36,10 @@ build/$(1)/place/$(1).def: build/$(1)/synth/$(1).v constraints/$(1).sdc $$(wildc
 	$$(call export_placed,$(1))
 
 eqcheck-synth-$(1): build/$(1)/synth/$(1).v
-	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/eqcheck/synth,constants: {test_mode: 0})
+	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/eqcheck/synth,$$(call mission_ports,$(1)))
 
 eqcheck-$(1): build/$(1)/place/$(1).def
-	$$(call equivalence,$(1),build/$(1)/place/$(1).v,build/$(1)/eqcheck/place,constants: {scan_en: 0$$(comma) test_mode: 0})
+	$$(call equivalence,$(1),build/$(1)/place/$(1).v,build/$(1)/eqcheck/place,scan_en $$(call mission_ports,$(1)))
 
 final-$(1): build/$(1)/final/$(1).def
 
@@ -71,6 +74,14 @@ floorplan-check-bdm_channel: build/bdm_channel/place/bdm_channel.def
 floorplan-check-bdm_bank: build/bdm_bank/place/bdm_bank.def
 	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
 	python3 scripts/check_floorplan.py bdm_bank build/bdm_bank/place/bdm_bank.def flow/bdm_bank/config.mk
+
+# Floorplan and scan targets of the routed levels: utilization without fill, channels, keep-out wires
+.PHONY: floorplan-final-bdm_channel floorplan-final-bdm_bank
+floorplan-final-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	python3 scripts/check_floorplan.py bdm_channel $< flow/bdm_channel/config.mk
+
+floorplan-final-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	python3 scripts/check_floorplan.py bdm_bank $< flow/bdm_bank/config.mk
 
 # Double width and spacing on the first clock nets of the routed levels
 # The partition's first tree net is named by the tree builder, the top's trunk nets by
@@ -119,7 +130,7 @@ ir-split:
 	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
 
 # Checks that the sign-off command does not make
-own-checks: em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing xcheck-bdm_bank
+own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing xcheck-bdm_bank
 
 # Flat timing of the bank with its routed channels
 .PHONY: flat-timing
@@ -157,11 +168,17 @@ build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.de
 build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
 # Sign-off of every level, partition first
+# The top's run reads the partition's sign-off report, so the partition runs first. Every level
+# and every own check goes ahead after a failing one, and the target fails at the end if any
+# failed, so that one run lists every miss.
 build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/work/6_final.odb
-signoff-bdm_bank: signoff-bdm_channel
-signoff: clock-rule-bdm_channel clock-rule-bdm_bank
-signoff: signoff-bdm_channel signoff-bdm_bank
-	$(MAKE) --no-print-directory -k own-checks
+signoff:
+	status=0; \
+	for target in signoff-bdm_channel signoff-bdm_bank clock-rule-bdm_channel clock-rule-bdm_bank; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf build/bdm_channel build/bdm_bank build/signoff

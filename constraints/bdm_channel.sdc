@@ -28,13 +28,9 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "func"} {
     # Mission mode: flip-flops take their functional data and clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
-    # Mission mode: the partition's reset register drives the reset tree, not the raw pin.
-    set_case_analysis 0 [get_ports test_mode]
 } else {
     # Shift mode: every flip-flop takes its scan input and every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: the raw reset pin, which the tester holds inactive, bypasses the reset register.
-    set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -73,7 +69,7 @@ set_output_delay {*}$core_ref -max $output_max $east_outputs
 set_output_delay {*}$core_ref -min 0.0 $east_outputs
 
 # Scan, west edge
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_ref -max $input_max $test_inputs
 set_input_delay {*}$core_ref -min 0.0 $test_inputs
 set_output_delay {*}$core_ref -max $output_max [get_ports scan_out*]

@@ -47,7 +47,8 @@ Modes
 -----
 
 The two modes differ only in the periods, the port budgets and the case
-analysis on the test pins.
+analysis on the test pins. The partition has no ``test_mode`` pin, and its
+modes differ in ``scan_en`` alone.
 
 .. list-table::
    :header-rows: 1

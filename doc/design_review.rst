@@ -42,7 +42,8 @@ of the flow. Its present result is in the README's table and in
      - In mode ``shift`` the reset synchronizers sit in the chains, and a
        shifted 0 resets every flip-flop behind them.
      - A ``test_mode`` mux selects the raw reset pin after each
-       synchronizer and each partition reset register.
+       synchronizer and each reset register of the top. The partitions
+       have no reset register of their own (T1).
      - scan shift simulation through every chain (with the first full
        pass)
    * - R4
@@ -165,3 +166,50 @@ of the flow. Its present result is in the README's table and in
        ``rst_core_n`` pin selects the raw reset pin.
      - scan shift simulation of the assembled top netlist (with the first
        full pass)
+
+Changes from later runs
+-----------------------
+
+A run after the plan was fixed showed the first fault below, and the plan
+was changed to remove it. An independent reading of that change found the
+second. They are listed with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - The top's reset reached each partition through two plain registers
+       and the partition's own reset register, so a channel ran unreset
+       for three cycles after the top entered reset. From a random start
+       the channel's datapath issued a symbol in the cycle of a pass start
+       before any reset had acted, and every gate-level run of the top
+       failed on the datapath's assertion.
+     - The partition pins are driven by a four-stage reset synchronizer of
+       the top, which ``rst_core_n`` clears at once, and each partition
+       takes its pin straight to its registers' clears.
+     - sign-off gate-level runs of the top (``gatesim``); runs
+       ``reset_core`` and ``bist``; scan shift simulation of both levels
+   * - T2
+     - high
+     - Found in an independent reading of T1's first form, in which the
+       channel's BIST registers had no reset. After power-up or a scan
+       test the collar's gated stage can hold ``A_BIST_EN`` at 1 while its
+       clock stays off, so every burst of that channel reads and writes
+       through the BIST port until the next BIST run. A reset asserted
+       just before an edge in mid-March can also drop ``A_BIST_EN`` and
+       ``A_BIST_MEN`` at the SRAMs in one cycle.
+     - The BIST port's enables are cleared by the channel's reset at once,
+       in the pin registers and the collar. ``A_BIST_EN`` is registered on
+       the free-running clock from a register that samples the reset, so
+       it falls two cycles after the enables and is 0 through every
+       reset.
+     - runs ``bist`` and ``reset_core``. The guard assertions at the SRAM
+       wrappers are disabled during reset, so the order inside a reset is
+       not checked by any run.

@@ -165,7 +165,7 @@ west and east edges and on Metal2 along the south edge.
      - edge
    * - partition
      - ``smp_*``, ``desc_*``, ``bist_*``, ``clk_core``, ``rst_core_n``,
-       ``scan_*``, ``test_mode``
+       ``scan_*``
      - west
    * - partition
      - ``llr_*``, ``sts_*``

@@ -362,7 +362,7 @@ Partition ``bdm_channel``
 
 The partition's pins are driven from registers and go to registers with no
 logic in front, and each valid and ready pair passes a two-entry skid
-buffer.
+buffer. The reset pin goes to the registers' asynchronous clears.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +374,11 @@ buffer.
    * - ``clk_core``, ``rst_core_n``
      - in
      - 1
-     - clock; reset, registered and timed as a synchronous input
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - in, in, in, out
-     - 1, 1, 2, 2
+     - clock; reset, asserted asynchronously and released in step with
+       ``clk_core``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
      - test
    * - ``desc_valid``, ``desc_ready``
      - in, out

@@ -79,12 +79,23 @@ west and east. Only the registers behind ``smp_ready`` and ``llr_valid``
 take the synchronizer's output directly, so that those ports close as soon
 as the reset is asserted. Every other register of the top takes its reset
 through one plain register of its column, which keeps each recovery path
-local on the 3.7 mm die and adds one cycle of reset latency. The west
-column's register also feeds two more registers, with no reset of their
-own, which drive the four partitions' ``rst_core_n`` pins. The partitions
-time that pin as a synchronous input and register it again before use.
-They therefore enter reset after the top, which lets the top end a BIST
-run's SRAM enables before the channels' BIST pipeline is cut short.
+local on the 3.7 mm die and adds one cycle of reset latency. The four
+partitions' ``rst_core_n`` pins are driven by a third chain of four
+stages, which the pin also clears. A partition takes its pin straight to
+the asynchronous clears of its registers and times the release as a
+synchronous input (recovery and removal at every register). The
+partitions therefore enter reset with the top and leave it no earlier
+than either column. A partition has no reset register and no
+``test_mode`` pin of its own.
+
+The BIST controls pass two registers in a channel before they reach its
+SRAMs, the pin registers and the collar's stage. A reset clears the
+enables of the BIST port (``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``) in
+both stages at once. ``A_BIST_EN`` is registered on the free-running clock
+and cleared through a register that samples the channel's reset, so it
+falls two cycles after the enables and stays 0 for the rest of the reset,
+whether the collar's clock runs or not. The address and data stages have
+no reset.
 
 Each domain's reset is also synchronized into the other domain by a
 two-stage synchronizer. In the running domain, the crossing logic (the
@@ -97,10 +108,9 @@ other reset clears asynchronously. Either reset therefore empties the
 descriptor queue.
 
 With ``test_mode`` at 1, a mux after each reset synchronizer, after each
-column reset register, after the top's reset pipeline ahead of the
-partition pins, and after each partition's own reset register selects the
-raw reset pin. The tester holds
-that pin inactive, so shifting never resets a chain.
+column reset register and after the top's partition reset chain selects
+the raw reset pin. The tester holds that pin inactive, so shifting never
+resets a chain.
 
 What each reset alone does at the ports is given in :doc:`interface`.
 

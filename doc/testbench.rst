@@ -12,7 +12,10 @@ Each run loads one case from ``tests/cases`` (written by
 ``model/gen_cases.py``). For every burst the case gives the descriptor, the
 ``GAINS`` value to program before its push, its sample words and its
 expected LLR transfers. Both resets are applied at the start, and no output
-is judged before they have acted.
+is judged before they have acted. The core reset starts inactive and falls
+1 ns into the run, before the first clock edge, with ``test_mode`` at 1 for
+that moment, so that every asynchronous clear, the partitions' included,
+sees a falling edge from any start state. ``test_mode`` is 0 from 2 ns on.
 
 Running it
 ----------
@@ -257,8 +260,8 @@ mean interval.
 What it does not check
 ----------------------
 
-* Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, and
-  ``scan_out`` is not judged.
+* Scan. ``scan_en`` and ``scan_in`` are held at 0, ``test_mode`` too after
+  the first 2 ns, and ``scan_out`` is not judged.
 * A BIST failure. No fault can be placed in an SRAM from the ports, so
   ``FAIL`` and the bits of ``BIST_FAIL`` are only seen at 0. The guard
   cycles around ``A_BIST_EN`` and the single access a cycle at the LLR

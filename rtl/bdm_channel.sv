@@ -7,7 +7,6 @@ module bdm_channel #(
   input  logic        rst_core_n,
 
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [1:0]  scan_in,
   output logic [1:0]  scan_out,
 
@@ -40,16 +39,12 @@ module bdm_channel #(
   output logic [3:0]  bist_fail
 );
 
-  // Register the reset pin once. In test mode the raw pin bypasses the
-  // register, so that shifting a 0 through it never resets the chains.
-  logic reset_q;
+  // Take the reset pin as it is. The top drives it from the last stage of
+  // its reset synchronizer, with the raw reset selected in test mode, and
+  // the channel's registers time its release as a synchronous input.
   logic rst_n;
 
-  always_ff @(posedge clk_core) begin
-    reset_q <= rst_core_n;
-  end
-
-  assign rst_n = test_mode ? rst_core_n : reset_q;
+  assign rst_n = rst_core_n;
 
   // Tie off the scan outputs, which layout stitches
   assign scan_out = 2'b00;
@@ -67,30 +62,33 @@ module bdm_channel #(
   logic [1:0] bist_tail;
   logic       bist_active;
 
+  // Clear the BIST port's enables at once on a reset
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
-      bist_addr_q <= '0;
-      bist_data_q <= 1'b0;
-      bist_check_q <= 1'b0;
-      bist_expect_q <= 1'b0;
-      bist_clear_q <= 1'b0;
-      bist_tail <= '0;
     end else begin
-      bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
       bist_ren_q <= bist_ren;
-      bist_addr_q <= bist_addr;
-      bist_data_q <= bist_data;
-      bist_check_q <= bist_check;
-      bist_expect_q <= bist_expect;
-      bist_clear_q <= bist_clear;
-      bist_tail <= {bist_tail[0], bist_active};
     end
+  end
+
+  // Leave the rest of the BIST pipeline without reset. The SRAMs' BIST
+  // select must fall at least a cycle after their BIST enables, so it takes
+  // the reset from a register of its own.
+  logic reset_seen_q;
+
+  always_ff @(posedge clk_core) begin
+    bist_en_q <= bist_en;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+    bist_check_q <= bist_check;
+    bist_expect_q <= bist_expect;
+    bist_clear_q <= bist_clear;
+    bist_tail <= {bist_tail[0], bist_active};
+    reset_seen_q <= rst_n;
   end
 
   // Keep the collar clock running two cycles after bist_en or bist_clear
@@ -516,6 +514,13 @@ module bdm_channel #(
     soft1_word <= soft1_dout;
   end
 
+  // Select the SRAMs' BIST port on the free-running clock
+  // A reset clears the select two cycles after the BIST enables, and it
+  // stays clear for the whole reset, whatever the collar's gated clock does.
+  always_ff @(posedge clk_core) begin
+    sram_bist_en <= bist_en_q & reset_seen_q;
+  end
+
   // Test the SRAMs
   logic [3:0] collar_fail;
 
@@ -524,7 +529,6 @@ module bdm_channel #(
   bist_collar u_bist_collar (
     .clk            (bist_clk),
     .rst_n          (rst_n),
-    .bist_en        (bist_en_q),
     .bist_men       (bist_men_q),
     .bist_wen       (bist_wen_q),
     .bist_ren       (bist_ren_q),
@@ -533,7 +537,6 @@ module bdm_channel #(
     .bist_check     (bist_check_q),
     .bist_expect    (bist_expect_q),
     .bist_clear     (bist_clear_q),
-    .sram_bist_en   (sram_bist_en),
     .sram_bist_men  (sram_bist_men),
     .sram_bist_wen  (sram_bist_wen),
     .sram_bist_ren  (sram_bist_ren),

@@ -3,7 +3,6 @@
 module bist_collar (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        bist_en,
     input  logic        bist_men,
     input  logic        bist_wen,
     input  logic        bist_ren,
@@ -12,7 +11,6 @@ module bist_collar (
     input  logic        bist_check,
     input  logic        bist_expect,
     input  logic        bist_clear,
-    output logic        sram_bist_en,
     output logic        sram_bist_men,
     output logic        sram_bist_wen,
     output logic        sram_bist_ren,
@@ -28,23 +26,22 @@ module bist_collar (
     // Register the controls a second time after the pin registers, so an
     // operation reaches the SRAM ports two cycles after the channel pins.
     // The SRAMs sit at both ends of the channel and this stage can be placed
-    // between them.
+    // between them. A reset clears the enables at once.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sram_bist_en <= 1'b0;
             sram_bist_men <= 1'b0;
             sram_bist_wen <= 1'b0;
             sram_bist_ren <= 1'b0;
-            sram_bist_addr <= '0;
-            sram_bist_data <= 1'b0;
         end else begin
-            sram_bist_en <= bist_en;
             sram_bist_men <= bist_men;
             sram_bist_wen <= bist_wen;
             sram_bist_ren <= bist_ren;
-            sram_bist_addr <= bist_addr;
-            sram_bist_data <= bist_data;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        sram_bist_addr <= bist_addr;
+        sram_bist_data <= bist_data;
     end
 
     // Capture read data every cycle with nothing in front of the registers,

@@ -100,17 +100,26 @@ module cdc (
   assign west_port_rst_n = west_rst_n;
   assign east_port_rst_n = east_rst_n;
 
-  // Partition reset pipeline
-  // Two registers without asynchronous reset after the west column's reset
-  // register, so that the channels enter reset three cycles after the top's
-  // units. The BIST controls pass two registers in a channel, and the zeros
-  // that the top's reset puts on them must reach its SRAMs before the
-  // channel's own reset does, or A_BIST_EN falls there in the same cycle as
-  // A_BIST_MEN.
+  // Synchronize the core reset for the partitions
+  // The partitions have a chain of their own, four stages long, so that
+  // they enter reset with the top and never leave it before either column.
+  // Its last stage drives the partition pins and nothing else.
+  logic       partition_rst_sync_n;
   logic [1:0] partition_rst_q;
 
-  always_ff @(posedge clk_core) begin
-    partition_rst_q <= {partition_rst_q[0], west_rst_n};
+  sync_2ff u_partition_rst_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
+    .q     (partition_rst_sync_n)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      partition_rst_q <= 2'b00;
+    end else begin
+      partition_rst_q <= {partition_rst_q[0], partition_rst_sync_n};
+    end
   end
 
   assign partition_rst_n = test_mode ? rst_core_n : partition_rst_q[1];

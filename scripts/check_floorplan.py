@@ -21,7 +21,7 @@ ROUNDING_UM = 1e-6
 # Interfaces and their sides, by level
 PIN_SIDES = {
     "bdm_channel": [
-        ("west", ["smp_*", "desc_*", "bist_*", "clk_core", "rst_core_n", "scan_*", "test_mode"]),
+        ("west", ["smp_*", "desc_*", "bist_*", "clk_core", "rst_core_n", "scan_*"]),
         ("east", ["llr_*", "sts_*"]),
     ],
     "bdm_bank": [
@@ -97,7 +97,7 @@ def read_lefs(paths):
                         kind = inner[1]
                     index += 1
                 layers.append((name, kind))
-            elif words[:1] == ["VIA"] and len(words) >= 2:
+            elif words[:1] and words[0].upper() == "VIA" and len(words) >= 2:
                 name = words[1]
                 via_layers = []
                 index += 1
@@ -491,6 +491,12 @@ def check_keepout(report, placed, masters, keepout, layers, vias):
                 intruders.append(f"pin {name} {layer}")
     report.result("keep-out wires", not intruders, f"{len(intruders)} wires, vias or pins below TopMetal2"
                   + (f", such as {intruders[0]}" if intruders else ""))
+    # Check the blockages only before routing. The final DEF keeps the placement blockages alone,
+    # and a routed keep-out is judged by the cells and wires found in it above.
+    if any(use not in ("POWER", "GROUND") for net, use, layer, rect, is_via in placed["wires"]):
+        print("NOTE  keep-out blockages: not read from a routed DEF, whose keep-out cells and wires are checked above",
+              flush=True)
+        return
     covered = {kind for kind, box in placed["blockages"]
                if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
     needed = ["placement"] + [name for name, kind in layers

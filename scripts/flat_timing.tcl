@@ -238,6 +238,42 @@ foreach instance $instances {
     note "skew $instance [nanoseconds $skew] ns, own pin registers [spread $inside], top registers [spread $outside]"
 }
 
+# Measure insertion delay and skew over every register and SRAM of each clock
+# The top's own registers, each partition instance's and the SRAM clock pins are reported apart,
+# and the skew over the registers of all levels is the spread of their latencies.
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    array unset group
+    foreach pin [get_pins -quiet [all_registers -clock $name -clock_pins]] {
+        set full [get_full_name $pin]
+        set where top
+        foreach instance $instances {
+            if {[string match $instance/* $full]} {
+                set where $instance
+            }
+        }
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            append where " SRAM"
+        }
+        lappend group($where) [latency $pin]
+    }
+    if {![array size group]} {
+        note "insertion $name: no register clock pin"
+        continue
+    }
+    set registers {}
+    foreach where [lsort [array names group]] {
+        note "insertion $name $where [spread $group($where)]"
+        if {![string match "* SRAM" $where]} {
+            lappend registers {*}$group($where)
+        }
+    }
+    if {[llength $registers]} {
+        set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+        note "skew $name over [llength $registers] registers of all levels [nanoseconds $skew] ns"
+    }
+}
+
 # Give the verdict
 if {[llength $faults]} {
     foreach fault $faults {

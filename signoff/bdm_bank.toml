@@ -111,6 +111,14 @@ reason = "the core reset is asserted asynchronously and released through a three
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
+to = ["u_cdc.u_partition_rst_sync.stage1_q", "u_cdc.u_partition_rst_sync.stage2_q", "u_cdc.partition_rst_q"]
+stages = 4
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at the partitions too and released through a four-stage synchronizer whose last stage drives the four partition reset pins alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
 to = ["u_cdc.u_rst_core_hclk_sync.stage1_q", "u_cdc.u_rst_core_hclk_sync.stage2_q"]
 modes = ["func"]
 reason = "the core reset seen in the hclk domain, which clears the hclk side of every crossing synchronously"

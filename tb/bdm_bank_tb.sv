@@ -723,11 +723,16 @@ module bdm_bank_tb;
 
   // Resets
   // Assert the core reset with an edge, so that asynchronous clears act
-  // before the first clock edge from any start state
+  // before the first clock edge from any start state. test_mode selects the
+  // raw reset at the partition pins meanwhile, so that they fall with it
+  // whatever the top's reset chain holds.
   task automatic startup();
+    test_mode = 1'b1;
     rst_core_n = 1'b1;
     #1;
     rst_core_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     ahb.idle(6);
     ahb.release_reset();
     core_wait(4);
