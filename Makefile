@@ -75,6 +75,26 @@ floorplan-check-bdm_bank: build/bdm_bank/place/bdm_bank.def
 	@if [ ! -f scripts/check_floorplan.py ]; then echo "floorplan check: FAIL scripts/check_floorplan.py is missing"; exit 1; fi
 	python3 scripts/check_floorplan.py bdm_bank build/bdm_bank/place/bdm_bank.def flow/bdm_bank/config.mk
 
+# Layout pictures in doc/images, drawn offscreen from the final DEFs
+.PHONY: pictures
+pictures: doc/images/bdm_channel_routed.png doc/images/bdm_bank_routed.png
+
+picture_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,$(1)) \
+	$(if $(filter bdm_bank,$(1)),build/bdm_channel/views/bdm_channel.lef,)
+
+# Draw LEVEL's final DEF about 1,000 pixels wide, in 16 colours: LEVEL, PNG, UM_PER_PIXEL
+define draw_layout
+	PICTURE_LEFS="$(call picture_lefs,$(1))" PICTURE_DEF=build/$(1)/final/$(1).def PICTURE_PNG=$(2) \
+	  PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
+	convert $(2) -colors 16 $(2)
+endef
+
+doc/images/bdm_channel_routed.png: build/bdm_channel/final/bdm_channel.def
+	$(call draw_layout,bdm_channel,$@,2.64)
+
+doc/images/bdm_bank_routed.png: build/bdm_bank/final/bdm_bank.def build/bdm_channel/views/work/6_final.odb
+	$(call draw_layout,bdm_bank,$@,3.52)
+
 # Floorplan and scan targets of the routed levels: utilization without fill, channels, keep-out wires
 .PHONY: floorplan-final-bdm_channel floorplan-final-bdm_bank
 floorplan-final-bdm_channel: build/bdm_channel/final/bdm_channel.def

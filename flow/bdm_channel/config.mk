@@ -48,7 +48,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/channel_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/loop_stages.tcl
 
 # Clock tree and repair

@@ -1,0 +1,7 @@
+# Partition after global placement
+
+# Buffer the inputs that port buffering left out
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Report the carrier loop stages
+source [file join [file dirname [info script]] loop_stages.tcl]
