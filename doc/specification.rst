@@ -660,18 +660,18 @@ and ``make synth-bdm_bank`` on the current RTL at the slow corner.
      - registers
      - cell area (um2)
    * - ``bdm_channel``, 4 taps
-     - 29,022
-     - 28,342
+     - 29,084
+     - 28,363
      - 3,005
-     - 391,694
+     - 392,806
    * - ``bdm_bank``, own logic
-     - 6,472
-     - 6,012
-     - 1,745
-     - 126,570
+     - 6,403
+     - 5,901
+     - 1,747
+     - 126,631
 
 The partition is still 1.7 times the planned count with the parameter at
-its lowest, so the bank places about 122,500 cells against the 80,000 of
+its lowest, so the bank places about 122,700 cells against the 80,000 of
 the estimate. No function was cut to reach the estimate. Both levels stay
 within the locked cell ceilings (34,000 and 24,000). The 4-tap
 interpolator costs accuracy: the model run in :doc:`model` shows two
@@ -685,3 +685,13 @@ area is taken after the floorplan step, with the scan flip-flops and tie
 cells that it adds (451,695 um2), because the synthesized area alone
 (391,694 um2) would fill the partition to 53% before the clock tree. The
 derived outline and the die are given in :doc:`floorplan`.
+
+RTL freeze
+----------
+
+The RTL is frozen at the counts above, with the partition outline of
+2,635.68 by 532.98 um and the die of 3,519.84 by 2,339.82 um derived from
+them. The routed partition fills 47.9% of its core (``make
+floorplan-final-bdm_channel``). A later change of the RTL needs a reason
+from a sign-off report, a review finding or a failing test, and is
+recorded with that reason in ``runs/`` or in :doc:`design_review`.
