@@ -115,6 +115,7 @@ define finish
 	if [ -f $(call flow_results,$(1))/6_final.spef ]; then cp $(call flow_results,$(1))/6_final.spef build/$(1)/final/; fi
 	cp $(call flow_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
 	cp $(call flow_results,$(1))/6_final.def build/$(1)/final/$(1).def
+	cp $(call flow_results,$(1))/6_final.v build/$(1)/final/$(1).v
 endef
 
 # Partition views, one corner a session: LEVEL, FOLDER, STAGE
@@ -148,9 +149,10 @@ define xcheck
 endef
 
 # Final netlists in the four-state simulator
-# The flow writes each level's netlist beside its final DEF, without fill and decap cells. The
-# top's netlist keeps bdm_channel as a module of its own, so the partition's netlist goes with it.
-gate_netlist = $(call flow_results,$(1))/6_final.v
+# The flow writes each level's netlist, without fill and decap cells, and it is kept beside the
+# final DEF. The top's netlist keeps bdm_channel as a module of its own, so the partition's
+# netlist goes with it.
+gate_netlist = build/$(1)/final/$(1).v
 gate_netlists = $(call gate_netlist,$(1)) $(if $(filter bdm_bank,$(1)),$(call gate_netlist,bdm_channel),)
 gate_models = $(STDCELL_DIR)/verilog/sg13g2_udp.v $(STDCELL_DIR)/verilog/sg13g2_stdcell.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
