@@ -111,7 +111,7 @@ clock-rule-bdm_channel: build/bdm_channel/final/bdm_channel.def
 	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clknet_0_clk_core
 
 clock-rule-bdm_bank: build/bdm_bank/final/bdm_bank.def
-	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clock_trunk_root_net clock_trunk_south_net clock_trunk_north_net
+	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clock_trunk_input_net clock_trunk_root_net clock_trunk_south_net clock_trunk_north_net
 
 # Unknown control outputs after reset, in the four-state simulator
 .PHONY: xcheck-bdm_bank

@@ -43,15 +43,30 @@ proc ::trunk_buffer {block master name x y input_net} {
   return $output_net
 }
 
+# Buffer the clock port beside its pin
+# The router keeps a net at the default width where it leaves a pin, and it can run a long leg
+# along the pin's column that way. The port net therefore ends at a buffer at the core's edge,
+# and every load of the port moves behind that buffer.
+set port_net [$block findNet $::env(CLOCK_PORT)]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set pin_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set input_net [::trunk_buffer $block $buffer_master clock_trunk_input [[$block getCoreArea] xMin] $pin_y $port_net]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $input_net
+}
+
 # Build the root and the two level-one buffers
 set ys [lmap entry $partition_pins {lindex $entry 2}]
 set south_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2.0}]
 set north_y [expr {([lindex $ys 2] + [lindex $ys 3]) / 2.0}]
 set root_y [expr {($south_y + $north_y) / 2.0}]
-set root_net [::trunk_buffer $block $buffer_master clock_trunk_root $trunk_x $root_y [$block findNet $::env(CLOCK_PORT)]]
+set root_net [::trunk_buffer $block $buffer_master clock_trunk_root $trunk_x $root_y $input_net]
 set south_net [::trunk_buffer $block $buffer_master clock_trunk_south $trunk_x $south_y $root_net]
 set north_net [::trunk_buffer $block $buffer_master clock_trunk_north $trunk_x $north_y $root_net]
-set ::trunk_nets [list $::env(CLOCK_PORT) [$root_net getName] [$south_net getName] [$north_net getName]]
+set ::trunk_nets [list $::env(CLOCK_PORT) [$input_net getName] [$root_net getName] [$south_net getName] \
+  [$north_net getName]]
 
 # Hang the partitions on the level-one buffers
 foreach entry $partition_pins net [list $south_net $south_net $north_net $north_net] {
@@ -61,7 +76,7 @@ foreach entry $partition_pins net [list $south_net $south_net $north_net $north_
 puts [format "clock trunk: root at y %.2f um, level one at %.2f and %.2f um, pins at %s um" \
   $root_y $south_y $north_y [join [lmap y $ys {format %.2f $y}] ", "]]
 detailed_placement
-foreach name {clock_trunk_root clock_trunk_south clock_trunk_north} {
+foreach name {clock_trunk_input clock_trunk_root clock_trunk_south clock_trunk_north} {
   set box [[$block findInst $name] getBBox]
   puts [format "clock trunk: %s at %.2f %.2f um" $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
@@ -83,7 +98,7 @@ puts [format "clock trunk: partition pins %s ns, %.3f ns inside, top registers %
   [join [lmap value $pin_arrivals {format %.3f $value}] ", "] $inside $register_mean]
 
 # Delay the earlier side at its root, one delay cell at a time
-set top_root [lindex [lmap iterm [[$block findNet $::env(CLOCK_PORT)] getITerms] {
+set top_root [lindex [lmap iterm [$input_net getITerms] {
   expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root" ? $iterm : [continue]}
 }] 0]
 set top_root_pin [get_pins [[$top_root getInst] getName]/[[$top_root getMTerm] getName]]
@@ -105,7 +120,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Keep the trunk through the repairs
-foreach name {clock_trunk_root clock_trunk_south clock_trunk_north} {
+foreach name {clock_trunk_input clock_trunk_root clock_trunk_south clock_trunk_north} {
   set_dont_touch [get_cells $name]
 }
 foreach net [lrange $::trunk_nets 1 end] {
