@@ -118,34 +118,73 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
 }
 note "drivers without parasitics $unannotated, in part $partial (limit $limit)"
 if {$unannotated + $partial > $limit} {
+    # Leave out drivers with no load, such as the unread AHB inputs, which have no wire
     with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-    set names [lrange [split [string trim $listing] \n] 1 10]
-    lappend faults "[expr {$unannotated + $partial}] drivers lack parasitics, such as [join [lmap name $names {string trim $name}] {, }]"
+    set loaded {}
+    set unloaded 0
+    foreach line [split $listing \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name] || [string match "*:" $name]} {
+            continue
+        }
+        set port [get_ports -quiet $name]
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects $pin]}]
+        if {![llength $port] && ![llength $pin]} {
+            lappend loaded $name
+        } elseif {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+            incr unloaded
+        } else {
+            lappend loaded $name
+        }
+    }
+    note "drivers without parasitics and without load $unloaded, with load [llength $loaded]"
+    if {[llength $loaded] > $limit} {
+        lappend faults "[llength $loaded] drivers with loads lack parasitics, such as [join [lrange $loaded 0 9] {, }]"
+    }
 }
 
 # Report the worst slack at each clock
+# Only paths from register to register are judged here. A port's budget counts from the mean
+# clock arrival at the registers, which in a flat run takes in every partition's registers, while
+# each level's sign-off takes its own. Port paths are therefore reported but judged by sign-off.
+proc worst_path {side args} {
+    set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return {}
+    }
+    return [lindex [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]] 0]
+}
+
 set worst(max) {}
 set worst(min) {}
+set registers [all_registers]
 foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     foreach clock [all_clocks] {
         set name [get_full_name $clock]
-        set ends [find_timing_paths -path_delay $side -to $clock -group_path_count 1 -sort_by_slack]
-        if {![llength $ends]} {
-            note "$check $name: no timed path"
+        set captures [all_registers -clock $name]
+        set found [worst_path $side -from $registers -to $captures]
+        if {![llength $found]} {
+            note "$check $name: no timed path between registers"
             continue
         }
-        set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
-        lassign [lindex $ranked 0] slack end
+        lassign $found slack end
         set failing 0
-        foreach other [find_timing_paths -path_delay $side -to $clock -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        foreach other [find_timing_paths -path_delay $side -from $registers -to $captures -slack_max 0 \
+                           -group_path_count 1000000 -endpoint_path_count 1] {
             if {[get_property $other slack] < 0} {
                 incr failing
             }
         }
-        note "$check $name worst [nanoseconds $slack] ns, $failing failing endpoints, at [get_full_name [get_property $end endpoint]] from [get_full_name [get_property $end startpoint]]"
+        note "$check $name worst [nanoseconds $slack] ns between registers, $failing failing endpoints, at [get_full_name [get_property $end endpoint]] from [get_full_name [get_property $end startpoint]]"
         if {$worst($side) eq "" || $slack < $worst($side)} {
             set worst($side) $slack
+        }
+        set any [worst_path $side -to $clock]
+        if {[llength $any] && [lindex $any 0] < $slack} {
+            lassign $any port_slack port_end
+            note "$check $name worst [nanoseconds $port_slack] ns on a port path, not judged here, at [get_full_name [get_property $port_end endpoint]] from [get_full_name [get_property $port_end startpoint]]"
         }
     }
     if {$worst($side) eq ""} {
@@ -212,7 +251,7 @@ foreach instance $instances {
     set outside {}
     set ends [find_timing_paths -path_delay max -through [get_pins $instance/*] -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
-        set launch [clock_pin [get_property [lindex [get_property $end points] 0] pin]]
+        set launch [clock_pin [get_property $end startpoint]]
         set capture [clock_pin [get_property $end endpoint_clock_pin]]
         if {$launch eq "" || $capture eq ""} {
             continue
