@@ -239,7 +239,13 @@ TopMetal1 straps join the Metal1 rails to TopMetal2.
      - row edges
    * - bank
      - TopMetal1
-     - straps in the bank's own regions
+     - straps in the west column
+     - 16.0
+     - 50.16
+     - as in the partition
+   * - bank
+     - TopMetal1
+     - straps in the bank's other regions
      - 4.0
      - 50.16
      - as in the partition
@@ -263,12 +269,17 @@ it crosses a strap of the other rail, that strap has an 18 um gap around
 it. The grid makes pins where its straps meet the die edge, and the hook
 removes them, because every pin would be a feed point for the IR analysis.
 
-The north taps stand in VDD and VSS pairs with 30 um between them. Each
-pair is centred within 10 um of the middle of one third of the stack
-(599.6, 1,478.2 and 2,356.7 um). The stack's south pair lies halfway
-between the first two north pairs, and the other south pair is centred
-under the east column (3,177.8 um), which has no north tap because the
-keep-out lies above it.
+The bank's IR analysis draws each partition's current at its pins and
+does not conduct through the partitions, so the current reaches the stack
+only through the TopMetal1 straps of the west column, the east channel and
+the east column, and along the TopMetal2 straps from there. The taps
+therefore stand over those straps. One pair on each edge lies over the
+west column, with VDD over its first 16 um VDD strap. A north pair lies over
+the east channel and the south pair under the east column, which has no
+north tap because the keep-out lies above it. The third north pair, in the
+middle of the north edge, feeds the TopMetal2 straps along the north
+margin. The west column's straps are 16 um wide, at 64% of TopMetal1, so
+that the column's upright drop stays within the top's share.
 
 .. list-table::
    :header-rows: 1
@@ -278,16 +289,16 @@ keep-out lies above it.
      - x of the west side (um)
    * - VDD
      - north
-     - 580, 1,460, 2,340
+     - 37.42, 1,460, 2,796.22
    * - VSS
      - north
-     - 620, 1,500, 2,380
+     - 62.5, 1,500, 2,821.3
    * - VDD
      - south
-     - 1,020, 3,150
+     - 37.42, 3,150
    * - VSS
      - south
-     - 1,060, 3,190
+     - 62.5, 3,190
 
 The tap pins stay in the layout for the chip's integration, but the IR
 analysis of the sign-off run is fed only at one point of each tap, 5 um

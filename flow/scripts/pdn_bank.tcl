@@ -13,7 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -spacing 21.08 -offset 12.54
+
+# Widen the TopMetal1 straps of the west column
+# The partitions don't conduct in the bank's IR analysis, so the west column, the east channel
+# and the east column carry all the upright current. The column's straps are 16 um wide, at
+# 64% of TopMetal1 below its 70% density limit. The first run also lays the pair at the stack's
+# west edge, which the partitions cut into stubs. The second run goes on at the partition's
+# 4 um from there to the east edge.
+add_pdn_stripe -grid core -layer TopMetal1 -width 16.0 -pitch 50.16 -spacing 9.08 -offset 12.54 \
+  -number_of_straps 4
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -spacing 21.08 -offset 163.02
 # Pair the TopMetal2 straps 6 um apart at a fifth of the stack period, so that one pair runs along
 # each channel and margin and four cross each partition
 set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster bdm_channel] getHeight]]
