@@ -143,11 +143,12 @@ The cases were written with 4 taps:
      - fixed, within the ranges below
      - default
    * - ``short``
-     - 16
+     - 18
      - QPSK and 8PSK alternating
      - 64
      - 14 (QPSK), 20 (8PSK)
-     - random
+     - random, and fixed on the last burst, whose ``tau0`` division
+       depends on the dividend's low bits
      - default
    * - ``mixed``
      - 12

@@ -99,8 +99,10 @@ Runs
      - S5
    * - ``+test=short +seed=3``
      - ``short``
-     - Sixteen 64-symbol bursts back to back. The mean interval between
-       starts 4 to 15 must be at most (3 x 64 + 112) / 4 = 76 cycles.
+     - Eighteen 64-symbol bursts back to back. The mean interval between
+       starts 4 to 17 must be at most (3 x 64 + 112) / 4 = 76 cycles.
+       The last burst goes to ``u_ch1`` and checks the ``tau0`` division
+       (see Mutants).
      - R9
    * - ``+test=backpressure +seed=4``
      - ``mixed``
@@ -170,7 +172,7 @@ Runs
        and then twelve aborted bursts, with ``smp_last`` two words early,
        on the first word or six words late in turn, so that each channel
        sees each kind while it still drains. No aborted burst sends an
-       LLR. Twelve normal bursts follow at the full rate, and their mean
+       LLR. Fourteen normal bursts follow at the full rate, and their mean
        start interval after the first four must be at most 76 cycles,
        which needs all four channels. ``ABORT_COUNT`` is 12 and
        ``BURST_ABORT`` raises ``ahb_irq``.
@@ -281,10 +283,11 @@ What it does not check
 Mutants
 -------
 
-The sign-off mutant check passes its bars at both levels. The table lists
-the mutants that it left alive, with the test that catches each one now or
-the reason why none can. The numbers are those of the check's draw at each
-level.
+The sign-off mutant check passes its bars at both levels: 27 of 30 and 19
+of 20 in the partition, 27 of 30 and 17 of 20 at the top, in the whole
+sign-off runs of the frozen RTL. The table lists the mutants that they left
+alive, with the test that catches each one now or the reason why none can.
+The numbers are those of the check's draw at each level.
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +309,6 @@ level.
      - The collar stays in its reset state, so the channel's SRAMs are
        neither tested nor failed. Fault-free SRAMs give the same result,
        and no fault can be placed from the ports.
-   * - channel 18
-     - ``bdm_channel.sv``, ``sts_idle`` ignores the pass sequencer
-     - yes
-     - ``STATUS.CH_BUSY`` reads 0 during the passes of a lone burst. The
-       check on ``CH_BUSY`` fails in every run but ``workload``, where
-       other channels are busy. A BIST start would not show it, because
-       the BIST also waits until the last transfer of every started
-       burst has left the merge.
    * - channel 23
      - ``preamble_estimator.sv``, magnitude and division steps
        restarted at a burst's start
@@ -321,15 +316,6 @@ level.
      - The extra steps end within 16 cycles. A burst has at least 64
        words, and the steps at the end of the load rewrite every register
        they use before ``tau0`` is taken at the pass start.
-   * - channel 95
-     - ``burst_loader.sv``, ``length`` loaded in every cycle
-     - no
-     - The descriptor buffer of the channel changes only when a descriptor
-       enters it, and the loader always takes that descriptor in the next
-       cycle, because ``desc_ready`` is 1 only while the loader can take
-       one. ``length`` therefore changes in the same cycle as in the design.
-       Changes of ``desc_data`` while ``desc_valid`` is 0 never reach the
-       buffer.
    * - channel 100
      - ``pass_sequencer.sv``, soft SRAM 0 read whenever
        ``soft_rd_dir`` is backward
@@ -337,14 +323,14 @@ level.
      - Only extra reads (write-through during a write) of soft SRAM 0.
        Every user captures the read word of its own request two cycles
        later, and no request of soft SRAM 0 meets a write to it.
-   * - channel 109
-     - ``llr_drain.sv``, ``even_word`` loaded in every cycle
-     - yes
-     - Where a drain stops between the reads of symbols c = -1 and c = 0,
-       which lie in different soft SRAMs, ``llr_data[15:0]`` of that
-       transfer is wrong. This needs L/2 odd. The last phase of the
-       ``backpressure`` run fails on it.
-   * - bank 17
+   * - bank 13
+     - ``bdm_channel.sv``, ``bist_tail[0]`` of ``u_ch2`` inverted
+     - no
+     - The collar's clock then also runs while the channel is idle. Its
+       enables load the 0 that the pins hold, the SRAMs' BIST select stays
+       0, and the fail bits change only on a check, so nothing reaches
+       the ports.
+   * - bank 18
      - ``clock_gate.sv``, clock of ``u_ch3``'s BIST collar inverted
      - no
      - The collar then registers on the falling edge. Each operation still
@@ -355,14 +341,14 @@ level.
      - no
      - The bit is inverted for writes and reads alike, and every word is
        read from where it was written.
-   * - bank 95
+   * - bank 94
      - ``pass_sequencer.sv``, bit 0 of ``forward_sym_c`` inverted
      - no
      - The five fill cycles after ``START`` bring the register back to 0,
        and it then holds the same value as in the design in every forward
        slot. It differs only in backward slots and outside ``RUN``, where
        no forward symbol is issued.
-   * - bank 96
+   * - bank 95
      - ``burst_steering.sv``, ``word_free`` condition inverted
      - no
      - A lane buffer never fills. A channel is chosen only while its loader
@@ -376,11 +362,11 @@ level.
      - yes
      - With ``d = abs(m_+1 - m_-1)``, the dividend ``128 d`` becomes
        ``128 d + 85 d[1] + 42 d[0]``, so ``tau0`` moves by one unit where
-       that passes a multiple of ``den``.
-       None of the 52 bursts in ``tests/cases`` does so, which the model
-       shows. A unit of ``tau0`` changes LLR words in 15 of the 16 bursts
-       of ``mixed`` and ``single``, so a case burst with that property,
-       sent to ``u_ch1``, would catch it. No such case exists yet.
+       that passes a multiple of ``den``. Of the 54 bursts in
+       ``tests/cases`` only the last of ``short`` does so. Its ``d`` is
+       5015 and its ``den`` 35665, so the mutant gives ``tau0`` -18 in
+       place of -17, and 5 of the burst's 32 LLR transfers change. The
+       ``short`` run sends it to ``u_ch1`` and fails on it.
 
 
 Own checks

@@ -79,10 +79,15 @@ def mixed_bursts():
 def short_bursts():
     rng = np.random.default_rng(13)
     bursts = []
-    for index in range(16):
+    for index in range(17):
         modulation = QPSK if index % 2 == 0 else PSK8
         esn0 = 14.0 if modulation == QPSK else 20.0
         bursts.append(Burst(modulation, 64, esn0, random_offsets(rng)))
+
+    # The last burst reaches u_ch1 in the short run. Its timing offset is chosen
+    # so that the low dividend bits of the tau0 division decide the last
+    # quotient bit.
+    bursts.append(Burst(PSK8, 64, 20.0, Offsets(0.00117, 58.1, -0.103, 16.6)))
     return bursts
 
 
