@@ -273,13 +273,20 @@ The bank's IR analysis draws each partition's current at its pins and
 does not conduct through the partitions, so the current reaches the stack
 only through the TopMetal1 straps of the west column, the east channel and
 the east column, and along the TopMetal2 straps from there. The taps
-therefore stand over those straps. One pair on each edge lies over the
-west column, with VDD over its first 16 um VDD strap. A north pair lies over
-the east channel and the south pair under the east column, which has no
-north tap because the keep-out lies above it. The third north pair, in the
-middle of the north edge, feeds the TopMetal2 straps along the north
-margin. The west column's straps are 16 um wide, at 64% of TopMetal1, so
-that the column's upright drop stays within the top's share.
+therefore stand over those straps. Two north pairs and one south pair lie
+over the west column, each tap over a 16 um strap of its own rail. The
+other south pair lies under the east column, which has no north tap
+because the keep-out lies above it. The third north pair, in the middle of
+the north edge, feeds the TopMetal2 straps along the north margin.
+
+Where a tap crosses a strap of the other rail, the gap cuts that strap in
+two, and a piece that no via joins to the grid is removed. In the west
+column a crossing tap stands west of the other rail's tap, so that the gap
+leaves only a short piece at the die edge and the other tap stays on the
+strap's long piece. Otherwise the current runs around the gap in the
+Metal1 rails, which an earlier arrangement loaded to 59% of their limit. The east channel has no tap for the same reason: its
+VDD strap is interrupted beside every partition, and a tap there loaded the
+rails that join its pieces to 58%.
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +296,16 @@ that the column's upright drop stays within the top's share.
      - x of the west side (um)
    * - VDD
      - north
-     - 37.42, 1,460, 2,796.22
+     - 37.42, 87.58, 1,460
    * - VSS
      - north
-     - 62.5, 1,500, 2,821.3
+     - 62.5, 112.66, 1,500
    * - VDD
      - south
      - 37.42, 3,150
    * - VSS
      - south
-     - 62.5, 3,190
+     - 12.34, 3,190
 
 The tap pins stay in the layout for the chip's integration, but the IR
 analysis of the sign-off run is fed only at one point of each tap, 5 um

@@ -13,8 +13,8 @@ ALLOWED_USE = 0.7 * 0.6
 TILE = 20000
 
 # The solver may put a via's nodes on the nearest node of each layer, up to a few microns from
-# the via's own shapes, so a via is sought that far around its nodes.
-VIA_MARGIN = 3000
+# the via's own shapes (3.6 um under the 16 um straps), so a via is sought that far around its nodes.
+VIA_MARGIN = 5000
 WORST_SHOWN = 10
 
 
@@ -396,6 +396,15 @@ def main():
             for layer, x1, y1, x2, y2 in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
                 rects.append((layer, shift_rect((int(x1), int(y1), int(x2), int(y2)), origin, location.group(3))))
             pins.append({"net": net.group(1), "name": f"{words[1]} port {number}", "rects": rects})
+
+    # Add each via's metal to the wires of its two layers
+    # The solver joins the cuts of a wide via array by segments on the array's own metal, as in
+    # the via stacks under the west column's 16 um straps. The via's box stands for its metal on
+    # both layers, which can overstate that metal's width by the difference of the enclosures.
+    for (net, pair), items in placed.items():
+        for item in items:
+            for layer in pair:
+                wires[(net, layer)].append(item[4])
 
     # Index the wires and vias
     wire_index = {key: tile_index(boxes, lambda box: box) for key, boxes in wires.items()}

@@ -35,8 +35,8 @@ report = "build/signoff/bdm_channel/report.json"
 
 # Supply feeds, where the chip ring's TopMetal2 taps meet the die edge (SUPPLY_TAPS of the flow)
 [power]
-sources.VDD = [["TopMetal2", 42.42, 2337.82], ["TopMetal2", 1465.00, 2337.82], ["TopMetal2", 2801.22, 2337.82], ["TopMetal2", 42.42, 2.00], ["TopMetal2", 3155.00, 2.00]]
-sources.VSS = [["TopMetal2", 67.50, 2337.82], ["TopMetal2", 1505.00, 2337.82], ["TopMetal2", 2826.30, 2337.82], ["TopMetal2", 67.50, 2.00], ["TopMetal2", 3195.00, 2.00]]
+sources.VDD = [["TopMetal2", 42.42, 2337.82], ["TopMetal2", 92.58, 2337.82], ["TopMetal2", 1465.00, 2337.82], ["TopMetal2", 42.42, 2.00], ["TopMetal2", 3155.00, 2.00]]
+sources.VSS = [["TopMetal2", 67.50, 2337.82], ["TopMetal2", 117.66, 2337.82], ["TopMetal2", 1505.00, 2337.82], ["TopMetal2", 17.34, 2.00], ["TopMetal2", 3195.00, 2.00]]
 
 # AHB reset, timed on hclk as the AHB system releases it
 [[timing.port]]

@@ -48,8 +48,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_bank.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_bank.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_taps.tcl
-export SUPPLY_TAPS = VDD north 37.42 VSS north 62.5 VDD north 1460 VSS north 1500 VDD north 2796.22 VSS north 2821.3 \
-  VDD south 37.42 VSS south 62.5 VDD south 3150 VSS south 3190
+export SUPPLY_TAPS = VDD north 37.42 VSS north 62.5 VDD north 87.58 VSS north 112.66 VDD north 1460 VSS north 1500 \
+  VDD south 37.42 VSS south 12.34 VDD south 3150 VSS south 3190
 
 # Scan, two chains on clk_core and one on hclk of the bank's own flops
 export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10

@@ -33,6 +33,25 @@ foreach rail {VDD VSS} {
   }
 }
 
+# Tell whether a via up to TopMetal2 lands on a piece of strap
+proc piece_has_via {net layer x1 y1 x2 y2} {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via == "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[$via getTopLayer] == $layer && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach {rail edge x_um} $taps {
   set net [$block findNet $rail]
   set other [$block findNet [expr {$rail eq "VDD" ? "VSS" : "VDD"}]]
@@ -88,10 +107,12 @@ foreach {rail edge x_um} $taps {
       set layer [$box getTechLayer]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] bx1 by1 bx2 by2 shape
       odb::dbSBox_destroy $box
-      if {$bx1 < $gap_x1} {
+
+      # Keep a piece of the cut strap only where a via joins it to the grid
+      if {$bx1 < $gap_x1 && [piece_has_via $other $layer $bx1 $by1 $gap_x1 $by2]} {
         odb::dbSBox_create $wire $layer $bx1 $by1 $gap_x1 $by2 $shape
       }
-      if {$bx2 > $gap_x2} {
+      if {$bx2 > $gap_x2 && [piece_has_via $other $layer $gap_x2 $by1 $bx2 $by2]} {
         odb::dbSBox_create $wire $layer $gap_x2 $by1 $bx2 $by2 $shape
       }
     }
