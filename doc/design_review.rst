@@ -170,9 +170,9 @@ of the flow. Its present result is in the README's table and in
 Changes from later runs
 -----------------------
 
-A run after the plan was fixed showed the first fault below, and the plan
-was changed to remove it. An independent reading of that change found the
-second. They are listed with the same columns.
+Runs after the plan was fixed showed the first and third faults below, and
+the plan was changed to remove them. An independent reading of the first
+change found the second. They are listed with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,16 @@ second. They are listed with the same columns.
      - runs ``bist`` and ``reset_core``. The guard assertions at the SRAM
        wrappers are disabled during reset, so the order inside a reset is
        not checked by any run.
+   * - T3
+     - high
+     - The taps stood over the partition stack, where the top's IR
+       analysis has no upright path because the partitions do not conduct
+       in it. The current ran along one TopMetal2 strap to the west column
+       and down its 4 um straps, and the drop reached 2.36% on VDD and
+       2.42% on VSS against the top's 1.1%.
+     - The taps stand over the west column (two north pairs, one south)
+       and under the east column (south), with one north pair in the
+       middle, and the west column's TopMetal1 straps are 16 um wide.
+       Taps are arranged so that no gap of a crossed strap turns the
+       current into the Metal1 rails.
+     - sign-off ``ir`` of the top; ``make em-bdm_bank``; ``make ir-split``

@@ -149,6 +149,38 @@ that the run did not measure the figure.
      - 72%, 5,896,635 um2 with partitions and SRAMs
      - flow of ``make final-bdm_bank``, RTL of d2dd829
 
+   * - 09a
+     - partition, reset from the top, routed
+     - +0.472 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 1 track, with free tracks
+     - 0, DRC clean
+     - 47.9%, 468,797 um2 of cells
+     - flow of ``make final-bdm_channel``, commit 783abe6; SIGNOFF PASS
+   * - 09b
+     - top on the partition of 09a, trunk from a pin buffer, routed
+     - +0.63 (flow, extracted)
+     - 0
+     - -
+     - 5 tracks, with free tracks
+     - 0
+     - 72%
+     - flow of ``make final-bdm_bank``, commit 1bfcc54; sign-off ir failed at 2.42%
+   * - 09c
+     - top, taps over the west column and the east column, routed
+     - +0.95 (flow, extracted), @BANKSETUP@
+     - 0
+     - @BANKHOLD@
+     - 5,539 tracks over the adjusted capacity, all with free tracks
+     - 0, @BANKDRC@
+     - 72%
+     - flow of ``make final-bdm_bank``, commit 947a082
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
+and each later run's ``record`` check holds its figures within 2% of it.
+
 Records:
 
 * ``01_partition_6tap.rst``, run 01
@@ -159,3 +191,4 @@ Records:
 * ``06_partition_routed.rst``, run 06
 * ``07_partition_clock_tree.rst``, run 07
 * ``08_top_routed.rst``, runs 08a and 08b
+* ``09_reset_and_partition_signoff.rst``, runs 09a to 09c

@@ -35,7 +35,10 @@ set channel_middle [expr {[lindex $::env(STACK_ORIGIN) 1] + $partition_height + 
 set strap_offset [expr {fmod($channel_middle - 8.0 - $core_y, $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $strap_pitch -spacing 6.0 -offset $strap_offset \
   -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the via stacks down to the rails four cuts wide
+# Under the 16 um straps a full-width stack at every rail took most of Metal2 to Metal5 in the
+# west column, and a net rerouted around them there broke the antenna rule at a partition pin.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join partition supply pins
