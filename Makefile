@@ -179,6 +179,13 @@ views-bdm_channel: build/bdm_channel/views/work/6_final.odb
 build/bdm_channel/views/work/6_final.odb: build/bdm_channel/final/bdm_channel.def
 	$(call write_views,bdm_channel,build/bdm_channel/final,6_final)
 
+# The top's own LEF and Liberty, handed to the chip's integration with its GDS and netlist
+.PHONY: views-bdm_bank
+views-bdm_bank: build/bdm_bank/views/work/6_final.odb
+
+build/bdm_bank/views/work/6_final.odb: build/bdm_bank/final/bdm_bank.def
+	$(call write_views,bdm_bank,build/bdm_bank/final,6_final)
+
 views-placed-bdm_channel: build/bdm_channel/views/work/3_place.odb
 
 build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.def
@@ -194,7 +201,7 @@ build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 build/bdm_bank/final/bdm_bank.def: build/bdm_channel/views/work/6_final.odb
 signoff:
 	status=0; \
-	for target in signoff-bdm_channel signoff-bdm_bank clock-rule-bdm_channel clock-rule-bdm_bank; do \
+	for target in signoff-bdm_channel signoff-bdm_bank views-bdm_bank clock-rule-bdm_channel clock-rule-bdm_bank; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
