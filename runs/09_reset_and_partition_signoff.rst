@@ -126,6 +126,10 @@ column.
      - 0.78%
      - -
      - 38.36%
+   * - 09d, rail via stacks four cuts wide
+     - 0.78%
+     - -
+     - 18.54%
 
 The rows before 09c come from ``signoff run --only power,ir`` on scratch
 builds, with each partition given its own run's 21.04 mW
@@ -133,56 +137,32 @@ builds, with each partition given its own run's 21.04 mW
 from its report. The final DEF of 09c is identical to that of its scratch
 build. A dash is a figure that was not read.
 
-The wide straps' via stacks down to Metal1 crowd Metal2 and Metal4 in the
-west column: global routing of 09c ends 5,539 tracks over the adjusted
-capacity on 3,291 edges (5 before), all with free tracks, and detailed
-routing ends with no violation.
-
-Results
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - record 07 (c1d187e)
-     - this run
-   * - setup slack, slow corner (sign-off)
-     - +0.461 ns
-     - +0.472 ns
-   * - hold slack, fast corner (sign-off)
-     - +0.080 ns
-     - +0.066 ns
-   * - global route overflow (over the adjusted capacity)
-     - 5 tracks
-     - 1 track on 1 edge, with free tracks
-   * - router violations, DRC
-     - 0, main decks clean
-     - 0, clean (main decks; the kit's extra rules are left out)
-   * - hold cells, all and at SRAM inputs
-     - 119 at SRAM inputs
-     - 258, of which 76 at SRAM inputs
-   * - SRAM clock lead at slow
-     - 0.46 to 0.54 ns
-     - 0.25 to 0.55 ns
-   * - utilization (routed, SRAMs counted, fill excluded)
-     - 48%
-     - 47.9% (``make floorplan-final-bdm_channel``)
-   * - IR drop, EM
-     - 0.03%, 10.49%
-     - 0.025%, 7.25% (``make em-bdm_channel``)
-   * - power at the workload
-     - -
-     - 21.0 mW
-   * - coverage, mutants
-     - -
-     - lines 99.9%, branches 99.2%; 27 of 30 and 19 of 20
+The wide straps' via stacks down to Metal1 crowded Metal2 to Metal5 in the
+west column: global routing of 09c ended 5,539 tracks over the adjusted
+capacity on 3,291 edges (5 before), all with free tracks, and its whole
+run failed one item:
 
 .. code-block:: text
 
-   SIGNOFF PASS bdm_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net4075 on Metal4 at u_ch2/desc_data[25] (ratio 315.94, at most 200.00)
 
-The lead of ``u_soft0``'s clock is 0.25 ns against the planned 0.5 ns, and
-its inputs took 25 hold cells. Nothing failed for it. The DRC run leaves
-out the kit's extra rules (``[decks] extra_rules = false``), which had not
-finished after 90 minutes in record 07.
+The net had been rerouted along the column. In 09d the stacks down to the
+rails are four cuts wide (``add_pdn_connect -max_columns 4``). Global
+routing then ends 1 track over, the flow's setup slack rose from +0.95 to
++1.35 ns, antenna passes, and the EM check's worst segment fell to 18.54%,
+because the rails near the taps no longer offer a path parallel to the
+straps.
+
+Clock balance across the levels
+-------------------------------
+
+``make flat-timing`` on 09d reads the top's 1,315 registers at 3.058 ns on
+average at the slow corner and each partition's 3,005 at 2.708 ns, 0.834 ns
+apart at the extremes (0.179 ns at the fast corner). The trunk balances the
+top's tree against the partition view's ``max_clock_tree_path`` (2.386 ns
+behind the pin), which is the latest register, while the partition's
+registers lie 2.04 ns behind the pin on average. No check fails on it:
+register paths across the hierarchy keep +0.369 ns of setup (slow) and
++0.041 ns of hold (fast). Balancing against the view's mean latency would
+remove most of the 0.35 ns, and was not tried.
