@@ -154,6 +154,22 @@ routing then ends 1 track over, the flow's setup slack rose from +0.95 to
 because the rails near the taps no longer offer a path parallel to the
 straps.
 
+The top's whole run on 09d (``signoff run signoff/bdm_bank.toml --record``,
+commit e2ef5fe) passed every check that finished, with gate-level runs 20
+of 20, LVS clean and the mutant check at 27 of 30 and 18 of 20. Its timing
+reports read +0.944 ns of setup at the slow corner and +0.063 ns of hold at
+the fast one. The DRC decks that finished (the tiled front-end and
+back-end decks, the wells and four of the six flat decks) hold no marker.
+The flat front-end deck and the latch-up deck, each on one core, had not
+finished after 65 minutes, so drc, levels and record have no verdict from
+this run, and ``runs/signoff.csv`` has no row for the top yet.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 429 s
+   PASS  mutants      2 of 2 items passed, 543 s
+   PASS  lvs          11 of 11 items passed, 988 s
+
 Clock balance across the levels
 -------------------------------
 

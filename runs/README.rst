@@ -169,13 +169,22 @@ that the run did not measure the figure.
      - flow of ``make final-bdm_bank``, commit 1bfcc54; sign-off ir failed at 2.42%
    * - 09c
      - top, taps over the west column and the east column, routed
-     - +0.95 (flow, extracted), @BANKSETUP@
+     - +0.95 (flow, extracted)
      - 0
-     - @BANKHOLD@
+     - -
      - 5,539 tracks over the adjusted capacity, all with free tracks
-     - 0, @BANKDRC@
+     - 0
      - 72%
-     - flow of ``make final-bdm_bank``, commit 947a082
+     - flow of ``make final-bdm_bank``, commit 947a082; sign-off antenna failed on one net
+   * - 09d
+     - top, rail via stacks four cuts wide, routed
+     - +1.35 (flow, extracted), +0.944 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 1 track, with free tracks
+     - 0, clean on every finished deck, two flat decks unfinished
+     - 72%
+     - flow of ``make final-bdm_bank``, commit e2ef5fe
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -191,4 +200,4 @@ Records:
 * ``06_partition_routed.rst``, run 06
 * ``07_partition_clock_tree.rst``, run 07
 * ``08_top_routed.rst``, runs 08a and 08b
-* ``09_reset_and_partition_signoff.rst``, runs 09a to 09c
+* ``09_reset_and_partition_signoff.rst``, runs 09a to 09d
