@@ -159,10 +159,11 @@ commit e2ef5fe) passed every check that finished, with gate-level runs 20
 of 20, LVS clean and the mutant check at 27 of 30 and 18 of 20. Its timing
 reports read +0.944 ns of setup at the slow corner and +0.063 ns of hold at
 the fast one. The DRC decks that finished (the tiled front-end and
-back-end decks, the wells and four of the six flat decks) hold no marker.
-The flat front-end deck and the latch-up deck, each on one core, had not
-finished after 65 minutes, so drc, levels and record have no verdict from
-this run, and ``runs/signoff.csv`` has no row for the top yet.
+back-end decks, the wells and five of the six flat decks, the flat
+front-end deck after 94 minutes) hold no marker. The latch-up deck (LU.c,
+LU.c1), on one core, had not finished after 95 minutes, so drc, levels and
+record have no verdict from this run, and ``runs/signoff.csv`` has no row
+for the top yet.
 
 .. code-block:: text
 

@@ -182,7 +182,7 @@ that the run did not measure the figure.
      - 0
      - +0.063 (sign-off)
      - 1 track, with free tracks
-     - 0, clean on every finished deck, two flat decks unfinished
+     - 0, clean on every deck but the unfinished latch-up deck
      - 72%
      - flow of ``make final-bdm_bank``, commit e2ef5fe
 
