@@ -247,3 +247,21 @@ define flat_timing
 	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
 	echo "flat timing: PASS"
 endef
+
+# Flat supply analysis of the bank with its partitions' cells and grids
+# The cells take the powers of the sign-off runs' workload, the top's from its own run and each
+# partition's from the partition's run. Fill cells draw no current and are left out.
+flat_ir_dir := build/bdm_bank/flat_ir
+define flat_ir
+	mkdir -p $(flat_ir_dir)
+	python3 scripts/flat_supply_def.py build/bdm_bank/final/bdm_bank.def build/bdm_channel/final/bdm_channel.def \
+	  bdm_channel $(flat_ir_dir)/bdm_bank_flat.def
+	FLAT_IR_DEF=$(flat_ir_dir)/bdm_bank_flat.def \
+	  FLAT_IR_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_channel) $(call sram_lefs,bdm_bank)" \
+	  FLAT_IR_TOP_POWER=build/signoff/bdm_bank/power/instances.tsv \
+	  FLAT_IR_PARTITION_POWER=build/signoff/bdm_channel/power/instances.tsv \
+	  FLAT_IR_PARTITIONS="u_ch0 u_ch1 u_ch2 u_ch3" FLAT_IR_SKIP_CELLS='sg13g2_fill_.*' \
+	  FLAT_IR_VOLTS=1.2 FLAT_IR_LIMIT_PCT=1.6 FLAT_IR_OUT=$(flat_ir_dir) \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/flat_ir.tcl > $(flat_ir_dir)/flat_ir.log 2>&1; \
+	  grep '^flat ir' $(flat_ir_dir)/flat_ir.log; grep -q '^flat ir: PASS' $(flat_ir_dir)/flat_ir.log
+endef
