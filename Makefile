@@ -150,7 +150,14 @@ ir-split:
 	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
 
 # Checks that the sign-off command does not make
-own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing xcheck-bdm_bank
+own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing flat-ir-em xcheck-bdm_bank
+
+# Flat supply drop and EM of the bank with its partitions' grids, fed only at the ten taps
+.PHONY: flat-ir-em
+flat-ir-em: build/bdm_channel/final/bdm_channel.def build/bdm_bank/final/bdm_bank.def
+	$(call flat_ir)
+	python3 scripts/check_em.py bdm_bank-flat $(flat_ir_dir) $(flat_ir_dir)/bdm_bank_flat.def \
+	  $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_channel) $(call sram_lefs,bdm_bank) --pin-layer TopMetal2
 
 # Flat timing of the bank with its routed channels
 .PHONY: flat-timing

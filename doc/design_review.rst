@@ -131,7 +131,8 @@ of the flow. Its present result is in the README's table and in
      - A flat IR and EM run of the top with all four partition grids,
        fed only at the five taps a rail, holds every segment to 42% of its
        limit and the total drop to 1.6%.
-     - the flat IR and EM script (with the first full pass)
+     - ``make flat-ir-em`` (drop 1.21% on VDD and 1.08% on VSS, worst
+       wire 27.8% of its limit, on the final layouts of e2ef5fe)
    * - S3
      - high
      - One domain's asynchronous reset clears crossing logic that the

@@ -639,7 +639,7 @@ each partition's analysis sees only its own current. Neither sees current
 that passes between two TopMetal2 straps through a partition's TopMetal1
 straps, so a flat IR and EM run of the top with all four partition grids,
 fed only at the ten supply pins, must also hold every segment to 42% of its
-limit and the total drop to 1.6%.
+limit and the total drop to 1.6%. ``make flat-ir-em`` makes that run.
 
 Size and interpolator length
 ----------------------------

@@ -373,13 +373,15 @@ Own checks
 ----------
 
 The sign-off command does not judge unknown outputs after reset, current
-density, the split of the IR drop between the levels, scan shifting or the
-memory BIST on the final netlist. The project checks these itself. Each
-check prints its progress and ends with a PASS or FAIL line. A check fails
-when an input is missing or a line can't be read. Each was seen to fail on
-a bad input: a skid buffer that kept its valid bit through reset (22
-unknown cycles), segment currents scaled by 40 (worst use 359%), a netlist
-with one scan link cut, and a netlist with an SRAM's BIST data bit tied to 1.
+density, the split of the IR drop between the levels, the drop of the flat
+bank, scan shifting or the memory BIST on the final netlist. The project
+checks these itself. Each check prints its progress and ends with a PASS or
+FAIL line. A check fails when an input is missing or a line can't be read.
+Each was seen to fail on a bad input: a skid buffer that kept its valid bit
+through reset (22 unknown cycles), segment currents scaled by 40 (worst use
+359%), a netlist with one scan link cut, a netlist with an SRAM's BIST data
+bit tied to 1, and a flat layout whose partition grids had lost their vias
+(the analysis stopped on unjoined shapes).
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +420,15 @@ with one scan link cut, and a netlist with an SRAM's BIST data bit tied to 1.
        ``shift``. Fails on negative setup or hold slack, on a cell in no
        library, a missing partition instance, a driver without
        parasitics, or a constraint that matches nothing.
+   * - flat supply drop and EM
+     - ``flat-ir-em``
+     - The bank's layout with the four partitions' cells and grids in
+       place, fed only at the ten TopMetal2 taps, each cell drawing the
+       power of its level's sign-off run. The drop on each rail must stay
+       within 1.6% of 1.2 V, and every wire and via within 42% of its
+       limit (the supply EM rule above). Fails when a shape or cell is not
+       joined to its rail, a cell has no power or a powered cell is
+       missing.
    * - memory BIST
      - ``bist-netlist-LEVEL``
      - The testbench's ``+test=bist`` run with the level's final netlist in
