@@ -2,6 +2,11 @@
 include = "signoff/bdm_bank.limits.toml"
 design = "designs/bdm_bank.json"
 
+# The top holds 6,403 cells of its own, so the kit's extra DRC rules run here over the whole
+# die, partitions included, on one core; their latch-up pair LU.c/LU.c1 had not finished after 110 minutes
+# in run 09d, and a large die's decks time out at three hours. Every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/bdm_bank/synth/bdm_bank.v"
 def = "build/bdm_bank/final/bdm_bank.def"
