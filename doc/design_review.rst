@@ -131,8 +131,8 @@ of the flow. Its present result is in the README's table and in
      - A flat IR and EM run of the top with all four partition grids,
        fed only at the five taps a rail, holds every segment to 42% of its
        limit and the total drop to 1.6%.
-     - ``make flat-ir-em`` (drop 1.21% on VDD and 1.08% on VSS, worst
-       wire 27.8% of its limit, on the final layouts of e2ef5fe)
+     - ``make flat-ir-em`` (drop 1.25% on VDD and 1.12% on VSS, worst
+       wire 27.9% of its limit, on the final layouts of e2ef5fe)
    * - S3
      - high
      - One domain's asynchronous reset clears crossing logic that the
@@ -171,9 +171,11 @@ of the flow. Its present result is in the README's table and in
 Changes from later runs
 -----------------------
 
-Runs after the plan was fixed showed the first and third faults below, and
-the plan was changed to remove them. An independent reading of the first
-change found the second. They are listed with the same columns.
+Runs after the plan was fixed showed T1 and T3 below, and the plan was
+changed to remove them. An independent reading of T1's first change found
+T2, and an independent reading of the supply taps and grid after T3 found
+T4 to T7, none of which breaks a limit. They are listed with the same
+columns.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,44 @@ change found the second. They are listed with the same columns.
        Taps are arranged so that no gap of a crossed strap turns the
        current into the Metal1 rails.
      - sign-off ``ir`` of the top; ``make em-bdm_bank``; ``make ir-split``
+   * - T4
+     - medium
+     - The east channel's rows beside ``u_ch2`` and ``u_ch3`` take VDD
+       only from an 8 um TopMetal1 strap at x 2,812.7 um that the grid
+       generator adds on its own, since the 4 um VDD strap of the
+       channel is cut beside every partition. A grid built only from
+       the script's own straps would leave those rails open.
+     - None in this layout. Every shape is joined, and the rail from the
+       cut strap to the added one carries 27.9% of its limit, the flat
+       run's worst wire. The strap is to be laid by ``pdn_bank.tcl`` at
+       the next layout change of the top.
+     - sign-off ``grid`` of the top; ``make flat-ir-em``
+   * - T5
+     - low
+     - T3's text held that no gap of a crossed strap turns current into
+       the Metal1 rails. At the south-east pair the VSS tap's gap takes
+       away the via from the VDD TopMetal2 strap to the VDD TopMetal1
+       strap at x 3,202.5 um, and the rails that feed that strap carry
+       19% of their limit.
+     - The floorplan text now states both tap crossings as they are. A
+       VSS tap at about x 3,170 um would clear both VDD straps, and is
+       left for the next layout change of the top.
+     - ``make flat-ir-em``
+   * - T6
+     - low
+     - The flat run fed each rail over its whole tap pins, which left the
+       taps' own resistance out (about 0.07% of drop at the busiest tap).
+     - Each tap is fed at a 10 um square on the die edge, and the rest
+       of its pin is wire. The flat drop on VDD rose from 1.21% to
+       1.25%.
+     - ``make flat-ir-em``
+   * - T7
+     - low
+     - The middle north pair reaches no partition and carries under 4 mA
+       of each rail's 82 mA, so four taps feed each rail and the
+       south-west one takes a third. TopMetal2 covers about 17.5% of the
+       die, under the kit's minimum density of 25%.
+     - The tap currents and the TopMetal2 density are given in the
+       floorplan document for the chip's integration, which adds the
+       fill.
+     - none (documents only)

@@ -280,13 +280,20 @@ because the keep-out lies above it. The third north pair, in the middle of
 the north edge, feeds the TopMetal2 straps along the north margin.
 
 Where a tap crosses a strap of the other rail, the gap cuts that strap in
-two, and a piece that no via joins to the grid is removed. In the west
-column a crossing tap stands west of the other rail's tap, so that the gap
-leaves only a short piece at the die edge and the other tap stays on the
-strap's long piece. Otherwise the current runs around the gap in the
-Metal1 rails, which an earlier arrangement loaded to 59% of their limit. The east channel has no tap for the same reason: its
-VDD strap is interrupted beside every partition, and a tap there loaded the
-rails that join its pieces to 58%.
+two, and a piece that no via joins to the grid is removed. The north VSS
+tap at 62.5 um stands between the gaps of the two VDD taps beside it, so
+it feeds a 32 um piece of its TopMetal2 strap, which passes the tap's
+whole current (15.7 mA in the flat run) through one via array of 40 cuts
+into the 16 um TopMetal1 strap below. At the south-east pair the VSS tap's
+gap takes away the via between the VDD TopMetal2 strap and the VDD
+TopMetal1 strap at x 3,202.5 um, so that strap is fed from its neighbour
+at x 3,152.34 um through the Metal1 rails, which then carry up to 19% of
+their limit in the flat run. Taps that stood over the partitions loaded
+such rails to 59%. The east channel has no tap for the same reason. Its
+4 um VDD strap at x 2,801.22 um is cut beside every partition, and the
+channel is served by an 8 um VDD strap at x 2,812.7 um in three pieces,
+which the grid generator adds on its own (no line of ``pdn_bank.tcl``
+asks for it). A tap there loaded the rails that join the pieces to 58%.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +320,40 @@ in from its west side and 2 um inside the die edge (y 2,337.82 um on the
 north edge and 2.0 um on the south edge). These ten points are the
 ``[power]`` sources of ``signoff/bdm_bank.toml``. If you move a tap in
 ``SUPPLY_TAPS``, you must move its source point with it.
+
+The taps do not share the current evenly. The table gives each tap's
+current in the flat run of the bank with all four partitions' grids
+(``make flat-ir-em``, 98.7 mW at 1.2 V, commit e2ef5fe's layouts), fed at a
+10 um square on the die edge. The middle north pair feeds only the
+TopMetal2 straps along the north margin, which stop short of ``u_ch3``'s
+pins, so it carries the least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap (x of its middle, edge)
+     - VDD (mA)
+     - VSS (mA)
+   * - 42.42 south (VDD), 17.34 south (VSS)
+     - 26.92
+     - 24.91
+   * - 42.42 north (VDD), 67.5 north (VSS)
+     - 13.12
+     - 14.59
+   * - 92.58 north (VDD), 117.66 north (VSS)
+     - 17.87
+     - 15.10
+   * - 1,465 north (VDD), 1,505 north (VSS)
+     - 3.88
+     - 3.48
+   * - 3,155 south (VDD), 3,195 south (VSS)
+     - 20.47
+     - 24.18
+
+TopMetal2 holds only the supply straps and the taps, about 17.5% of its
+area (a pair of 10 um straps every 114.58 um), which is under the kit's
+minimum TopMetal2 density of 25%. The bank leaves TopMetal2 fill to the chip,
+and the sign-off runs do not check density.
 
 Clock trees
 -----------

@@ -423,10 +423,11 @@ bit tied to 1, and a flat layout whose partition grids had lost their vias
    * - flat supply drop and EM
      - ``flat-ir-em``
      - The bank's layout with the four partitions' cells and grids in
-       place, fed only at the ten TopMetal2 taps, each cell drawing the
-       power of its level's sign-off run. The drop on each rail must stay
-       within 1.6% of 1.2 V, and every wire and via within 42% of its
-       limit (the supply EM rule above). Fails when a shape or cell is not
+       place, fed only at the ten TopMetal2 taps (each at a 10 um square
+       on the die edge), each cell drawing the power of its level's
+       sign-off run. The drop on each rail must stay within 1.6% of 1.2 V,
+       and every wire and via within 42% of its limit (the supply EM rule
+       above). Fails when a shape or cell is not
        joined to its rail, a cell has no power or a powered cell is
        missing.
    * - memory BIST

@@ -161,7 +161,7 @@ def main():
             components.append(["    " + shift_points(text, dx, dy)])
             partition_cells += 1
 
-    # Keep the top's supply pins
+    # Find the top's supply nets
     pins = []
     supply_nets = {}
     for statement in top["SPECIALNETS"]:
@@ -171,10 +171,47 @@ def main():
             supply_nets[statement_name(statement)] = statement
     if not supply_nets:
         raise FlatError(f"{args.top_def}: no supply nets")
+    # Feed each tap at a square of its width on the die's edge
+    # The rest of each tap pin becomes a wire of its net, so that the tap's own resistance counts.
+    die = [int(value) for value in re.findall(r"-?\d+", next(line for line in top_header if line.startswith("DIEAREA")))]
+    if len(die) != 4:
+        raise FlatError(f"{args.top_def}: unparsed die area")
+    tap_wires = {net: [] for net in supply_nets}
     for statement in top["PINS"]:
-        net = re.search(r"\+ NET (\S+)", " ".join(statement))
-        if net and net.group(1) in supply_nets:
-            pins.append(statement)
+        text = " ".join(line.strip() for line in statement)
+        net = re.search(r"\+ NET (\S+)", text)
+        if not net or net.group(1) not in supply_nets:
+            continue
+        ports = []
+        for port in re.split(r"\+ PORT", text)[1:]:
+            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if len(layers) != 1 or not place or place.group(3) != "N":
+                raise FlatError(f"supply pin {statement_name(statement)}: expected one shape in orientation N a port")
+            layer, x1, y1, x2, y2 = layers[0]
+            x, y = int(place.group(1)), int(place.group(2))
+            box = (x + int(x1), y + int(y1), x + int(x2), y + int(y2))
+            tap_wires[net.group(1)].append(f"      + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )")
+            width = min(box[2] - box[0], box[3] - box[1])
+            if box[1] == die[1]:
+                feed = (box[0], box[1], box[2], box[1] + width)
+            elif box[3] == die[3]:
+                feed = (box[0], box[3] - width, box[2], box[3])
+            elif box[0] == die[0]:
+                feed = (box[0], box[1], box[0] + width, box[3])
+            elif box[2] == die[2]:
+                feed = (box[2] - width, box[1], box[2], box[3])
+            else:
+                raise FlatError(f"supply pin {statement_name(statement)}: a port off the die's edge at {box}")
+            centre_x, centre_y = (feed[0] + feed[2]) // 2, (feed[1] + feed[3]) // 2
+            half_x, half_y = (feed[2] - feed[0]) // 2, (feed[3] - feed[1]) // 2
+            ports.append(f"      + PORT\n        + LAYER {layer} ( {-half_x} {-half_y} ) ( {half_x} {half_y} )\n"
+                         f"        + FIXED ( {centre_x} {centre_y} ) N")
+        if not ports:
+            raise FlatError(f"supply pin {statement_name(statement)}: no ports")
+        use = "POWER" if "USE POWER" in text else "GROUND"
+        pins.append([f"    - {statement_name(statement)} + NET {net.group(1)} + SPECIAL + DIRECTION INOUT + USE {use}"]
+                    + ports + ["      ;"])
     if not pins:
         raise FlatError(f"{args.top_def}: no supply pins")
 
@@ -188,13 +225,17 @@ def main():
         use = re.search(r"\+ USE (\S+)", " ".join(statement)).group(1)
         head = f"    - {net} ( PIN {net} ) " + " ".join(f"( * {pin} )" for pin in sorted(connections)) + f" + USE {use}"
         body = []
-        top_wiring = partition_wiring(statement, 0, 0, {})
-        body += top_wiring
+        body += partition_wiring(statement, 0, 0, {})
         for _, dx, dy in placements:
             body += partition_wiring(partition_nets[net], dx, dy, renamed)
+        body += tap_wires[net]
         if not body:
             raise FlatError(f"special net {net}: no wiring")
-        body[0] = body[0].replace("      NEW ", "      + ROUTED ", 1) if body[0].strip().startswith("NEW") else body[0]
+
+        # Start a new routed list wherever a rectangle broke the last one
+        for index, line in enumerate(body):
+            if line.strip().startswith("NEW") and (index == 0 or body[index - 1].strip().startswith("+ RECT")):
+                body[index] = line.replace("      NEW ", "      + ROUTED ", 1)
         special.append([head] + body + ["      ;"])
 
     # Write the flat layout
