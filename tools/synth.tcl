@@ -21,9 +21,14 @@ foreach sram $srams {
     read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
 
-# Read the channel's view where the layout has written one
+# Read the routed channel's view
+# The top's netlist follows the channel's timing, so it is never built without the view.
 set channel_view [file normalize build/bdm_channel/views/bdm_channel_slow.lib]
-if {$level eq "bdm_bank" && [file exists $channel_view]} {
+if {$level eq "bdm_bank"} {
+    if {![file exists $channel_view]} {
+        puts "synth $level: FAIL the channel's view $channel_view is missing"
+        exit 1
+    }
     puts "synth $level: channel timing from $channel_view"
     read_liberty $channel_view
 }
