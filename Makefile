@@ -186,6 +186,9 @@ views-bdm_channel: build/bdm_channel/views/work/6_final.odb
 build/bdm_channel/views/work/6_final.odb: build/bdm_channel/final/bdm_channel.def
 	$(call write_views,bdm_channel,build/bdm_channel/final,6_final)
 
+# The top's synthesis reads the routed channel's timing view
+build/bdm_bank/synth/bdm_bank.v: build/bdm_channel/views/work/6_final.odb
+
 # The top's own LEF and Liberty, handed to the chip's integration with its GDS and netlist
 .PHONY: views-bdm_bank
 views-bdm_bank: build/bdm_bank/views/work/6_final.odb
