@@ -132,7 +132,7 @@ of the flow. Its present result is in the README's table and in
        fed only at the five taps a rail, holds every segment to 42% of its
        limit and the total drop to 1.6%.
      - ``make flat-ir-em`` (drop 1.25% on VDD and 1.12% on VSS, worst
-       wire 27.9% of its limit, on the final layouts of e2ef5fe)
+       wire 28.0% of its limit, on layout 10a)
    * - S3
      - high
      - One domain's asynchronous reset clears crossing logic that the
@@ -237,7 +237,7 @@ columns.
        channel is cut beside every partition. A grid built only from
        the script's own straps would leave those rails open.
      - None in this layout. Every shape is joined, and the rail from the
-       cut strap to the added one carries 27.9% of its limit, the flat
+       cut strap to the added one carries 28.0% of its limit, the flat
        run's worst wire. The strap is to be laid by ``pdn_bank.tcl`` at
        the next layout change of the top.
      - sign-off ``grid`` of the top; ``make flat-ir-em``

@@ -283,7 +283,7 @@ Where a tap crosses a strap of the other rail, the gap cuts that strap in
 two, and a piece that no via joins to the grid is removed. The north VSS
 tap at 62.5 um stands between the gaps of the two VDD taps beside it, so
 it feeds a 32 um piece of its TopMetal2 strap, which passes the tap's
-whole current (15.7 mA in the flat run) through one via array of 40 cuts
+whole current (14.6 mA in the flat run) through one via array of 40 cuts
 into the 16 um TopMetal1 strap below. At the south-east pair the VSS tap's
 gap takes away the via between the VDD TopMetal2 strap and the VDD
 TopMetal1 strap at x 3,202.5 um, so that strap is fed from its neighbour
@@ -323,7 +323,7 @@ north edge and 2.0 um on the south edge). These ten points are the
 
 The taps do not share the current evenly. The table gives each tap's
 current in the flat run of the bank with all four partitions' grids
-(``make flat-ir-em``, 98.7 mW at 1.2 V, commit e2ef5fe's layouts), fed at a
+(``make flat-ir-em``, 98.7 mW at 1.2 V, layout 10a of ``runs/``), fed at a
 10 um square on the die edge. The middle north pair feeds only the
 TopMetal2 straps along the north margin, which stop short of ``u_ch3``'s
 pins, so it carries the least.
@@ -338,17 +338,17 @@ pins, so it carries the least.
      - 26.92
      - 24.91
    * - 42.42 north (VDD), 67.5 north (VSS)
-     - 13.12
-     - 14.59
+     - 13.14
+     - 14.61
    * - 92.58 north (VDD), 117.66 north (VSS)
-     - 17.87
-     - 15.10
+     - 17.89
+     - 15.12
    * - 1,465 north (VDD), 1,505 north (VSS)
      - 3.88
      - 3.48
    * - 3,155 south (VDD), 3,195 south (VSS)
-     - 20.47
-     - 24.18
+     - 20.39
+     - 24.10
 
 TopMetal2 holds only the supply straps and the taps, about 17.5% of its
 area (a pair of 10 um straps every 114.58 um), which is under the kit's

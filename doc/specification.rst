@@ -649,7 +649,8 @@ own logic. The first synthesis of the partition with 6 taps gave 35,339
 cells (460,825 um2 of cells), of which the datapath alone took about
 26,000, so ``INTERP_TAPS`` is set to 4, the smallest length that the
 requirements accept. The counts below come from ``make synth-bdm_channel``
-and ``make synth-bdm_bank`` on the current RTL at the slow corner.
+and ``make synth-bdm_bank`` on the current RTL at the slow corner, the
+top's with the routed channel's timing view. Macros are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +666,10 @@ and ``make synth-bdm_bank`` on the current RTL at the slow corner.
      - 3,005
      - 392,806
    * - ``bdm_bank``, own logic
-     - 6,403
-     - 5,901
+     - 6,407
+     - 5,920
      - 1,747
-     - 126,631
+     - 126,477
 
 The partition is still 1.7 times the planned count with the parameter at
 its lowest, so the bank places about 122,700 cells against the 80,000 of

@@ -201,4 +201,4 @@ Records:
 * ``07_partition_clock_tree.rst``, run 07
 * ``08_top_routed.rst``, runs 08a and 08b
 * ``09_reset_and_partition_signoff.rst``, runs 09a to 09d
-* ``10_flat_supply_and_top_signoff.rst``, the flat supply run and the top's whole sign-off on layouts 09a and 09d
+* ``10_clean_top_and_flat_supply.rst``, run 10a, the flat supply run and the top's whole sign-off

@@ -1,0 +1,131 @@
+Top from a clean build, flat supply run, the top's whole sign-off
+================================================================
+
+The partition's layout is that of run 09a, unchanged. The top was rebuilt
+as layout 10a after a clean checkout showed that make did not give the
+layout in place, and the flat supply check was written and run on it.
+
+Top from a clean build
+----------------------
+
+``make final-bdm_bank`` in a fresh clone gave a partition DEF identical
+to the one in place, and a top DEF that differed in 600,000 lines. The top's
+netlist differed already:
+
+.. code-block:: text
+
+   synth bdm_bank: 6498 cells, 5999 logic cells without 491 buffers and 2 ties, 6 macros     (clean build)
+   synth bdm_bank: 6409 cells, 5901 logic cells without 500 buffers and 2 ties, 6 macros     (in place, 09d)
+   synth bdm_bank: 6413 cells, 5920 logic cells without 485 buffers and 2 ties, 6 macros     (routed channel's view, 10a)
+
+The top's synthesis read the channel's timing view only where one stood in
+``build``. A clean build synthesized the top before the channel had a
+layout, and the netlist in place had been synthesized against the view of
+an earlier channel layout, so neither could be made again from the
+committed files. The synthesis now stops without the view, and make builds
+the routed channel's views before it. The top was then built again in
+place and in the fresh clone, with identical netlists, DEFs and SPEFs.
+The whole sign-off run that had been started on layout 09d was stopped
+in its DRC step, and a new one was started on 10a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 09d
+     - 10a
+   * - top cells (sign-off count)
+     - 6,403
+     - 6,407
+   * - setup, slow (sign-off)
+     - +0.944 ns
+     - +0.907 ns
+   * - hold, fast (sign-off)
+     - +0.063 ns
+     - +0.076 ns
+   * - IR drop, VDD and VSS (sign-off)
+     - 0.78%, 0.78%
+     - 0.82%, 0.78%
+   * - worst supply wire (``make em-bdm_bank``)
+     - 18.54%
+     - 18.52%
+   * - flat timing, setup at slow and hold at fast
+     - +0.369 ns, +0.041 ns
+     - +0.369 ns, +0.041 ns
+   * - clock skew over every register, slow and fast
+     - 0.834 ns, 0.179 ns
+     - 0.877 ns, 0.355 ns
+
+The figures of 10a come from ``signoff run signoff/bdm_bank.toml --only``
+all groups but drc, mutants and the record in the fresh clone, and from
+``make flat-timing`` and ``make em-bdm_bank`` in place. Scan shift (11
+chains, 13,767 flops), the BIST run on the final netlists, the routed
+floorplan check and the clock rule check pass on 10a. The fast skew grew
+because the top's latest registers now sit at 1.471 ns, where the
+partitions' earliest start at 1.116 ns. The top's registers are 0.21 ns
+later than the partitions' on average at fast, and 0.39 ns at slow. No
+check fails on it.
+
+Flat supply drop and EM
+-----------------------
+
+Neither level's own IR analysis sees current that passes between two
+TopMetal2 straps of the top through a partition's TopMetal1 straps (design
+review row S2). The partition's run feeds its grid over the whole length of
+its TopMetal1 pins, and the top's run draws each partition's current at
+those pins without conducting through them. ``make flat-ir-em`` therefore
+writes the top's layout with the cells and supply wiring of the four
+partitions in place (``scripts/flat_supply_def.py``), gives every cell the
+power of its own level's sign-off run, and solves both rails fed at the
+ten TopMetal2 taps alone (``scripts/flat_ir.tcl``). The EM check of the
+levels then reads the flat currents.
+
+The first form fed each rail over its whole tap pins. An independent
+reading of the taps (design review T6) showed that this left out the taps'
+own resistance, so each tap is now fed at a 10 um square on the die edge,
+as in the top's sign-off run, and the rest of its pin is wire. On layout
+09d that moved the flat drop from 1.208% to 1.247% on VDD and from 1.081%
+to 1.123% on VSS. The figures below are those of layout 10a.
+
+.. code-block:: text
+
+   flat ir: 141314 instances in build/bdm_bank/flat_ir/bdm_bank_flat.def
+   flat ir: power 98.67 mW in all, 14.52 mW in the top's cells, 84.14 mW in the partitions
+   flat ir: VDD worst drop 14.97 mV (1.248%) at u_ch2/u_llr_buffer.out_data[27] ..., limit 1.60%: pass
+   flat ir: VSS worst drop 13.48 mV (1.124%) at u_ch2/clkbuf_leaf_3_clk_core ..., limit 1.60%: pass
+   EM PASS bdm_bank-flat: worst 27.95% of the LEF limit in 615218 segments (allowed 42%)
+
+The flat drop exceeds the sum of the levels' worst drops (partition 0.30
+and 0.26 mV, top 9.85 and 9.42 mV, on VDD and VSS) by 0.40% on VDD and
+0.32% on VSS. That is roughly what the partitions' TopMetal1 straps add
+between the TopMetal2 crossings, which neither level's run models. The
+worst points of the runs lie in different places, so the difference is
+only a guide. The flat drop stays below the 1.6% that the specification
+allows at the workload's power. The worst wire is a Metal1 rail of the
+east channel between ``u_ch1`` and ``u_ch2`` (0.12 mA, design review
+T4), and TopMetal2 reaches 16.8% at the south-west VDD tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - levels' own runs
+     - flat run
+     - limit
+   * - drop, VDD
+     - partition 0.025%, top 0.82%
+     - 1.248%
+     - 1.6%
+   * - drop, VSS
+     - partition 0.021%, top 0.78%
+     - 1.124%
+     - 1.6%
+   * - worst wire or via
+     - partition 7.25%, top 18.52%
+     - 27.95%
+     - 42%
+
+Both scripts were seen to fail on bad input: a partition master that the
+top does not place, and a flat layout without the partitions' vias, on
+which the analysis stopped at unjoined shapes. The run takes
+under a minute at four threads.
