@@ -185,6 +185,16 @@ that the run did not measure the figure.
      - 0, clean on every deck but the unfinished latch-up deck
      - 72%
      - flow of ``make final-bdm_bank``, commit e2ef5fe
+   * - 10a
+     - top synthesized against the routed channel's view, as a clean
+       make builds it, routed
+     - +0.907 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 1 track, with free tracks
+     - 0 from the router; sign-off DRC in the whole run
+     - 72%
+     - flow of ``make final-bdm_bank``, commit dbe6165
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
