@@ -399,8 +399,11 @@ bit tied to 1, and a flat layout whose partition grids had lost their vias
      - ``em-LEVEL``
      - Every supply wire and via carries at most 42% of its LEF DC limit,
        from the sign-off run's ``ir/NET.current.csv``. Widths come from the
-       DEF and the cell and macro LEFs, and a cut layer's limit is taken per
-       cut. Every segment must be matched to a wire or via.
+       DEF and the cell and macro LEFs, each via's metal from its own
+       enclosure on each layer, and a segment that crosses a shape takes
+       the shape's narrow side. A cut layer's limit is taken per cut, on
+       the current of all the solver's rows of one via. Every segment must
+       be matched to a wire or via.
    * - IR split
      - ``ir-split``
      - ``ir_drop_pct`` at most 0.5 in the partition, 1.1 at the top and
@@ -428,8 +431,8 @@ bit tied to 1, and a flat layout whose partition grids had lost their vias
        sign-off run. The drop on each rail must stay within 1.6% of 1.2 V,
        and every wire and via within 42% of its limit (the supply EM rule
        above). Fails when a shape or cell is not
-       joined to its rail, a cell has no power or a powered cell is
-       missing.
+       joined to its rail, a cell has no power, a powered cell is missing
+       or a cell differs from the one in the power table.
    * - memory BIST
      - ``bist-netlist-LEVEL``
      - The testbench's ``+test=bist`` run with the level's final netlist in

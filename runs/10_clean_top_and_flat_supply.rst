@@ -125,7 +125,20 @@ T4), and TopMetal2 reaches 16.8% at the south-west VDD tap.
      - 27.95%
      - 42%
 
+An independent reading of the flat scripts and the EM check found no way
+for the flat run to pass where it should fail, but three ways in which the
+EM check read some figures low. It judged each of the solver's rows of a
+multi-cut via against all of the via's cuts, gave a segment that crosses a
+strap the strap's length as its width, and gave a via's metal the larger
+of its two enclosures on both layers. The check now adds up the rows of
+each via, takes a crossed shape's narrow side and keeps each layer's
+enclosure. The worst figures did not move (partition 7.25%, top 18.52%,
+flat 27.95%), but in the flat run TopVia2 rose from 6.04% to 8.05%,
+TopVia1 from 1.64% to 2.24% and Metal5 from 3.64% to 7.40%. The flat run
+also stops now when a cell differs from the one in its power table.
+
 Both scripts were seen to fail on bad input: a partition master that the
-top does not place, and a flat layout without the partitions' vias, on
-which the analysis stopped at unjoined shapes. The run takes
+top does not place, a flat layout without the partitions' vias, on which
+the analysis stopped at unjoined shapes, and a power table with one cell
+renamed. The run takes
 under a minute at four threads.

@@ -184,10 +184,13 @@ def def_vias(statements, lef_vias, layer_order):
                 fail(f"via {name}: ORIGIN, OFFSET and PATTERN are not handled")
             array_x = cols * cut_width + (cols - 1) * space_x
             array_y = rows * cut_height + (rows - 1) * space_y
-            half_x = array_x // 2 + max(enclosure[0], enclosure[2])
-            half_y = array_y // 2 + max(enclosure[1], enclosure[3])
+            metal = {}
+            for layer, (enclosure_x, enclosure_y) in ((bottom, enclosure[0:2]), (top, enclosure[2:4])):
+                half_x = array_x // 2 + enclosure_x
+                half_y = array_y // 2 + enclosure_y
+                metal[layer] = (-half_x, -half_y, half_x, half_y)
             vias[name] = {"cut": cut, "pair": (bottom, top), "cuts": rows * cols,
-                          "box": (-half_x, -half_y, half_x, half_y)}
+                          "box": union_box(metal.values()), "metal": metal}
         elif rects:
             vias[name] = via_from_rects(name, rects, layer_order)
         else:
@@ -203,9 +206,14 @@ def via_from_rects(name, rects, layer_order):
     metals = sorted((layer for layer in rects if layer not in cuts), key=lambda layer: layer_order[layer][1])
     if len(cuts) != 1 or len(metals) != 2:
         fail(f"via {name}: expected one cut layer and two metals, found {sorted(rects)}")
-    boxes = [rect for layer in metals for rect in rects[layer]]
-    box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
-    return {"cut": cuts[0], "pair": tuple(metals), "cuts": len(rects[cuts[0]]), "box": box}
+    metal = {layer: union_box(rects[layer]) for layer in metals}
+    return {"cut": cuts[0], "pair": tuple(metals), "cuts": len(rects[cuts[0]]), "box": union_box(metal.values()),
+            "metal": metal}
+
+
+def union_box(boxes):
+    boxes = list(boxes)
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
 def special_wiring(statements, nets, vias):
@@ -253,8 +261,9 @@ def special_wiring(statements, nets, vias):
                     via = vias[tokens[index]]
                     x, y = points[-1]
                     box = via["box"]
+                    metal = {layer: (x + b[0], y + b[1], x + b[2], y + b[3]) for layer, b in via["metal"].items()}
                     placed[(net, via["pair"])].append(
-                        (x, y, via["cuts"], via["cut"], (x + box[0], y + box[1], x + box[2], y + box[3])))
+                        (x, y, via["cuts"], via["cut"], (x + box[0], y + box[1], x + box[2], y + box[3]), metal))
                     index += 1
                 else:
                     fail(f"special net {net}: unparsed token '{tokens[index]}' in '{chunk.strip()}'")
@@ -293,14 +302,15 @@ def wire_width(index, x0, y0, x1, y1):
     narrower of the widest shapes at its two ends."""
     candidates = index.get(((x0 + x1) // 2 // TILE, (y0 + y1) // 2 // TILE), [])
     widths = []
+    # A segment that crosses a shape, as where a tap meets a strap, takes the shape's narrow side
     for box in candidates:
         if inside(box, x0, y0) and inside(box, x1, y1):
             if x0 == x1 and y0 == y1:
                 widths.append(narrow_side(box))
             elif y0 == y1:
-                widths.append(box[3] - box[1])
+                widths.append(min(box[3] - box[1], narrow_side(box)))
             elif x0 == x1:
-                widths.append(box[2] - box[0])
+                widths.append(min(box[2] - box[0], narrow_side(box)))
     if widths:
         return max(widths) / 1000
     ends = []
@@ -399,12 +409,11 @@ def main():
 
     # Add each via's metal to the wires of its two layers
     # The solver joins the cuts of a wide via array by segments on the array's own metal, as in
-    # the via stacks under the west column's 16 um straps. The via's box stands for its metal on
-    # both layers, which can overstate that metal's width by the difference of the enclosures.
+    # the via stacks under the west column's 16 um straps.
     for (net, pair), items in placed.items():
         for item in items:
             for layer in pair:
-                wires[(net, layer)].append(item[4])
+                wires[(net, layer)].append(item[5][layer])
 
     # Index the wires and vias
     wire_index = {key: tile_index(boxes, lambda box: box) for key, boxes in wires.items()}
@@ -412,6 +421,7 @@ def main():
 
     # Judge every segment of every supply net
     results = []
+    via_current = {}
     unmatched = []
     node_current = defaultdict(list)
     for net in supply_nets:
@@ -459,17 +469,26 @@ def main():
                     if best is None:
                         unmatched.append(row)
                         continue
-                    # Take a cut layer's limit per cut
-                    cuts, cut_layer = best[1][2], best[1][3]
-                    limit_ma = limits[cut_layer] * cuts
-                    layer0 = cut_layer
-                    what = f"{cut_layer} {cuts} cuts"
+                    # Add up the solver's rows of one via, which share its cuts
+                    key = (net, pair, best[1][0], best[1][1])
+                    if key not in via_current:
+                        via_current[key] = [0.0, best[1], row]
+                    via_current[key][0] += amperes
+                    continue
                 if not limit_ma:
                     fail(f"layer {layer0} has no current limit in {args.tech_lef}")
                 results.append((amperes * 1000 / limit_ma, layer0, what, amperes, row))
         print(f"{label}: {net} has {count} segments")
         if count == 0:
             fail(f"{path} holds no segments")
+
+    # Take a cut layer's limit per cut
+    for (net, pair, x, y), (amperes, item, row) in via_current.items():
+        cuts, cut_layer = item[2], item[3]
+        limit_ma = limits[cut_layer] * cuts
+        if not limit_ma:
+            fail(f"layer {cut_layer} has no current limit in {args.tech_lef}")
+        results.append((amperes * 1000 / limit_ma, cut_layer, f"{cut_layer} {cuts} cuts", amperes, row))
 
     if unmatched:
         for row in unmatched[:WORST_SHOWN]:

@@ -88,14 +88,18 @@ proc read_power {path} {
 set assigned [dict create]
 set unmatched {}
 set view_watts 0.0
+set resized {}
 proc assign {name cell watts} {
-    global instances assigned unmatched skip_cells
+    global instances assigned unmatched resized skip_cells
     if {[regexp "^(${skip_cells})\$" $cell]} {
         return
     }
     if {![dict exists $instances $name]} {
         lappend unmatched $name
         return
+    }
+    if {[[[dict get $instances $name] getMaster] getName] ne $cell} {
+        lappend resized $name
     }
     if {[dict exists $assigned $name]} {
         stop "instance $name has two powers"
@@ -119,6 +123,9 @@ foreach partition $partitions {
 }
 if {[llength $unmatched]} {
     stop "[llength $unmatched] powered instances not in the layout, first [lrange $unmatched 0 4]"
+}
+if {[llength $resized]} {
+    stop "[llength $resized] instances have another cell than their power's, first [lrange $resized 0 4]"
 }
 set unpowered {}
 dict for {name inst} $instances {

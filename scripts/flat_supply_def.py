@@ -115,10 +115,11 @@ def main():
     print(f"{label}: reading {args.top_def}")
     top_header, top = read_def(args.top_def)
     print(f"{label}: reading {args.partition_def}")
-    _, partition = read_def(args.partition_def)
-    for header in top_header:
-        if header.startswith("UNITS") and header.split()[3] != "1000":
-            raise FlatError(f"{args.top_def}: expected 1000 units a micron")
+    partition_header, partition = read_def(args.partition_def)
+    for path, header in ((args.top_def, top_header), (args.partition_def, partition_header)):
+        units = [line.split()[3] for line in header if line.startswith("UNITS")]
+        if units != ["1000"]:
+            raise FlatError(f"{path}: expected 1000 units a micron, found {units}")
 
     # Find the partitions
     placements = []
