@@ -140,5 +140,4 @@ also stops now when a cell differs from the one in its power table.
 Both scripts were seen to fail on bad input: a partition master that the
 top does not place, a flat layout without the partitions' vias, on which
 the analysis stopped at unjoined shapes, and a power table with one cell
-renamed. The run takes
-under a minute at four threads.
+renamed. The run takes under a minute at four threads.
