@@ -163,8 +163,8 @@ shapes near the top's wiring, and its copy of the layout
 (``build/signoff/bdm_bank/drc/checked.gds``) holds the patch but not the
 via cells' Metal4, so it measures 0.104 um2. The partition's own whole
 run had not met the rule, because the extra rules are left out there as
-at a release, and the top of layout 09d had not shown it either, because
-a wire of the top touched that place.
+at a release. Why the run on layout 09d, whose partition was the same, did
+not show the marker was not found, since its reports were replaced.
 
 The marker is a fault of the sign-off command, so it stands in
 ``signoff/pending`` with a reason that starts with ``tool:``, and the
