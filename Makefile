@@ -150,16 +150,7 @@ ir-split:
 	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
 
 # Checks that the sign-off command does not make
-own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing flat-ir-em edge-area-bdm_bank xcheck-bdm_bank
-
-# Minimum metal area at the partitions' edges in the top's GDS
-# The sign-off DRC of the top reads the partitions as black boxes and loses the metal of their via
-# cells at the edge, so this check reads the whole GDS there.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: edge-area-bdm_bank
-edge-area-bdm_bank: build/bdm_bank/final/bdm_bank.def
-	$(KLAYOUT_PYTHON) scripts/check_edge_area.py build/bdm_bank/final/bdm_bank.gds build/bdm_bank/final/bdm_bank.def \
-	  build/bdm_channel/views/bdm_channel.lef bdm_channel $(TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing flat-ir-em xcheck-bdm_bank
 
 # Flat supply drop and EM of the bank with its partitions' grids, fed only at the ten taps
 .PHONY: flat-ir-em

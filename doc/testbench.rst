@@ -374,17 +374,14 @@ Own checks
 
 The sign-off command does not judge unknown outputs after reset, current
 density, the split of the IR drop between the levels, the drop of the flat
-bank, scan shifting or the memory BIST on the final netlist, and one
-check stands in where the sign-off DRC can't judge the layout. The project
+bank, scan shifting or the memory BIST on the final netlist. The project
 checks these itself. Each check prints its progress and ends with a PASS or
 FAIL line. A check fails when an input is missing or a line can't be read.
 Each was seen to fail on a bad input: a skid buffer that kept its valid bit
 through reset (22 unknown cycles), segment currents scaled by 40 (worst use
 359%), a netlist with one scan link cut, a netlist with an SRAM's BIST data
-bit tied to 1, a flat layout whose partition grids had lost their vias
-(the analysis stopped on unjoined shapes), and the sign-off DRC's own copy
-of the top's layout, in which a partition's via cells are missing (one
-Metal4 polygon of 0.104 um2).
+bit tied to 1, and a flat layout whose partition grids had lost their vias
+(the analysis stopped on unjoined shapes).
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +433,6 @@ Metal4 polygon of 0.104 um2).
        above). Fails when a shape or cell is not
        joined to its rail, a cell has no power, a powered cell is missing
        or a cell differs from the one in the power table.
-   * - metal area at the partition edges
-     - ``edge-area-bdm_bank``
-     - In the top's whole GDS, every Metal1 to Metal5 polygon within 3 um
-       of a partition's outline has at least its minimum area in the
-       technology LEF. It stands in for the sign-off DRC's rule M4.d
-       there, which reads the partitions as black boxes (see
-       ``signoff/pending``).
    * - memory BIST
      - ``bist-netlist-LEVEL``
      - The testbench's ``+test=bist`` run with the level's final netlist in

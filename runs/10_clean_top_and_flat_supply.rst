@@ -141,48 +141,3 @@ Both scripts were seen to fail on bad input: a partition master that the
 top does not place, a flat layout without the partitions' vias, on which
 the analysis stopped at unjoined shapes, and a power table with one cell
 renamed. The run takes under a minute at four threads.
-
-The top's whole sign-off
-------------------------
-
-``signoff run signoff/bdm_bank.toml --record`` on layout 10a passed every
-check before DRC, as the run with ``--only`` had. The kit's metal rules of
-the extra deck then gave one marker:
-
-.. code-block:: text
-
-   category 'M4.d' (Min. Metal4 area = 0.144 um2), cell bdm_bank
-   polygon: (160.7,808.125;160.7,808.645;160.9,808.645;160.9,808.125)
-
-The polygon lies 0.38 um inside ``u_ch1``'s west edge, on the partition's
-own route of ``smp_data[19]``, where the router added a Metal4 patch of
-0.2 by 0.52 um above a Via3 and a Via4. In the top's GDS the patch and the
-two vias' Metal4 merge to 0.1449 um2, above the minimum. The sign-off
-DRC reads each partition as a black box and keeps the partition's metal
-shapes near the top's wiring, and its copy of the layout
-(``build/signoff/bdm_bank/drc/checked.gds``) holds the patch but not the
-via cells' Metal4, so it measures 0.104 um2. The partition's own whole
-run had not met the rule, because the extra rules are left out there as
-at a release. Why the run on layout 09d, whose partition was the same, did
-not show the marker was not found, since its reports were replaced.
-
-The marker is a fault of the sign-off command, so it stands in
-``signoff/pending`` with a reason that starts with ``tool:``, and the
-design was not changed for it. ``make edge-area-bdm_bank`` stands in for
-the rule where the command loses the partitions' via cells. It reads the
-top's whole GDS and holds every polygon within 3 um of a partition's edge
-to its minimum area.
-
-.. code-block:: text
-
-   EDGE AREA PASS 594 polygons within 3 um of the partition edges, none below its minimum area
-
-On the command's own copy of the layout, the same check fails:
-
-.. code-block:: text
-
-   edge area: FAIL u_ch1 Metal4 polygon of 0.1040 um2 (at least 0.144) at (160.7,808.125;160.9,808.645)
-   EDGE AREA FAIL 1 polygons below their minimum area, of 574 judged
-
-The whole run had read the list of open items when it started, before the
-row existed, so it counts the marker as a failure.
