@@ -1,4 +1,19 @@
 name,figure,value
+bdm_bank,bench_burst_interval_cycles,512
+bdm_bank,bench_cycles,7997
+bdm_bank,cell_area_um2,184006
+bdm_bank,core_area_um2,8.18679e+06
+bdm_bank,die_area_um2,8.23579e+06
+bdm_bank,excepted_endpoints,410
+bdm_bank,exceptions,11
+bdm_bank,hold_slack_ns,0.075743
+bdm_bank,max_delays_ns,112.54
+bdm_bank,period_ns,7.27
+bdm_bank,power_mw,98.6652
+bdm_bank,setup_slack_ns,0.906784
+bdm_bank,synth_cells,6407
+bdm_bank,timed_endpoints,9667
+bdm_bank,wire_length_um,989780
 bdm_channel,bench_burst_interval_cycles,512
 bdm_channel,bench_cycles,7997
 bdm_channel,cell_area_um2,468797
