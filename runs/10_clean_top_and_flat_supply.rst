@@ -141,3 +141,47 @@ Both scripts were seen to fail on bad input: a partition master that the
 top does not place, a flat layout without the partitions' vias, on which
 the analysis stopped at unjoined shapes, and a power table with one cell
 renamed. The run takes under a minute at four threads.
+
+The top's whole sign-off
+------------------------
+
+``signoff run signoff/bdm_bank.toml --record`` on layout 10a ended with
+SIGNOFF PASS after 2 h 26 min, the first for the top. The kit's extra DRC
+rules ran over the whole die, since the top holds only 9,542 cells of its
+own, and their latch-up pair took most of the time.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 8768 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bdm_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+   * - setup slack, slow
+     - +0.907 ns
+   * - hold slack, fast
+     - +0.076 ns
+   * - power at the workload
+     - 98.7 mW
+   * - IR drop
+     - 0.82% (VDD), 0.78% (VSS)
+   * - DRC markers counted
+     - 0
+
+One deck report held a marker that the command did not count: the metal
+rules gave rule M4.d (Metal4 area at least 0.144 um2) at 160.7, 808.125
+um, 0.38 um inside ``u_ch1``, where the partition's router put a Metal4
+patch above a Via3 and a Via4 on ``smp_data[19]``. The command reads each
+partition as a black box that its own run has passed, and leaves out
+markers that belong to a black box alone. In the top's GDS the patch and
+the two vias' Metal4 merge to 0.1449 um2, so the rule holds there. Note
+that the extra rules judge a partition's inside at neither level: its own
+run leaves them out as a release does at its size, and the top's run reads
+it as a black box.

@@ -192,9 +192,9 @@ that the run did not measure the figure.
      - 0
      - +0.076 (sign-off)
      - 1 track, with free tracks
-     - 0 from the router; sign-off DRC in the whole run
+     - 0, DRC clean on every deck, extra rules included
      - 72%
-     - flow of ``make final-bdm_bank``, commit dbe6165
+     - flow of ``make final-bdm_bank``, commit dbe6165; SIGNOFF PASS
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,

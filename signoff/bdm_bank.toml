@@ -2,9 +2,9 @@
 include = "signoff/bdm_bank.limits.toml"
 design = "designs/bdm_bank.json"
 
-# The top holds 6,403 cells of its own, so the kit's extra DRC rules run here over the whole
-# die, partitions included, on one core; their latch-up pair LU.c/LU.c1 had not finished after 110 minutes
-# in run 09d, and a large die's decks time out at three hours. Every time-out is tripled.
+# The top places 9,542 cells of its own, under 10,000, so the kit's extra DRC rules run over the whole
+# die on one core, and with their latch-up pair LU.c/LU.c1 the DRC step took 2 h 26 min in run 10a,
+# against a large die's time-out of three hours. Every time-out is tripled.
 patience = 3
 
 [files]
