@@ -80,3 +80,8 @@ against = "mean"
 [[goal]]
 figure = "bench_burst_interval_cycles"
 max = 520
+
+# Outline from four partitions at 52% routed utilization, about 3:2, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7600000

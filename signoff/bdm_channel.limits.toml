@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at the specified 52% routed utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1310000
