@@ -16,13 +16,13 @@ include tools/tools.mk
 # Inputs held at 0 to compare a netlist in mission mode: the top's reset bypass select
 mission_ports = $(if $(filter bdm_bank,$(1)),test_mode,)
 
-.PHONY: all synth place eqcheck early test ci signoff clean
+.PHONY: all synth place equivalence early test ci signoff clean
 
 all: synth
 
 # Targets of one level
 define level_rules
-.PHONY: synth-$(1) place-$(1) final-$(1) eqcheck-$(1) eqcheck-synth-$(1) early-$(1) bench-$(1) sim-$(1) signoff-$(1)
+.PHONY: synth-$(1) place-$(1) final-$(1) equivalence-$(1) equivalence-synth-$(1) early-$(1) bench-$(1) sim-$(1) signoff-$(1)
 
 synth-$(1): build/$(1)/synth/$(1).v
 
@@ -35,11 +35,11 @@ build/$(1)/place/$(1).def: build/$(1)/synth/$(1).v constraints/$(1).sdc $$(wildc
 	$$(call global_place,$(1))
 	$$(call export_placed,$(1))
 
-eqcheck-synth-$(1): build/$(1)/synth/$(1).v
-	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/eqcheck/synth,$$(call mission_ports,$(1)))
+equivalence-synth-$(1): build/$(1)/synth/$(1).v
+	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/equivalence/synth,$$(call mission_ports,$(1)))
 
-eqcheck-$(1): build/$(1)/place/$(1).def
-	$$(call equivalence,$(1),build/$(1)/place/$(1).v,build/$(1)/eqcheck/place,scan_en $$(call mission_ports,$(1)))
+equivalence-$(1): build/$(1)/place/$(1).def
+	$$(call equivalence,$(1),build/$(1)/place/$(1).v,build/$(1)/equivalence/place,scan_en $$(call mission_ports,$(1)))
 
 final-$(1): build/$(1)/final/$(1).def
 
@@ -169,11 +169,11 @@ flat-timing: build/bdm_channel/final/bdm_channel.def build/bdm_bank/final/bdm_ba
 # Stages over all levels
 synth: $(LEVELS:%=synth-%)
 place: place-bdm_channel
-eqcheck: eqcheck-bdm_channel
+equivalence: equivalence-bdm_channel
 early: early-bdm_channel early-bdm_bank
 
 # Checks of every landing
-test: xcheck-bdm_bank bench-bdm_channel bench-bdm_bank place-bdm_channel eqcheck-bdm_channel early-bdm_channel early-bdm_bank floorplan-check-bdm_channel
+test: xcheck-bdm_bank bench-bdm_channel bench-bdm_bank place-bdm_channel equivalence-bdm_channel early-bdm_channel early-bdm_bank floorplan-check-bdm_channel
 ci: test
 
 # Partition views for the top
