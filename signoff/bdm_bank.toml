@@ -154,8 +154,3 @@ reason = "configuration held on hclk from before the request toggles until its a
 scheme = "qualified"
 from = ["u_mbist_ctrl.result_q"]
 reason = "fail bits held after the BIST run ends, taken on hclk when the synchronized done toggle changes"
-
-# The kit's extra rules run on one core for most of an hour at this size,
-# and a release run of over 10,000 cells leaves them out as well
-[decks]
-extra_rules = false
