@@ -118,6 +118,15 @@ define finish
 	cp $(call flow_results,$(1))/6_final.v build/$(1)/final/$(1).v
 endef
 
+# Mean clock latency of the routed partition's port registers at slow, for the top's trunk
+define partition_latency
+	LATENCY_DB=build/bdm_channel/views/work/6_final.odb LATENCY_SPEF=build/bdm_channel/views/work/6_final.spef \
+	  LATENCY_SDC=constraints/bdm_channel.sdc CLOCK_PORT=clk_core LATENCY_OUT=build/bdm_channel/views/clock_latency.txt \
+	  LATENCY_LIBS="$(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(call srams,bdm_channel),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
+	  $(PNR_TOOL) -threads $(THREADS) -exit flow/scripts/partition_latency.tcl > build/bdm_channel/views/clock_latency.log 2>&1
+	grep '^partition latency' build/bdm_channel/views/clock_latency.log
+endef
+
 # Partition views, one corner a session: LEVEL, FOLDER, STAGE
 # Each view is written in a session of its own, because with several corners loaded every view
 # takes the slow clock-to-output. The drivers are left out of the constraints, because a
