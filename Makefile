@@ -185,6 +185,7 @@ views-bdm_channel: build/bdm_channel/views/work/6_final.odb
 
 build/bdm_channel/views/work/6_final.odb: build/bdm_channel/final/bdm_channel.def
 	$(call write_views,bdm_channel,build/bdm_channel/final,6_final)
+	$(call partition_latency)
 
 # The top's synthesis reads the routed channel's timing view
 build/bdm_bank/synth/bdm_bank.v: build/bdm_channel/views/work/6_final.odb

@@ -82,14 +82,16 @@ foreach name {clock_trunk_input clock_trunk_root clock_trunk_south clock_trunk_n
 }
 estimate_parasitics -placement
 
-# Balance the top's registers against the partitions' registers, whose latency behind the pin
-# is the max_clock_tree_path of the partition's slow view.
-set view [open $::env(TRUNK_VIEW_SLOW)]
-set text [read $view]
-close $view
-# Take the first entry of the table, at the sharpest clock edge, which the trunk comes nearest
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> inside]} {
-  utl::error FLW 862 "no max_clock_tree_path in $::env(TRUNK_VIEW_SLOW)"
+# Balance the top's registers against the partitions' port registers
+# The routed partition's mean clock latency from its clock pin to the registers at its ports,
+# at slow, is written beside its views. The cross-level paths start or end at those registers,
+# while the view's max_clock_tree_path is the latest register of all and left the top's
+# registers late.
+set latency_file [open $::env(TRUNK_LATENCY)]
+set latency [read $latency_file]
+close $latency_file
+if {![regexp {port_register_mean_ns ([-0-9.eE]+)} $latency -> inside]} {
+  utl::error FLW 862 "no port_register_mean_ns in $::env(TRUNK_LATENCY)"
 }
 set pin_arrivals [lmap entry $partition_pins {::rise_arrival [get_pins [lindex $entry 0]/[lindex $entry 1]] slow}]
 set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4.0}]
