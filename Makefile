@@ -98,10 +98,10 @@ doc/images/bdm_bank_routed.png: build/bdm_bank/final/bdm_bank.def build/bdm_chan
 # Floorplan and scan targets of the routed levels: utilization without fill, channels, keep-out wires
 .PHONY: floorplan-final-bdm_channel floorplan-final-bdm_bank
 floorplan-final-bdm_channel: build/bdm_channel/final/bdm_channel.def
-	python3 scripts/check_floorplan.py bdm_channel $< flow/bdm_channel/config.mk
+	python3 scripts/check_floorplan.py --routed bdm_channel $< flow/bdm_channel/config.mk
 
 floorplan-final-bdm_bank: build/bdm_bank/final/bdm_bank.def
-	python3 scripts/check_floorplan.py bdm_bank $< flow/bdm_bank/config.mk
+	python3 scripts/check_floorplan.py --routed bdm_bank $< flow/bdm_bank/config.mk
 
 # Double width and spacing on the first clock nets of the routed levels
 # The partition's first tree net is named by the tree builder, the top's trunk nets by

@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-UTILIZATION_LIMIT = 52.0
+UTILIZATION_RANGE = (51.5, 52.5)
 CHANNEL_LIMIT_UM = 40.0
 SIGNAL_TOP_LAYER = "TopMetal1"
 SUPPLY_TOP_LAYER = {"bdm_channel": "TopMetal1", "bdm_bank": "TopMetal2"}
@@ -378,7 +378,7 @@ def check_layers(report, settings, placed, layer_order, vias):
                   f"highest supply wire or pin on {supply_top}, expected {expected}")
 
 
-def check_utilization(report, settings, placed, masters):
+def check_utilization(report, settings, placed, masters, routed):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0
@@ -401,9 +401,14 @@ def check_utilization(report, settings, placed, masters):
                   + (f", such as {unplaced[0]}" if unplaced else ""))
     utilization = 100.0 * (cells + macros) / core_area
     if placed["design"] == "bdm_channel":
-        report.result("utilization", utilization <= UTILIZATION_LIMIT,
-                      f"{utilization:.1f}% of the core ({cells:.0f} um2 cells, {macros:.0f} um2 SRAMs, "
-                      f"{core_area:.0f} um2 core), limit {UTILIZATION_LIMIT}%")
+        # Hold a placed partition to the ceiling only, since the clock tree and repair add cells
+        low, high = UTILIZATION_RANGE
+        if not routed:
+            low = 0.0
+        report.result("utilization", low <= utilization <= high,
+                      f"{utilization:.2f}% of the core ({cells:.0f} um2 cells, {macros:.0f} um2 SRAMs, "
+                      f"{core_area:.0f} um2 core), target {low}% to {high}% "
+                      + ("routed" if routed else "placed"))
     else:
         report.result("utilization", True, f"{utilization:.1f}% of the core with the partitions "
                       f"({cells:.0f} um2 cells, {macros:.0f} um2 macros), no limit at the top")
@@ -697,6 +702,8 @@ def main():
                         help="level name, placed DEF and flow config.mk, in place of the options")
     parser.add_argument("--config", help="flow config.mk of the level")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed level, held to the whole utilization range")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="make variable passed to the flow, such as CHANNEL_DIR")
     arguments = parser.parse_args()
@@ -720,7 +727,7 @@ def main():
               f"{len(placed['nets'])} nets, {len(placed['wires'])} wire shapes", flush=True)
 
         core = [float(value) for value in settings["CORE_AREA"].split()]
-        check_utilization(report, settings, placed, masters)
+        check_utilization(report, settings, placed, masters, arguments.routed)
         if placed["design"] == "bdm_channel":
             check_channel_macros(report, placed, masters, core)
             keepout = None
