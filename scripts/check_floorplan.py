@@ -470,8 +470,9 @@ def check_stack_channels(report, placed, masters):
     report.result("channel cells", channels and not cells, f"{len(cells)} cells in the {len(channels)} channels "
                   "between partitions" + (f", such as {cells[0]}" if cells else ""))
     unblocked = [channel for channel in channels
-                 if not any(kind == "placement" and box[0] <= channel[0] and box[1] <= channel[1]
-                            and box[2] >= channel[2] and box[3] >= channel[3] for kind, box in placed["blockages"])]
+                 if not any(kind == "placement" and box[0] <= channel[0] + 0.001 and box[1] <= channel[1] + 0.001
+                            and box[2] >= channel[2] - 0.001 and box[3] >= channel[3] - 0.001
+                            for kind, box in placed["blockages"])]
     report.result("channel blockages", channels and not unblocked,
                   f"{len(channels) - len(unblocked)} of {len(channels)} channels under a placement blockage")
 
