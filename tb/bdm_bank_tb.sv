@@ -293,6 +293,8 @@ module bdm_bank_tb;
   realtime done_time [MAX_PLAN];
   int done_count = 0;
   int transfer_count = 0;
+  realtime first_llr_time [MAX_PLAN];
+  int transfers_before [MAX_PLAN];
 
   // Port behaviour
   localparam int READY_ALWAYS = 0;
@@ -344,6 +346,7 @@ module bdm_bank_tb;
       start_checked[start_count] = plan_check[plan_pos];
       start_length[start_count] = burst_length[burst];
       load_end_time[start_count] = 0;
+      transfers_before[start_count] = transfer_count;
       start_count++;
       in_burst = 1'b1;
       if (plan_check[plan_pos]) begin
@@ -374,6 +377,8 @@ module bdm_bank_tb;
       return;
     end
     burst = expect_burst[expect_head];
+    if (transfer_pos == 0)
+      first_llr_time[done_count] = $realtime;
     expected = llr_mem[transfer_offset[burst] + transfer_pos][31:0];
     expected_last = (transfer_pos == burst_length[burst] / 2 - 1);
     if (llr_data_seen !== expected || llr_last_seen !== expected_last)
@@ -780,6 +785,57 @@ module bdm_bank_tb;
     return real'(start_cycle[last] - start_cycle[first]) / real'(last - first);
   endfunction
 
+  // Rising edge of the transfer or accept settled at a falling edge
+  function automatic real edge_ns(input realtime settled);
+    return settled - core_period_ns / 2.0;
+  endfunction
+
+  // Print the steady-state window for peak power.
+  // A channel holds its burst from the first accepted word until its LLRs
+  // have left, so burst i is surely held from its accept until its first LLR
+  // transfer at the port. The channels take bursts in turn, so all four hold
+  // bursts at the accept of burst k while burst k-3 has not begun its LLRs.
+  // The window starts at the first accept at or after the first LLR transfer
+  // and ends at the last accept, so it holds whole burst intervals. Both
+  // bounds are rounded down to whole ns, so that the window holds the clock
+  // edge of its first accept and not that of its last.
+  task automatic report_peak_window();
+    int first;
+    int last;
+    int transfers;
+    int least;
+
+    if (live_first != 0 || done_count != start_count)
+      error($sformatf("peak window: %0d starts and %0d bursts done", start_count, done_count));
+    first = 3;
+    while (first < start_count && edge_ns(start_time[first]) < edge_ns(first_llr_time[0]))
+      first++;
+    last = start_count - 1;
+    if (last - first < 4) begin
+      error($sformatf("peak window: %0d whole burst intervals in the steady state, 4 needed", last - first));
+      return;
+    end
+
+    // Check every interval for four held bursts and streaming LLRs
+    // An interval carries about one burst's L/2 transfers. The 1/16 allows
+    // for where the drains fall against the accepts.
+    least = start_length[first] / 2 * 15 / 16;
+    for (int i = first; i < last; i++) begin
+      if (edge_ns(start_time[i]) >= edge_ns(first_llr_time[i - 3]))
+        error($sformatf("peak window: burst %0d began its LLRs before burst %0d was accepted", i - 3, i));
+      transfers = transfers_before[i + 1] - transfers_before[i];
+      if (transfers < least)
+        error($sformatf("peak window: %0d LLR transfers between the accepts of bursts %0d and %0d, at least %0d expected",
+                        transfers, i, i + 1, least));
+    end
+
+    note($sformatf("peak window: bursts %0d to %0d accepted, %0d LLR transfers", first, last,
+                   transfers_before[last] - transfers_before[first]));
+    $display("FIGURE peak_from_ns %0d", longint'($floor(edge_ns(start_time[first]))));
+    $display("FIGURE peak_to_ns %0d", longint'($floor(edge_ns(start_time[last]))));
+    $display("FIGURE peak_intervals %0d", last - first);
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -802,6 +858,7 @@ module bdm_bank_tb;
     if (start_cycle[start_count - 1] - start_cycle[steady_first] > longint'(520) * (start_count - 1 - steady_first))
       error($sformatf("mean burst interval %0.2f cycles exceeds 520", mean));
     $display("FIGURE burst_interval_cycles %0d", longint'($ceil(mean)));
+    report_peak_window();
 
     if (!all_busy_seen)
       error("STATUS.CH_BUSY never showed all four channels busy");
