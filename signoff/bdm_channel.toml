@@ -65,3 +65,8 @@ reason = "pipeline registers without reset, merged and restructured by synthesis
 # and a release run of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# Peak power: the workload's steady state, whole burst intervals with all four channels busy
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
