@@ -39,9 +39,12 @@ lib = { slow = "build/bdm_channel/views/bdm_channel_slow.lib", typical = "build/
 report = "build/signoff/bdm_channel/report.json"
 
 # Supply feeds, where the chip ring's TopMetal2 taps meet the die edge (SUPPLY_TAPS of the flow)
+# Peak power: the workload's steady state, whole burst intervals with all four channels busy
 [power]
-sources.VDD = [["TopMetal2", 42.42, 2337.82], ["TopMetal2", 92.58, 2337.82], ["TopMetal2", 1465.00, 2337.82], ["TopMetal2", 42.42, 2.00], ["TopMetal2", 3155.00, 2.00]]
-sources.VSS = [["TopMetal2", 67.50, 2337.82], ["TopMetal2", 117.66, 2337.82], ["TopMetal2", 1505.00, 2337.82], ["TopMetal2", 17.34, 2.00], ["TopMetal2", 3195.00, 2.00]]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 42.42, 2247.10], ["TopMetal2", 92.58, 2247.10], ["TopMetal2", 1465.00, 2247.10], ["TopMetal2", 42.42, 2.00], ["TopMetal2", 3155.00, 2.00]]
+sources.VSS = [["TopMetal2", 67.50, 2247.10], ["TopMetal2", 117.66, 2247.10], ["TopMetal2", 1505.00, 2247.10], ["TopMetal2", 17.34, 2.00], ["TopMetal2", 3175.00, 2.00]]
 
 # AHB reset, timed on hclk as the AHB system releases it
 [[timing.port]]

@@ -31,9 +31,9 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
   $(PROJECT_DIR)/build/bdm_channel/final/bdm_channel.gds
 
 # Floorplan
-export DIE_AREA = 0 0 3519.84 2339.82
-export CORE_AREA = 4.8 3.78 3515.04 2336.04
-export KEEPOUT_AREA = 2835.84 1135.68 3519.84 2339.82
+export DIE_AREA = 0 0 3373.44 2249.10
+export CORE_AREA = 4.8 3.78 3368.64 2245.32
+export KEEPOUT_AREA = 2760.48 1011.36 3373.44 2249.10
 export STACK_ORIGIN = 160.32 44.10
 export STACK_CHANNEL = 39.9
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
@@ -49,7 +49,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_bank.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_taps.tcl
 export SUPPLY_TAPS = VDD north 37.42 VSS north 62.5 VDD north 87.58 VSS north 112.66 VDD north 1460 VSS north 1500 \
-  VDD south 37.42 VSS south 12.34 VDD south 3150 VSS south 3190
+  VDD south 37.42 VSS south 12.34 VDD south 3150 VSS south 3170
 
 # Scan, two chains on clk_core and one on hclk of the bank's own flops
 export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10
@@ -73,7 +73,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram_off.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export TRUNK_MASTER = bdm_channel
-export TRUNK_VIEW_SLOW = $(CHANNEL_DIR)/bdm_channel_slow.lib
+export TRUNK_LATENCY = $(CHANNEL_DIR)/clock_latency.txt
 export TRUNK_X = 140
 export TRUNK_BUFFER = sg13g2_buf_8
 export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1

@@ -24,17 +24,22 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 16.0 -pitch 50.16 -spacing 9.0
   -number_of_straps 4
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.16 -spacing 21.08 -offset 163.02
 # Pair the TopMetal2 straps 6 um apart at a fifth of the stack period, so that one pair runs along
-# each channel and margin and four cross each partition
+# each channel and margin and four cross each partition. At 16 um they carry the current across
+# the stack to the partitions' pins with a third less drop than at 10 um, and cover 29% of the die.
 set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster bdm_channel] getHeight]]
 set stack_period [expr {$partition_height + $::env(STACK_CHANNEL)}]
 set strap_pitch [expr {round($stack_period / 5.0 * 100) / 100.0}]
 set core_y [lindex $::env(CORE_AREA) 1]
 
-# Centre a pair on the first channel, where the VDD strap's centre lies 8 um below the pair's middle
+set strap_width 16.0
+set strap_spacing 6.0
+
+# Centre a pair on the first channel, with the VDD strap's centre half a width and spacing below
+# the pair's middle
 set channel_middle [expr {[lindex $::env(STACK_ORIGIN) 1] + $partition_height + $::env(STACK_CHANNEL) / 2.0}]
-set strap_offset [expr {fmod($channel_middle - 8.0 - $core_y, $strap_pitch)}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $strap_pitch -spacing 6.0 -offset $strap_offset \
-  -starts_with POWER -extend_to_boundary
+set strap_offset [expr {fmod($channel_middle - ($strap_width + $strap_spacing) / 2.0 - $core_y, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing \
+  -offset $strap_offset -starts_with POWER -extend_to_boundary
 # Keep the via stacks down to the rails four cuts wide
 # Under the 16 um straps a full-width stack at every rail took most of Metal2 to Metal5 in the
 # west column, and a net rerouted around them there broke the antenna rule at a partition pin.
