@@ -53,13 +53,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement"
 
-# The datapath's pipeline registers have no reset, so the RTL check can't
-# pair them from matching start states. The equivalence tool proves the
-# synthesized and the placed netlists equal to the RTL, and the sign-off
-# equivalence check proves the final netlist equal to the synthesized one.
+# The RTL check reads the single-bit stage arrays stage_valid[1:9] and
+# stage_dir[1:9] as 9-bit vectors with stage 9 in bit 0, and names each bit
+# by its place in the vector. Synthesis keeps these flip-flops under their
+# stages' names, so pairing by name would match stage k with stage 9 - k.
 [[retimed]]
-registers = ["u_datapath.*"]
-reason = "pipeline registers without reset, merged and restructured by synthesis; proved equal to the RTL by the equivalence tool (make eqcheck-bdm_channel, make eqcheck-synth-bdm_channel)"
+registers = ["u_datapath.stage_valid", "u_datapath.stage_dir"]
+reason = "Synthesis keeps all 18 stage flip-flops by name and polarity, but the RTL check names the bits of these ascending arrays in reverse order and would pair the wrong stages. The equivalence check proves the synthesized netlist equal to the RTL, and the sign-off equiv check pairs these flip-flops of the final netlist by name."
 
 # The kit's extra rules run on one core for most of an hour at this size,
 # and a release run of over 10,000 cells leaves them out as well
