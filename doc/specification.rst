@@ -178,7 +178,9 @@ The loader writes word ``n`` of a burst to sample SRAM 0 at address
 ``256 + c`` when ``c < 0``, and to sample SRAM 1 at address ``c`` when
 ``c >= 0``. The burst's middle therefore falls on the boundary between the
 two SRAMs. Samples outside the burst (``c < -L/2`` or ``c >= L/2``) are
-taken as zero and are never read.
+taken as zero and are never read, with one exception at 4 taps: the
+sample ``x[-1]`` just ahead of the burst is predicted from the first word
+(see below).
 
 The soft-decision SRAMs use the same placement: SRAM 0 holds the symbols
 with ``c < 0`` and SRAM 1 those with ``c >= 0``.
@@ -479,8 +481,15 @@ direction from ``H - 1`` down to ``-1 - H``. After each symbol it pushes
 the next word in processing order (``c + H + 1`` forward, ``c - H - 1``
 backward) before that direction's next symbol. A word pushed in one cycle
 can be used by a symbol issued in the next. Words outside the burst are
-pushed as zero and are not read. Symbols issue one a cycle at most, the
-directions alternating, forward first.
+pushed as zero and are not read, except the word at ``c = -H - 1`` with 4
+taps. For that word the sequencer reads the burst's first word
+(``c = -H``) again and pushes ``{fill(Q), fill(I), 0}``, so that its upper
+sample is ``x[-1] = sat_12((9 x[0] - 4 x[1]) >>> 3)``, computed separately
+for I and Q from the first word's two samples, and its lower sample
+``x[-2]`` is zero. At a timing offset of half a sample the first symbol
+peaks half a sample ahead of ``x[0]``, and a zero there took half of its
+interpolant away (see :doc:`model`). Symbols issue one a cycle at most,
+the directions alternating, forward first.
 
 For each direction, a soft-decision read request and a result write are
 never in the same cycle, so one single-port SRAM serves each direction in
