@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import sys
 
 import numpy as np
@@ -44,15 +45,24 @@ def ideal_error_rate(modulation, esn0_db):
     return math.erfc(math.sqrt(ratio) * math.sin(math.pi / 8.0))
 
 
-def run_point(modulation, esn0_db, offsets, gains, taps, seed):
+def run_point(modulation, esn0_db, offsets, gains, taps, seed, trace_name=None):
     errors_first = errors_second = 0
     for index in range(BURSTS_PER_POINT):
         rng = np.random.default_rng([seed, index])
         words, points = burst_signal.make_burst(rng, modulation, LENGTH, esn0_db, offsets)
-        result = model.demodulate(words, modulation, gains, taps)
+        result = model.demodulate(words, modulation, gains, taps, keep_trace=trace_name is not None)
         first, second = model.symbol_errors(result, points)
         errors_first += first
         errors_second += second
+
+        # Keep the trace of a burst with pass-2 errors
+        if trace_name is not None and second:
+            path = "%s_%d.trace" % (trace_name, index)
+            with open(path, "w") as stream:
+                model.write_trace(stream, index, result)
+            wrong = [n - LENGTH // 2 for n, (a, b) in enumerate(
+                zip(model.hard_decisions(result, result.z_pass2), points)) if a != b]
+            print("  %s: pass-2 errors at c = %s" % (path, ", ".join(str(c) for c in wrong)))
     return errors_first, errors_second
 
 
@@ -62,7 +72,11 @@ def main():
                         default=model.DEFAULT_GAINS_REGISTER)
     parser.add_argument("--taps", type=int, default=model.DEFAULT_TAPS,
                         choices=sorted(model.FARROW_TABLES))
+    parser.add_argument("--trace", metavar="DIR",
+                        help="write the trace of every burst with pass-2 errors to DIR")
     args = parser.parse_args()
+    if args.trace is not None:
+        os.makedirs(args.trace, exist_ok=True)
     gains = model.gains_from_register(args.gains)
 
     symbols = BURSTS_PER_POINT * LENGTH
@@ -75,8 +89,12 @@ def main():
     for point_index, (modulation, esn0_db, bound) in enumerate(POINTS):
         for offset_index, (label, offsets) in enumerate(OFFSET_SETS):
             seed = 1000 * point_index + offset_index
-            first, second = run_point(modulation, esn0_db, offsets, gains, args.taps, seed)
             name = model.MODULATION_NAMES[modulation]
+            trace_name = None
+            if args.trace is not None:
+                trace_name = os.path.join(args.trace, "%s_%.0f_%s" % (name, esn0_db, label))
+            first, second = run_point(modulation, esn0_db, offsets, gains, args.taps, seed,
+                                      trace_name)
             print("%-5s %6.1f %-5s %8d %8d %10.2e %10.2e %10.2e" % (
                 name, esn0_db, label, first, second, first / symbols, second / symbols,
                 ideal_error_rate(modulation, esn0_db)), flush=True)
