@@ -4,7 +4,8 @@ Reference model
 The channel model in ``model/bdm_model.py`` implements the channel
 arithmetic of :doc:`specification` bit for bit, with Python integers only:
 the preamble estimator with its CORDIC and division, the Farrow
-interpolator for 4, 6 and 8 taps, the carrier and timing loops, the
+interpolator for 4, 6 and 8 taps with the start fill of 4 taps, the
+carrier and timing loops, the
 slicer, the soft decisions, the LLRs and both passes with their start
 states. It also packs the LLR words of a burst into the bank's transfers.
 The RTL is made to match it, and the testbench compares every LLR
@@ -22,7 +23,8 @@ transfer with the files that it writes.
    * - ``model/gen_cases.py``
      - writes ``tests/cases/``
    * - ``model/farrow_design.py``
-     - designs the Farrow tables and checks them against the model
+     - designs the Farrow tables and the start fill, and checks them
+       against the model
    * - ``model/check_performance.py``
      - symbol error rates at stated Es/N0 and offsets
    * - ``model/test_model.py``
@@ -47,7 +49,10 @@ to write a per-symbol trace of the ``single`` case. The cases must be
 regenerated whenever the model, the default gains or ``INTERP_TAPS``
 change.
 
-The trace is for RTL debugging and is not kept in the repository. For each
+``check_performance.py --trace DIR`` writes the same trace for every
+burst of the performance run that has pass-2 errors, and prints the
+symbols that failed. The trace is for debugging and is not kept in the
+repository. For each
 burst it gives the estimator's ``CA_o``, ``CB_o``, ``C_o``, ``m_o``, the
 division, ``tau0``, ``theta0``, ``f0``, ``f1`` and ``t1``, the start state
 of each pass and direction, and one line a symbol with ``c``, ``tau``,
@@ -242,7 +247,7 @@ check fails if any pass-2 error occurs at QPSK 15 dB or 8PSK 20 or 25 dB.
 The table sums the six offset sets (24,576 symbols a row), from
 ``python3 model/check_performance.py`` with the default gains and
 ``INTERP_TAPS`` 4, the value that the design uses. The ideal rate is
-coherent detection on AWGN.
+coherent detection on AWGN. The check passes.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +258,11 @@ coherent detection on AWGN.
      - ideal symbol error rate
    * - QPSK
      - 10
-     - 63 / 62
+     - 63 / 57
      - 1.6e-3
    * - QPSK
      - 12
-     - 3 / 4
+     - 0 / 0
      - 6.9e-5
    * - QPSK
      - 15
@@ -265,24 +270,170 @@ coherent detection on AWGN.
      - 1.9e-8
    * - 8PSK
      - 16
-     - 54 / 29
+     - 41 / 26
      - 6.4e-4
    * - 8PSK
      - 18
-     - 6 / 2
+     - 2 / 3
      - 1.7e-5
    * - 8PSK
      - 20
-     - 2 / 2
+     - 0 / 0
      - 6.2e-8
    * - 8PSK
      - 25
      - 0 / 0
      - 6.3e-22
 
-The check fails at 4 taps. Both 8PSK errors at 20 dB fall in the offset
-set with negative frequency and timing offsets (pass-2 symbol error rate
-4.9e-4 in that set). The cubic Lagrange interpolator of 4 taps is less
-accurate at two samples a symbol than the 6-tap table, with which the same
-run gave no pass-2 error at 8PSK 20 dB. The miss is listed in
-``signoff/pending``.
+Interpolator of 4 taps
+----------------------
+
+The 4-tap table is fitted to the bursts' pulse, and the sample just
+ahead of the burst is predicted rather than taken as zero. Both were
+chosen after the cubic Lagrange table with zero outside the burst failed
+the check with two pass-2 errors at 8PSK 20 dB, both in the offset set
+(-0.002, -0.5 sample, -50 ppm), a pass-2 symbol error rate of 4.9e-4 in
+that set.
+
+``check_performance.py --trace`` shows that both errors are the burst's
+first symbol (``c = -256``, the last symbol of the backward direction, in
+bursts 3 and 6 of that set), wrong in pass 1 as well. The single pass-2
+error of the same set at 18 dB is the same symbol. At a timing offset of
+-0.5 sample the first symbol peaks half a sample ahead of ``x[0]``. Its
+``tau`` is -136 (burst 3) and -129 (burst 6) against -128 for the true
+instant, so ``base`` is -1 and the window is ``x[-2]`` to ``x[1]``. The two
+taps ahead of the burst were zero, and ``y`` of burst 3 came out at
+(116, -339), a radius of 358, where the five symbols before it have radii
+of 950 to 1,130 (burst 6: 505 against 920 to 1,080). The loops were
+settled at that symbol. The carrier phase was within 0.31 degree
+(burst 3) and 1.2 degrees (burst 6) of the burst's carrier, ``integ`` was
+2,084 and 2,142 against 2,097 for the offset, and ``tacc`` moved by less
+than 0.01 sample over the last eight symbols.
+
+``python3 model/farrow_design.py`` gives the accuracy behind this. For
+the first symbol at timing -0.5 and Es/N0 20 dB, the Lagrange table with
+zero fill leaves a signal to noise and interference ratio of 11.9 dB, an
+8PSK error estimate of 3.2e-2 for that symbol. Inside the burst the
+Lagrange interpolant at ``mu`` 0.5 carries intersymbol interference
+28.0 dB below the symbol, which adds a smaller floor at every symbol near
+half a sample. The last symbol never has this problem, because it peaks
+at least half a sample before the burst's last sample, so its window
+misses at most one outer tap.
+
+Three changes were tried at ``INTERP_TAPS`` 4, each bit-true in the
+model:
+
+#. The table fitted to the pulse, with zero fill. The 16 coefficients are
+   a least-squares fit, over 256 values of ``mu`` and the symbols of the
+   raised-cosine pulse, of the interpolant to the symbol at its instant.
+   The interference at ``mu`` 0.5 is 36.5 dB below the symbol, and the
+   first symbol at timing -0.5 gets 13.6 dB (error estimate 9.4e-3).
+#. The Lagrange table with the start fill
+   ``x[-1] = sat_12((9 x[0] - 4 x[1]) >>> 3)``. The first symbol gets
+   18.1 dB (1.3e-5).
+#. The fitted table with the start fill
+   ``x[-1] = sat_12((8 x[0] - 4 x[1]) >>> 3)``. The first symbol gets
+   18.6 dB (4.5e-6). This is the model's default.
+
+Each start fill is the prediction of ``x[-1]`` from ``x[0]`` and ``x[1]``
+with the least mean square error of the first symbol, over timing offsets
+from -0.5 to 0.5 sample at Es/N0 20 dB, rounded to eighths. Only
+``x[-1]`` is predicted. ``x[-2]`` and the samples after the burst stay
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - Es/N0 (dB)
+     - Lagrange, zero fill
+     - fitted, zero fill (1)
+     - Lagrange, fill (2)
+     - fitted, fill (3)
+   * - QPSK
+     - 10
+     - 63 / 62
+     - 63 / 57
+     - 63 / 62
+     - 63 / 57
+   * - QPSK
+     - 12
+     - 3 / 4
+     - 0 / 0
+     - 3 / 4
+     - 0 / 0
+   * - QPSK
+     - 15
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 8PSK
+     - 16
+     - 54 / 29
+     - 41 / 26
+     - 54 / 29
+     - 41 / 26
+   * - 8PSK
+     - 18
+     - 6 / 2
+     - 2 / 3
+     - 5 / 1
+     - 2 / 3
+   * - 8PSK
+     - 20
+     - 2 / 2
+     - 1 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 8PSK
+     - 25
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 8PSK, set (-0.002, -0.5, -50)
+     - 20
+     - 2 / 2
+     - 1 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 8PSK, set (-0.002, -0.5, -50)
+     - 18
+     - 1 / 1
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - check
+     -
+     - FAIL
+     - PASS
+     - PASS
+     - PASS
+
+The cells give pass-1 / pass-2 errors in 24,576 symbols (4,096 in the
+rows of one set). All three changes pass the check. The fitted table with
+the start fill is kept because it removes both floors. The fitted table
+alone passes with the first symbol still at an error estimate of 9.4e-3
+at that timing, and the start fill alone keeps the Lagrange interference.
+The last column is ``python3 model/check_performance.py``. The others
+come from the same check with the model's tables replaced, run from
+``model/``::
+
+   python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL.clear(); sys.exit(c.main())"
+   python3 -c "import sys, bdm_model as m, check_performance as c; m.START_FILL.clear(); sys.exit(c.main())"
+   python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL[4] = (9, -4); sys.exit(c.main())"
+
+Two self-checks hold the start fill: ``test_start_fill`` checks the
+predicted sample and its saturation, and
+``test_first_symbol_keeps_its_amplitude`` requires the first symbol of a
+noiseless burst at timing -0.5 to keep more than 0.85 of the mean radius.
+With the start fill removed both fail, the second at 0.53 of the radius
+(0.55 with the Lagrange table).
+
+The RTL and :doc:`specification` still hold the Lagrange table with zero
+outside the burst. To match the model, ``farrow_interpolator`` needs the
+fitted table, and the word that the sequencer pushes ahead of the
+burst's first word in the backward direction must carry the predicted
+``x[-1]`` in its upper sample. The test cases must then be written
+again.

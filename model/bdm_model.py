@@ -20,10 +20,10 @@ CORDIC_ANGLES = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
 
 # Farrow coefficients H[m][i], 10 fractional bits
 FARROW_TABLES = {
-    4: ((0, 1024, 0, 0),
-        (-341, -512, 1024, -171),
-        (512, -1024, 512, 0),
-        (-171, 512, -512, 171)),
+    4: ((4, 1025, -10, 10),
+        (-694, 62, 704, -151),
+        (1253, -2526, 1760, -408),
+        (-553, 1428, -1428, 553)),
     6: ((1, 1, 1021, 3, -3, 2),
         (105, -802, 82, 688, -63, -44),
         (-253, 1531, -2532, 1762, -665, 191),
@@ -34,6 +34,9 @@ FARROW_TABLES = {
         (-59, 248, -704, 1296, -1296, 704, -248, 59)),
 }
 DEFAULT_TAPS = 4
+
+# Start fill x[-1] = (a x[0] + b x[1]) >> 3, by taps
+START_FILL = {4: (8, -4)}
 
 # Rotator tables, indexed by phase >> 10
 COS_TABLE = tuple(math.floor(2047 * math.cos(2 * math.pi * p / 1024) + 0.5)
@@ -223,10 +226,22 @@ def estimate(words):
 Interpolant = namedtuple("Interpolant", "base mu taps v y")
 
 
+def window_sample(words, index, taps):
+    """Tap x[index]; the sample just ahead of the burst is predicted."""
+    # The first symbol can lie up to half a sample ahead of x[0], so a zero
+    # there would take half of its interpolant away.
+    fill = START_FILL.get(taps)
+    if fill is None or index != -len(words) - 1:
+        return sample_at(words, index)
+    first = words[0]
+    return tuple(sat((fill[0] * first[part] + fill[1] * first[part + 2]) >> 3, 12)
+                 for part in (0, 1))
+
+
 def interpolate(words, c, tau, taps):
     base = 2 * c + (tau >> 8)
     mu = tau & 255
-    samples = [sample_at(words, base - taps // 2 + 1 + i) for i in range(taps)]
+    samples = [window_sample(words, base - taps // 2 + 1 + i, taps) for i in range(taps)]
     table = FARROW_TABLES[taps]
     v_parts = []
     y_parts = []

@@ -154,6 +154,27 @@ def test_noiseless_bursts_decode():
             assert model.symbol_errors(result, points) == (0, 0), (modulation, length, taps)
 
 
+def test_start_fill():
+    words = [(1000, -2000, 600, 1500)] + [(0, 0, 0, 0)] * 63
+    assert model.window_sample(words, -65, 4) == (700, -2048)
+    assert model.window_sample(words, -66, 4) == (0, 0)
+    assert model.window_sample(words, -64, 4) == (1000, -2000)
+    assert model.window_sample(words, -65, 6) == (0, 0)
+
+
+def test_first_symbol_keeps_its_amplitude():
+    # The first symbol lies half a sample ahead of x[0] at a timing of -0.5.
+    rng = np.random.default_rng(6)
+    words, _ = burst_signal.make_burst(rng, model.PSK8, 512, None,
+                                       Offsets(0.0, 40.0, -0.5, 0.0))
+    result = model.demodulate(words, model.PSK8, model.DEFAULT_GAINS, keep_trace=True)
+    steps = result.traces[(2, 1)]
+    assert steps[-1]["c"] == -256
+    radius = [math.hypot(*step["y"]) for step in steps]
+    ratio = radius[-1] / np.mean(radius[:-1])
+    assert ratio > 0.85, "first symbol at %.2f of the mean radius" % ratio
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items())
              if name.startswith("test_") and callable(value)]
