@@ -258,7 +258,7 @@ coherent detection on AWGN. The check passes.
      - ideal symbol error rate
    * - QPSK
      - 10
-     - 63 / 57
+     - 62 / 58
      - 1.6e-3
    * - QPSK
      - 12
@@ -270,7 +270,7 @@ coherent detection on AWGN. The check passes.
      - 1.9e-8
    * - 8PSK
      - 16
-     - 41 / 26
+     - 38 / 26
      - 6.4e-4
    * - 8PSK
      - 18
@@ -323,23 +323,29 @@ misses at most one outer tap.
 Three changes were tried at ``INTERP_TAPS`` 4, each bit-true in the
 model:
 
-#. The table fitted to the pulse, with zero fill. The 16 coefficients are
-   a least-squares fit, over 256 values of ``mu`` and the symbols of the
-   raised-cosine pulse, of the interpolant to the symbol at its instant.
-   The interference at ``mu`` 0.5 is 36.5 dB below the symbol, and the
-   first symbol at timing -0.5 gets 13.6 dB (error estimate 9.4e-3).
+#. A table fitted to the pulse, with zero fill. Its 16 coefficients are
+   the least-squares fit, over 256 values of ``mu`` and the symbols of
+   the raised-cosine pulse, of the interpolant to the symbol at its
+   instant. The interference at ``mu`` 0.5 is 36.5 dB below the symbol,
+   and the first symbol at timing -0.5 gets 13.6 dB (error estimate
+   9.4e-3).
 #. The Lagrange table with the start fill
    ``x[-1] = sat_12((9 x[0] - 4 x[1]) >>> 3)``. The first symbol gets
    18.1 dB (1.3e-5).
-#. The fitted table with the start fill
-   ``x[-1] = sat_12((8 x[0] - 4 x[1]) >>> 3)``. The first symbol gets
+#. The fitted table held to ``H_0 = (0, 1024, 0, 0)``, so that the
+   interpolant at ``mu`` 0 is the sample itself, with every other
+   coefficient limited to three signed digits, and the start fill
+   ``x[-1] = sat_12((8 x[0] - 4 x[1]) >>> 3)``. The interference at
+   ``mu`` 0.5 is 36.4 dB below the symbol, and the first symbol gets
    18.6 dB (4.5e-6). This is the model's default.
 
-Each start fill is the prediction of ``x[-1]`` from ``x[0]`` and ``x[1]``
-with the least mean square error of the first symbol, over timing offsets
-from -0.5 to 0.5 sample at Es/N0 20 dB, rounded to eighths. Only
-``x[-1]`` is predicted. ``x[-2]`` and the samples after the burst stay
-zero.
+The three-digit table is found from the rounded fit by moving one
+coefficient at a time to the allowed value that lowers the fit's error
+most, until none does. Each start fill is the prediction of ``x[-1]``
+from ``x[0]`` and ``x[1]`` with the least mean square error of the first
+symbol, over timing offsets from -0.5 to 0.5 sample at Es/N0 20 dB,
+rounded to eighths. Only ``x[-1]`` is predicted. ``x[-2]`` and the
+samples after the burst stay zero.
 
 .. list-table::
    :header-rows: 1
@@ -347,15 +353,15 @@ zero.
    * - modulation
      - Es/N0 (dB)
      - Lagrange, zero fill
-     - fitted, zero fill (1)
-     - Lagrange, fill (2)
-     - fitted, fill (3)
+     - (1) fit, zero fill
+     - (2) Lagrange, fill
+     - (3) 3-digit fit, fill
    * - QPSK
      - 10
      - 63 / 62
      - 63 / 57
      - 63 / 62
-     - 63 / 57
+     - 62 / 58
    * - QPSK
      - 12
      - 3 / 4
@@ -373,7 +379,7 @@ zero.
      - 54 / 29
      - 41 / 26
      - 54 / 29
-     - 41 / 26
+     - 38 / 26
    * - 8PSK
      - 18
      - 6 / 2
@@ -393,15 +399,15 @@ zero.
      - 0 / 0
      - 0 / 0
    * - 8PSK, set (-0.002, -0.5, -50)
-     - 20
-     - 2 / 2
-     - 1 / 0
-     - 0 / 0
-     - 0 / 0
-   * - 8PSK, set (-0.002, -0.5, -50)
      - 18
      - 1 / 1
      - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 8PSK, set (-0.002, -0.5, -50)
+     - 20
+     - 2 / 2
+     - 1 / 0
      - 0 / 0
      - 0 / 0
    * - check
@@ -410,30 +416,43 @@ zero.
      - PASS
      - PASS
      - PASS
+   * - partition cells
+     -
+     - 29,088
+     - 31,659
+     - 29,503
+     - 30,561
 
 The cells give pass-1 / pass-2 errors in 24,576 symbols (4,096 in the
-rows of one set). All three changes pass the check. The fitted table with
-the start fill is kept because it removes both floors. The fitted table
-alone passes with the first symbol still at an error estimate of 9.4e-3
-at that timing, and the start fill alone keeps the Lagrange interference.
-The last column is ``python3 model/check_performance.py``. The others
-come from the same check with the model's tables replaced, run from
-``model/``::
+rows of one set). The last column is
+``python3 model/check_performance.py``. The others come from the same
+check with the model's tables replaced, run from ``model/``::
 
    python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL.clear(); sys.exit(c.main())"
-   python3 -c "import sys, bdm_model as m, check_performance as c; m.START_FILL.clear(); sys.exit(c.main())"
+   python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.pulse_fit()); m.START_FILL.clear(); sys.exit(c.main())"
    python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL[4] = (9, -4); sys.exit(c.main())"
+
+The partition cells are from ``make synth-bdm_channel`` with the RTL
+changed to match each column. The full fit with the start fill gave the
+same check figures as column (3) at 8PSK 20 dB but 32,191 cells, because
+its coefficients need more adders than the three-digit ones.
+
+All three changes pass the check. The three-digit fit with the start
+fill is kept because it removes both floors for 1,473 cells (5%) over the
+Lagrange table. The fit alone passes with the first symbol still at an
+error estimate of 9.4e-3 at that timing, and the start fill alone keeps
+the Lagrange interference.
 
 Two self-checks hold the start fill: ``test_start_fill`` checks the
 predicted sample and its saturation, and
 ``test_first_symbol_keeps_its_amplitude`` requires the first symbol of a
 noiseless burst at timing -0.5 to keep more than 0.85 of the mean radius.
-With the start fill removed both fail, the second at 0.53 of the radius
-(0.55 with the Lagrange table).
+With the start fill removed both fail, the second at 0.55 of the radius
+with either table.
 
 The RTL and :doc:`specification` still hold the Lagrange table with zero
 outside the burst. To match the model, ``farrow_interpolator`` needs the
-fitted table, and the word that the sequencer pushes ahead of the
+three-digit table, and the word that the sequencer pushes ahead of the
 burst's first word in the backward direction must carry the predicted
 ``x[-1]`` in its upper sample. The test cases must then be written
 again.

@@ -55,8 +55,8 @@ def tap_weights(table, mu):
     return (mu ** np.arange(4)) @ table
 
 
-def pulse_fit():
-    """4-tap table whose interpolant best matches the symbol at its instant."""
+def pulse_error_form():
+    """Mean square error of the 4-tap interpolant against the symbol, as a quadratic form."""
     symbols = range(-ISI_SPAN, ISI_SPAN + 1)
     normal = np.zeros((16, 16))
     target = np.zeros(16)
@@ -65,7 +65,52 @@ def pulse_fit():
         powers = np.kron((mu ** np.arange(4))[:, None], np.eye(4))
         normal += powers @ pulse @ pulse.T @ powers.T
         target += powers @ pulse[:, ISI_SPAN]
+    return normal / len(MU_GRID), target / len(MU_GRID)
+
+
+def pulse_fit():
+    """4-tap table whose interpolant best matches the symbol at its instant."""
+    normal, target = pulse_error_form()
     return np.linalg.solve(normal, target).reshape(4, 4)
+
+
+def signed_digits(value):
+    """Nonzero digits of value in canonical signed-digit form."""
+    value = abs(value)
+    count = 0
+    while value:
+        if value & 1:
+            count += 1
+            value = value - 1 if value & 3 == 1 else value + 1
+        value >>= 1
+    return count
+
+
+def signed_digit_fit(digits=3, reach=300):
+    """Pulse fit with H_0 = (0, 1024, 0, 0) and every coefficient of at most digits signed digits."""
+    normal, target = pulse_error_form()
+
+    def error(values):
+        scaled = np.asarray(values, dtype=float) / 1024.0
+        return scaled @ normal @ scaled - 2.0 * target @ scaled
+
+    # Start from the rounded fit and move one coefficient at a time
+    allowed = [v for v in range(-4096, 4097) if signed_digits(v) <= digits]
+    values = [min(allowed, key=lambda v: abs(v - start)) for start in np.ravel(quantize(pulse_fit()))]
+    values[:4] = [0, 1024, 0, 0]
+    best = error(values)
+    improved = True
+    while improved:
+        improved = False
+        for index in range(4, 16):
+            for candidate in allowed:
+                if abs(candidate - values[index]) > reach:
+                    continue
+                trial = values[:index] + [candidate] + values[index + 1:]
+                trial_error = error(trial)
+                if trial_error < best - 1e-12:
+                    best, values, improved = trial_error, trial, True
+    return np.asarray(values, dtype=float).reshape(4, 4) / 1024.0
 
 
 def first_symbol_weights(table, timing, fill):
@@ -130,7 +175,7 @@ def main():
 
     # Design the tables
     for taps in sorted(model.FARROW_TABLES):
-        table = pulse_fit() if taps == 4 else windowed_sinc_fit(taps)
+        table = signed_digit_fit() if taps == 4 else windowed_sinc_fit(taps)
         designed = quantize(table)
         used = model.FARROW_TABLES[taps]
         for m in range(4):
@@ -153,13 +198,14 @@ def main():
 
     # Report the accuracy behind the choice
     lagrange = np.asarray(quantize(lagrange_cubic())) / 1024.0
-    for name, table in (("Lagrange", lagrange), ("fitted", fitted)):
-        print("N=4 %-8s interpolant to ISI at mu 0.25 %.1f dB, at mu 0.5 %.1f dB" % (
+    full = np.asarray(quantize(pulse_fit())) / 1024.0
+    for name, table in (("Lagrange", lagrange), ("full fit", full), ("3 digits", fitted)):
+        print("N=4 %-9s interpolant to ISI at mu 0.25 %.1f dB, at mu 0.5 %.1f dB" % (
             name, interior_isi_db(table, 0.25), interior_isi_db(table, 0.5)))
         own_fill = np.floor(8.0 * start_fill(table) + 0.5)
         for label, taps_fill in (("zero", np.zeros(2)), ("fill %+d %+d" % tuple(own_fill), own_fill)):
             sinr = first_symbol_sinr(table, -0.5, taps_fill / 8.0)
-            print("N=4 %-8s first symbol at timing -0.5, %-10s SINR %.1f dB at Es/N0 %.0f dB, "
+            print("N=4 %-9s first symbol at timing -0.5, %-10s SINR %.1f dB at Es/N0 %.0f dB, "
                   "8PSK error estimate %.1e" % (name, label, 10.0 * math.log10(sinr),
                                                  DESIGN_ESN0_DB, psk8_error_estimate(sinr)))
 
