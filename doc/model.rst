@@ -420,7 +420,7 @@ samples after the burst stay zero.
      -
      - 29,088
      - 31,659
-     - 29,503
+     - 29,751
      - 30,561
 
 The cells give pass-1 / pass-2 errors in 24,576 symbols (4,096 in the
