@@ -258,11 +258,11 @@ coherent detection on AWGN. The check passes.
      - ideal symbol error rate
    * - QPSK
      - 10
-     - 62 / 58
+     - 63 / 62
      - 1.6e-3
    * - QPSK
      - 12
-     - 0 / 0
+     - 3 / 4
      - 6.9e-5
    * - QPSK
      - 15
@@ -270,11 +270,11 @@ coherent detection on AWGN. The check passes.
      - 1.9e-8
    * - 8PSK
      - 16
-     - 38 / 26
+     - 54 / 29
      - 6.4e-4
    * - 8PSK
      - 18
-     - 2 / 3
+     - 5 / 1
      - 1.7e-5
    * - 8PSK
      - 20
@@ -288,9 +288,9 @@ coherent detection on AWGN. The check passes.
 Interpolator of 4 taps
 ----------------------
 
-The 4-tap table is fitted to the bursts' pulse, and the sample just
-ahead of the burst is predicted rather than taken as zero. Both were
-chosen after the cubic Lagrange table with zero outside the burst failed
+The 4-tap interpolator keeps the cubic Lagrange table, and the sample
+just ahead of the burst is predicted rather than taken as zero. The
+prediction was added after the Lagrange table with zero outside the burst failed
 the check with two pass-2 errors at 8PSK 20 dB, both in the offset set
 (-0.002, -0.5 sample, -50 ppm), a pass-2 symbol error rate of 4.9e-4 in
 that set.
@@ -331,13 +331,13 @@ model:
    9.4e-3).
 #. The Lagrange table with the start fill
    ``x[-1] = sat_12((9 x[0] - 4 x[1]) >>> 3)``. The first symbol gets
-   18.1 dB (1.3e-5).
+   18.1 dB (1.3e-5). This is the model's default.
 #. The fitted table held to ``H_0 = (0, 1024, 0, 0)``, so that the
    interpolant at ``mu`` 0 is the sample itself, with every other
    coefficient limited to three signed digits, and the start fill
    ``x[-1] = sat_12((8 x[0] - 4 x[1]) >>> 3)``. The interference at
    ``mu`` 0.5 is 36.4 dB below the symbol, and the first symbol gets
-   18.6 dB (4.5e-6). This is the model's default.
+   18.6 dB (4.5e-6).
 
 The three-digit table is found from the rounded fit by moving one
 coefficient at a time to the allowed value that lowers the fit's error
@@ -437,11 +437,18 @@ changed to match each column. The full fit with the start fill gave the
 same check figures as column (3) at 8PSK 20 dB but 32,191 cells, because
 its coefficients need more adders than the three-digit ones.
 
-All three changes pass the check. The three-digit fit with the start
-fill is kept because it removes both floors for 1,473 cells (5%) over the
-Lagrange table. The fit alone passes with the first symbol still at an
-error estimate of 9.4e-3 at that timing, and the start fill alone keeps
-the Lagrange interference.
+All three changes pass the check. The Lagrange table with the start fill
+is kept, because it is the only one that fits the partition's outline.
+The outline is held to 1,310,000 um2 at 52% routed utilization, which
+leaves room for about 12,000 um2 more of routed cells. The start fill
+adds 6,414 um2 of synthesized area (29,751 cells), and the three-digit
+fit 14,400 um2 (30,561 cells). The three-digit fit with the fill is the
+more accurate of the two: in a longer run of 1,600 bursts over the four
+timing corners at 8PSK 20 dB (not kept in the repository) it gave no
+pass-2 error, where the Lagrange table with the fill gave 4, all inside
+the burst at ``mu`` near 0.5, and the Lagrange table with zero fill gave
+12. The fit alone passes with the first symbol still at an error
+estimate of 9.4e-3 at that timing.
 
 Two self-checks hold the start fill: ``test_start_fill`` checks the
 predicted sample and its saturation, and
@@ -450,9 +457,8 @@ noiseless burst at timing -0.5 to keep more than 0.85 of the mean radius.
 With the start fill removed both fail, the second at 0.55 of the radius
 with either table.
 
-The RTL and :doc:`specification` still hold the Lagrange table with zero
-outside the burst. To match the model, ``farrow_interpolator`` needs the
-three-digit table, and the word that the sequencer pushes ahead of the
-burst's first word in the backward direction must carry the predicted
-``x[-1]`` in its upper sample. The test cases must then be written
-again.
+The word that the sequencer pushes ahead of the burst's first word in
+the backward direction (``pass_sequencer``) carries the predicted
+``x[-1]`` in its upper sample and zero in its lower one. The sequencer
+reads the burst's first word again in that slot, which is free in the
+backward direction's schedule.

@@ -21,9 +21,9 @@ CORDIC_ANGLES = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
 # Farrow coefficients H[m][i], 10 fractional bits
 FARROW_TABLES = {
     4: ((0, 1024, 0, 0),
-        (-672, 46, 704, -137),
-        (1248, -2528, 1760, -416),
-        (-546, 1408, -1408, 545)),
+        (-341, -512, 1024, -171),
+        (512, -1024, 512, 0),
+        (-171, 512, -512, 171)),
     6: ((1, 1, 1021, 3, -3, 2),
         (105, -802, 82, 688, -63, -44),
         (-253, 1531, -2532, 1762, -665, 191),
@@ -36,7 +36,7 @@ FARROW_TABLES = {
 DEFAULT_TAPS = 4
 
 # Start fill x[-1] = (a x[0] + b x[1]) >> 3, by taps
-START_FILL = {4: (8, -4)}
+START_FILL = {4: (9, -4)}
 
 # Rotator tables, indexed by phase >> 10
 COS_TABLE = tuple(math.floor(2047 * math.cos(2 * math.pi * p / 1024) + 0.5)

@@ -175,7 +175,7 @@ def main():
 
     # Design the tables
     for taps in sorted(model.FARROW_TABLES):
-        table = signed_digit_fit() if taps == 4 else windowed_sinc_fit(taps)
+        table = lagrange_cubic() if taps == 4 else windowed_sinc_fit(taps)
         designed = quantize(table)
         used = model.FARROW_TABLES[taps]
         for m in range(4):
@@ -197,9 +197,9 @@ def main():
         failures += 1
 
     # Report the accuracy behind the choice
-    lagrange = np.asarray(quantize(lagrange_cubic())) / 1024.0
     full = np.asarray(quantize(pulse_fit())) / 1024.0
-    for name, table in (("Lagrange", lagrange), ("full fit", full), ("3 digits", fitted)):
+    digits = np.asarray(quantize(signed_digit_fit())) / 1024.0
+    for name, table in (("Lagrange", fitted), ("full fit", full), ("3 digits", digits)):
         print("N=4 %-9s interpolant to ISI at mu 0.25 %.1f dB, at mu 0.5 %.1f dB" % (
             name, interior_isi_db(table, 0.25), interior_isi_db(table, 0.5)))
         own_fill = np.floor(8.0 * start_fill(table) + 0.5)

@@ -156,7 +156,7 @@ def test_noiseless_bursts_decode():
 
 def test_start_fill():
     words = [(1000, -2000, 600, 1500)] + [(0, 0, 0, 0)] * 63
-    assert model.window_sample(words, -65, 4) == (700, -2048)
+    assert model.window_sample(words, -65, 4) == (825, -2048)
     assert model.window_sample(words, -66, 4) == (0, 0)
     assert model.window_sample(words, -64, 4) == (1000, -2000)
     assert model.window_sample(words, -65, 6) == (0, 0)
