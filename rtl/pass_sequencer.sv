@@ -81,6 +81,8 @@ module pass_sequencer #(
   logic        slot_push_dir;
   logic [9:0]  slot_push_c;
   logic        slot_in_burst;
+  logic        slot_fill;
+  logic [7:0]  fill_addr;
   logic        slot_sym;
   logic        slot_sym_dir;
   logic [9:0]  slot_sym_c;
@@ -91,6 +93,7 @@ module pass_sequencer #(
   logic        push_0;
   logic        push_dir_0;
   logic        push_zero_0;
+  logic        push_fill_0;
   logic        push_high_0;
   logic        sym_0;
   logic        sym_dir_0;
@@ -99,6 +102,7 @@ module pass_sequencer #(
   logic        push_1;
   logic        push_dir_1;
   logic        push_zero_1;
+  logic        push_fill_1;
   logic        push_high_1;
   logic        sym_1;
   logic        sym_dir_1;
@@ -106,6 +110,7 @@ module pass_sequencer #(
   logic        push_2;
   logic        push_dir_2;
   logic        push_zero_2;
+  logic        push_fill_2;
   logic        push_high_2;
   logic        soft_rd_dir_1;
   logic        soft_rd_dir_2;
@@ -162,6 +167,12 @@ module pass_sequencer #(
 
   assign slot_in_burst = ($signed(slot_push_c) >= -$signed(half)) && ($signed(slot_push_c) < $signed(half));
 
+  // The 4-tap window of the first symbol can reach the word ahead of the
+  // burst (c = -half - 1). That word is pushed with x[-1] predicted from the
+  // first word, which is read again for it, and x[-2] zero.
+  assign slot_fill = (INTERP_TAPS == 4) && (slot_push_c == ~half);
+  assign fill_addr = 8'(-half);
+
   // Drive the SRAM pins from registers. The SRAM clock runs ahead of the
   // surrounding registers, which takes that much from these paths.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,9 +181,9 @@ module pass_sequencer #(
       sample1_read <= 1'b0;
       sample_addr <= '0;
     end else begin
-      sample0_read <= slot_push & slot_in_burst & slot_push_c[9];
+      sample0_read <= slot_push & (slot_in_burst | slot_fill) & slot_push_c[9];
       sample1_read <= slot_push & slot_in_burst & ~slot_push_c[9];
-      sample_addr <= slot_push_c[7:0];
+      sample_addr <= slot_fill ? fill_addr : slot_push_c[7:0];
     end
   end
 
@@ -305,19 +316,40 @@ module pass_sequencer #(
 
   always_ff @(posedge clk) begin
     push_zero_0 <= ~slot_in_burst;
+    push_fill_0 <= slot_fill;
     push_high_0 <= ~slot_push_c[9];
     sym_c_0 <= slot_sym_c;
     push_zero_1 <= push_zero_0;
+    push_fill_1 <= push_fill_0;
     push_high_1 <= push_high_0;
     sym_c_1 <= sym_c_0;
     push_zero_2 <= push_zero_1;
+    push_fill_2 <= push_fill_1;
     push_high_2 <= push_high_1;
     sym_c <= sym_c_1;
   end
 
+  // Predict x[-1] as (9 x[0] - 4 x[1]) >>> 3, saturated to 12 bits
+  function automatic logic [11:0] start_fill(input logic [11:0] first, input logic [11:0] second);
+    logic signed [15:0] sum;
+    sum = (16'(signed'(first)) <<< 3) + 16'(signed'(first)) - (16'(signed'(second)) <<< 2);
+    sum = sum >>> 3;
+    if (sum > 16'sd2047) begin
+      return 12'h7ff;
+    end
+    if (sum < -16'sd2048) begin
+      return 12'h800;
+    end
+    return sum[11:0];
+  endfunction
+
   // Select the window word
   always_comb begin
-    if (push_zero_2) begin
+    if (push_fill_2) begin
+      win_data = {start_fill(sample0_word[23:12], sample0_word[47:36]),
+                  start_fill(sample0_word[11:0], sample0_word[35:24]),
+                  24'd0};
+    end else if (push_zero_2) begin
       win_data = '0;
     end else if (push_high_2) begin
       win_data = sample1_word;
