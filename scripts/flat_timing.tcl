@@ -181,6 +181,11 @@ foreach side {max min} {
         if {$worst($side) eq "" || $slack < $worst($side)} {
             set worst($side) $slack
         }
+        if {[info exists ::env(FLAT_REPORTS)]} {
+            file mkdir $::env(FLAT_REPORTS)
+            report_checks -path_delay $side -from $registers -to $captures -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 3 > $::env(FLAT_REPORTS)/worst_${check}_$name.rpt
+        }
         set any [worst_path $side -to $clock]
         if {[llength $any] && [lindex $any 0] < $slack} {
             lassign $any port_slack port_end
