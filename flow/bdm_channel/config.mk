@@ -65,6 +65,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SIZING_MARGIN = 0.3
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

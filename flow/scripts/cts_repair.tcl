@@ -19,6 +19,13 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins]} {
 
 # Repair setup and hold
 repair_timing_helper
+
+# Size up the cells of paths under the sizing margin, without new buffers
+# The flat timing of the bank reads about 0.3 ns less on the partition's worst paths than the
+# partition alone, and a repair that buffered to that margin took 1.3% more of the core.
+if {[info exists ::env(SETUP_SIZING_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(SETUP_SIZING_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
