@@ -6,7 +6,13 @@ set tech [[ord::get_db] getTech]
 # Block the keep-out
 if {[info exists ::env(KEEPOUT_AREA)]} {
   lassign [lmap value $::env(KEEPOUT_AREA) {ord::microns_to_dbu $value}] x1 y1 x2 y2
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+
+  # Hold the cells two sites and a row away from the keep-out
+  # A cell's n-well and implants reach up to 0.24 um past its outline, so cells that end on the
+  # keep-out's edge put well shapes into it.
+  set halo_x [ord::microns_to_dbu 0.96]
+  set halo_y [ord::microns_to_dbu 3.78]
+  odb::dbBlockage_create $block [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] $x2 $y2
   set low [[$tech findLayer Metal1] getNumber]
   set high [[$tech findLayer TopMetal2] getNumber]
   foreach layer [$tech getLayers] {
