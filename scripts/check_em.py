@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -344,6 +345,7 @@ def main():
     parser.add_argument("tech_lef")
     parser.add_argument("cell_lefs", nargs="+", help="standard cell and macro LEFs")
     parser.add_argument("--pin-layer", required=True, help="layer of the supply pins to report")
+    parser.add_argument("--json", help="also write each layer's worst segment and each pin's current to this file")
     args = parser.parse_args()
     label = f"em {args.level}"
 
@@ -504,10 +506,10 @@ def main():
     worst_by_layer = {}
     for use, layer, what, amperes, row in results:
         if layer not in worst_by_layer:
-            worst_by_layer[layer] = (use, amperes, what)
+            worst_by_layer[layer] = (use, amperes, what, row)
     print(f"{label}: worst use by layer")
     for layer in sorted(worst_by_layer, key=lambda layer: layer_order[layer][1]):
-        use, amperes, what = worst_by_layer[layer]
+        use, amperes, what, row = worst_by_layer[layer]
         print(f"  {layer:10s} {use * 100:7.2f}%  {amperes * 1000:9.4f} mA  {what}")
 
     # Report the current at each supply pin
@@ -524,6 +526,7 @@ def main():
             shapes.append((pin["net"], x, y, group))
     if not shapes:
         fail(f"no supply pin on {args.pin_layer}")
+    pin_currents = []
     for net, x, y, group in sorted(shapes):
         nodes = {key for key in pin_layer_nodes
                  if key[0] == net and any(inside(rect, key[2], key[3], 0) for rect in group)}
@@ -536,8 +539,20 @@ def main():
                     amperes += current
                     counted.add(segment)
         print(f"  {net:4s} x {x:8.2f} y {y:8.2f}  {amperes * 1000:9.3f} mA")
+        pin_currents.append({"net": net, "x": x, "y": y, "ma": amperes * 1000,
+                             "boxes": [[value / 1000 for value in rect] for rect in group]})
 
     worst = results[0][0]
+    if args.json:
+        worst_rows = {layer: {"use": use, "ma": amperes * 1000, "what": what,
+                              "from": [row[0], float(row[1]), float(row[2])],
+                              "to": [row[3], float(row[4]), float(row[5])]}
+                      for layer, (use, amperes, what, row) in worst_by_layer.items()}
+        with open(args.json, "w") as file:
+            json.dump({"level": args.level, "allowed_use": ALLOWED_USE, "segments": len(results),
+                       "layers": [layer["name"] for layer in layers], "worst_by_layer": worst_rows,
+                       "pin_layer": args.pin_layer, "pins": pin_currents,
+                       "verdict": "pass" if worst <= ALLOWED_USE else "fail"}, file, indent=1)
     if worst > ALLOWED_USE:
         over = sum(1 for result in results if result[0] > ALLOWED_USE)
         print(f"EM FAIL {args.level}: {over} segments above {ALLOWED_USE * 100:.0f}% of the LEF limit, worst {worst * 100:.2f}%")
