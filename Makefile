@@ -219,3 +219,53 @@ signoff:
 
 clean:
 	rm -rf build/bdm_channel build/bdm_bank build/signoff
+
+# IR and EM reports at peak power
+# Each report reads a finished supply run: a level's sign-off run, or the flat run of make
+# flat-ir-em. Nothing here starts a run, and a missing or stale input stops the target.
+power_report_dir := build/power_reports
+power_volts := 1.2
+flat_layout := $(flat_ir_dir)/bdm_bank_flat.def
+final_layouts := build/bdm_channel/final/bdm_channel.def build/bdm_bank/final/bdm_bank.def
+
+# Run the EM check with its JSON: NAME, IR_DIR, DEF, LEFS, PIN_LAYER
+# A run over the limit still gives its JSON, so the report shows the failing layer.
+define power_em
+	rm -f $(power_report_dir)/$(1).em.json
+	python3 scripts/check_em.py $(1) $(2) $(3) $(TECH_LEF) $(CELL_LEF) $(4) --pin-layer $(5) \
+	  --json $(power_report_dir)/$(1).em.json > $(power_report_dir)/$(1).em.log \
+	  && tail -n 1 $(power_report_dir)/$(1).em.log \
+	  || { tail -n 3 $(power_report_dir)/$(1).em.log; [ -s $(power_report_dir)/$(1).em.json ]; }
+endef
+
+power_run = --power-run $(1) build/signoff/$(1) signoff/$(1).toml build/$(1)/final/$(1).def
+
+.PHONY: power-reports
+power-reports:
+	mkdir -p $(power_report_dir)
+	$(call power_em,bdm_channel,build/signoff/bdm_channel/ir,build/bdm_channel/final/bdm_channel.def,$(call sram_lefs,bdm_channel),TopMetal1)
+	python3 scripts/power_report.py bdm_channel --run "sign-off run of bdm_channel (build/signoff/bdm_channel), fed over its TopMetal1 pins" \
+	  --ir-dir build/signoff/bdm_channel/ir --em-json $(power_report_dir)/bdm_channel.em.json \
+	  --layout build/bdm_channel/final/bdm_channel.def --tech-lef $(TECH_LEF) $(call power_run,bdm_channel) \
+	  --limits signoff/bdm_channel.limits.toml --volts $(power_volts) --out $(power_report_dir)/bdm_channel.txt \
+	  --summary runs/power/bdm_channel.txt
+	$(call power_em,bdm_bank,build/signoff/bdm_bank/ir,build/bdm_bank/final/bdm_bank.def,$(call sram_lefs,bdm_bank) build/bdm_channel/views/bdm_channel.lef,TopMetal2)
+	python3 scripts/power_report.py bdm_bank --run "sign-off run of bdm_bank (build/signoff/bdm_bank), partitions drawn at their pins, fed at the ten taps" \
+	  --ir-dir build/signoff/bdm_bank/ir --em-json $(power_report_dir)/bdm_bank.em.json \
+	  --layout build/bdm_bank/final/bdm_bank.def --newer-than build/bdm_channel/final/bdm_channel.def \
+	  --tech-lef $(TECH_LEF) $(call power_run,bdm_bank) $(call power_run,bdm_channel) \
+	  --partition-ir build/signoff/bdm_channel/ir --limits signoff/bdm_bank.limits.toml --taps 10 \
+	  --volts $(power_volts) --out $(power_report_dir)/bdm_bank.txt \
+	  --summary runs/power/bdm_bank.txt
+	$(call power_em,bdm_bank_flat,$(flat_ir_dir),$(flat_layout),$(call sram_lefs,bdm_channel) $(call sram_lefs,bdm_bank),TopMetal2)
+	python3 scripts/power_report.py bdm_bank_flat --run "flat run of bdm_bank with the grids of its four partitions ($(flat_ir_dir), make flat-ir-em), fed at the ten taps" \
+	  --ir-dir $(flat_ir_dir) --em-json $(power_report_dir)/bdm_bank_flat.em.json \
+	  --layout $(flat_layout) --newer-than $(final_layouts) --tech-lef $(TECH_LEF) \
+	  $(call power_run,bdm_bank) $(call power_run,bdm_channel) --flat-log $(flat_ir_dir)/flat_ir.log --taps 10 \
+	  --volts $(power_volts) --out $(power_report_dir)/bdm_bank_flat.txt \
+	  --summary runs/power/bdm_bank_flat.txt
+	for net in VDD VSS; do \
+	  nominal=$$([ $$net = VDD ] && echo $(power_volts) || echo 0); \
+	  python3 scripts/voltage_map.py $(flat_ir_dir)/$$net.voltage.csv $(flat_layout) doc/images/bdm_bank_flat_$${net}_drop.png \
+	    --net $$net --nominal $$nominal --supply $(power_volts) --title "$$net drop in the flat run of bdm_bank"; \
+	done
