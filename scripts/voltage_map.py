@@ -151,7 +151,7 @@ def main():
         for fraction in (0, 0.25, 0.5, 0.75, 1):
             y = TITLE + round((1 - fraction) * (height - 1)) + 5
             command += ["-annotate", f"+{bar_left + BAR + 5}+{y}", f"{fraction * worst:.2f} mV"]
-        command += ["-colors", "64", args.png]
+        command += ["-colors", "64", "-strip", args.png]
         subprocess.run(command, check=True)
     print(f"{label}: worst {worst:.2f} mV over {len(drops)} pins, {width} x {height} pixels, wrote {args.png}")
     return 0
