@@ -640,6 +640,7 @@ that passes between two TopMetal2 straps through a partition's TopMetal1
 straps, so a flat IR and EM run of the top with all four partition grids,
 fed only at the ten supply pins, must also hold every segment to 42% of its
 limit and the total drop to 1.6%. ``make flat-ir-em`` makes that run.
+``doc/power.rst`` derives these limits and gives the IR and EM reports.
 
 Size and interpolator length
 ----------------------------
