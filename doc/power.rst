@@ -111,10 +111,9 @@ Reports
 ``make power-reports`` writes one report for each level and one for the
 flat run in ``build/power_reports``, a summary of each in ``runs/power``,
 and a voltage map of each rail of the flat run in ``doc/images``. It
-starts no analysis. Run the whole sign-off of both levels (``make
-signoff``, which also makes the flat run) first, or ``make flat-ir-em``
-after a new layout of either level. The target takes about two and a half
-minutes.
+starts no analysis, so you run the whole sign-off of both levels first
+(``make signoff``, which also makes the flat run). The target takes about
+two and a half minutes.
 
 .. list-table::
    :header-rows: 1
