@@ -34,11 +34,16 @@ The workload prints the window as three figures:
    * - line
      - meaning
    * - ``FIGURE peak_from_ns T``
-     - start of the window, in ns of simulated time
+     - the first burst accept at or after the first LLR transfer, in ns
+       of simulated time, rounded down
    * - ``FIGURE peak_to_ns T``
-     - end of the window, in ns
+     - the last burst accept, in ns, rounded down
    * - ``FIGURE peak_intervals N``
-     - number of whole burst intervals in the window
+     - number of whole burst intervals in the window, at least 4
+
+From the first of these accepts on, all four channels hold a burst at
+every accept, and the testbench fails the run if an interval of the
+window carries less than 15/16 of a burst's LLR transfers.
 
 The ``[power]`` tables of ``signoff/bdm_channel.toml`` and
 ``signoff/bdm_bank.toml`` name these figures as ``from_ns`` and ``to_ns``,
