@@ -156,6 +156,8 @@ def read_power_run(level, run_dir, config, layout, sram_cells):
         else:
             window[key] = (None, float(value))
     intervals = figures.get("bench_peak_intervals")
+    if not isinstance(figures.get("workload_ns"), (int, float)):
+        fail(f"{report_path} has no figure workload_ns")
 
     # Add up the SRAMs' own power
     tsv = need(os.path.join(run_dir, "power", "instances.tsv"))
@@ -189,8 +191,7 @@ def window_text(run):
             name, value = run["window"][key]
             parts.append(f"{key} {value:.1f}" + (f" (FIGURE {name})" if name else ""))
     text = ", ".join(parts)
-    if isinstance(run["workload_ns"], (int, float)):
-        text += f", {run['workload_ns']:.0f} ns"
+    text += f", workload_ns {run['workload_ns']:.0f}"
     if isinstance(run["intervals"], (int, float)):
         text += f", {run['intervals']:.0f} burst intervals"
     return text
