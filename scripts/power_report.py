@@ -136,25 +136,23 @@ def read_power_run(level, run_dir, config, layout, sram_cells):
     power_mw = figures.get("power_mw")
     if not isinstance(power_mw, (int, float)):
         fail(f"{report_path} has no figure power_mw")
-    items = {item["name"]: item["text"] for item in report.get("checks", {}).get("power", {}).get("items", [])}
+    power = report.get("checks", {}).get("power", {})
+    items = {item["name"]: item["text"] for item in power.get("items", [])}
     if "total" not in items:
         fail(f"{report_path} has no power item 'total'")
 
-    # Resolve the window, which may name a FIGURE of the workload
+    # Take the window from the power check's own note, and the names of its bounds from the configuration
     with open(need(config), "rb") as file:
         settings = tomllib.load(file).get("power", {})
     window = {}
-    for key in ("from_ns", "to_ns"):
-        value = settings.get(key)
-        if value is None:
-            continue
-        if isinstance(value, str):
-            figure = figures.get(f"bench_{value}")
-            if not isinstance(figure, (int, float)):
-                fail(f"{config} [power] {key} names {value}, which {report_path} has no figure bench_{value} for")
-            window[key] = (value, float(figure))
-        else:
-            window[key] = (None, float(value))
+    if "from_ns" in settings or "to_ns" in settings:
+        counted = [re.search(r"activity is counted from ([\d.]+) to ([\d.]+) ns", note) for note in power.get("notes", [])]
+        counted = [match for match in counted if match]
+        if len(counted) != 1:
+            fail(f"{config} sets a power window, but the power check of {report_path} notes none")
+        for key, value in zip(("from_ns", "to_ns"), counted[0].groups()):
+            name = settings.get(key)
+            window[key] = (name if isinstance(name, str) else None, float(value))
     intervals = figures.get("bench_peak_intervals")
     if not isinstance(figures.get("workload_ns"), (int, float)):
         fail(f"{report_path} has no figure workload_ns")
