@@ -211,58 +211,76 @@ Results
      - bank
      - flat run
      - limit
-   * - power
-     - 21.04 mW
-     - 98.67 mW
-     - 98.67 mW
+   * - power in the peak window
+     - 28.75 mW
+     - 131.04 mW
+     - 131.04 mW
      -
-   * - VDD drop, at the power and at 1.25 x
-     - 0.025%, 0.031%
-     - 0.821%, 1.026%
-     - 1.248%, 1.560%
+   * - VDD drop, at peak and at 1.25 x
+     - 0.025%, 0.032%
+     - 1.052%, 1.315%
+     - 1.667%, 2.084% (fails)
      - 0.625%, 1.375% and 2% at 1.25 x
-   * - VSS drop, at the power and at 1.25 x
-     - 0.021%, 0.027%
-     - 0.785%, 0.981%
-     - 1.124%, 1.405%
+   * - VSS drop, at peak and at 1.25 x
+     - 0.026%, 0.033%
+     - 1.046%, 1.308%
+     - 1.503%, 1.878%
      - as VDD
    * - both levels summed, VDD and VSS at 1.25 x
      -
-     - 1.057%, 1.008%
+     - 1.346%, 1.341%
      -
      - 2%
    * - tap currents
-     - 54 VDD and 53 VSS pins, at most 0.54 mA
-     - 2.12 to 29.63 mA
-     - 3.48 to 26.92 mA
+     - 54 VDD and 53 VSS pins, at most 0.72 mA
+     - 2.84 to 39.24 mA
+     - 4.68 to 35.76 mA
      -
    * - largest drop along a tap
      -
-     - 0.83 mV
-     - 0.80 mV
+     - 1.10 mV
+     - 1.06 mV
      -
    * - worst supply segment, share of 0.42 x LEF
-     - 17.3% (Metal1 pin stub)
-     - 44.1% (TopMetal2, south-west VDD tap)
-     - 66.6% (Metal1 rail, east channel)
+     - 18.6% (Metal1 pin stub)
+     - 58.4% (TopMetal2, south-west VDD tap)
+     - 90.7% (Metal1 rail, east channel)
      - 100%
    * - headroom, drop and EM
-     - 20 x, 5.8 x
-     - 1.34 x, 2.27 x
-     - 1.28 x, 1.50 x
+     - 19 x, 5.4 x
+     - 1.05 x, 1.71 x
+     - 0.96 x, 1.10 x
      - 1 x
+   * - power over the whole run, and its worst VDD drop
+     - 21.04 mW, 0.025%
+     - 98.67 mW, 0.821%
+     - 98.67 mW, 1.248%
+     -
 
-The partition's figures come from its whole sign-off run on layout 09a,
-the bank's from its whole sign-off run on layout 10a, and the flat run's
-from ``make flat-ir-em`` on those layouts (``runs/10_clean_top_and_flat_supply.rst``).
-All are the means of the whole workload run, because neither sign-off
-configuration had a window then, so they are below the peak. The headroom
-row gives how far the peak may lie above that mean. The SRAMs draw
-8.51 mW of the 98.67 mW (8.6%). Their power comes from the kit's
-typ_1p20V_25C Liberty views, which give one fixed energy for each kind of
-access, whatever the slew, load or data. Every figure of the table rests
-on that model in part, so all of them are estimates.
+The figures are those of layouts 09a (partition) and 10a (bank), made
+before the window was part of the sign-off configurations. The power and
+IR checks alone (``signoff run ... --only power,ir``) were run on both
+levels with the window and the workload that prints it. The partition
+drew 28.75 mW in the window. That partial run's power is not one that the
+bank's power check takes for a partition, so the bank's run set it with
+``[power] macro_mw`` to 28.75 mW a partition. ``make flat-ir-em`` and
+``make power-reports`` then read those runs. The last row comes from the
+whole sign-off runs of the same layouts (``runs/10_clean_top_and_flat_supply.rst``),
+without a window.
 
-To update the table on a new layout or window, run ``make signoff`` and
-``make power-reports``, and take the figures from the summaries in
+The power in the window is 1.33 times the whole run's mean. The flat
+run's VDD drop therefore rises from 1.248% to 1.667% and exceeds the 1.6%
+that the specification allows at peak, with its worst point in ``u_ch2``.
+Its worst supply segment, a Metal1 rail of the east channel between
+``u_ch1`` and ``u_ch2``, reaches 90.7% of its allowed current. Each
+level's own drop stays within its share. The maps above are those of this
+run.
+
+The SRAMs draw 15.15 mW of the 131.04 mW (11.6%). Their power comes from
+the kit's typ_1p20V_25C Liberty views, which give one fixed energy for
+each kind of access, whatever the slew, load or data. Every figure of the
+table rests on that model in part, so all of them are estimates.
+
+To update the table on a new layout, run ``make signoff`` and ``make
+power-reports``, and take the figures from the summaries in
 ``runs/power``.
