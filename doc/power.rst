@@ -165,8 +165,9 @@ drop along a tap is its current times the TopMetal2 resistance from the
 square to the centre of its strap, from the LEF's sheet resistance.
 
 The target fails when an input is missing, when a supply run is older than
-its layout, when a named window figure is not in the sign-off report, when
-a line can't be parsed, or when a section can't be filled. With the flat
+its layout, when a configuration sets a window that its run's power check
+does not note, when a line can't be parsed, or when a section can't be
+filled. With the flat
 run's ``VSS.voltage.csv`` moved aside it stopped with::
 
    power report: FAIL build/bdm_bank/flat_ir/VSS.voltage.csv is missing
