@@ -265,3 +265,39 @@ define flat_ir
 	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/flat_ir.tcl > $(flat_ir_dir)/flat_ir.log 2>&1; \
 	  grep '^flat ir' $(flat_ir_dir)/flat_ir.log; grep -q '^flat ir: PASS' $(flat_ir_dir)/flat_ir.log
 endef
+
+# Hand-off netlists and each mode's constraints from the final database: LEVEL, FOLDER
+# The top's session reads the routed channel's slow view, so that its partitions are timed.
+handoff_libs = $(call slow_libs,$(1)) $(if $(filter bdm_bank,$(1)),build/bdm_channel/views/bdm_channel_slow.lib,)
+define handoff_write
+	for mode in func shift; do \
+	  log=$(HANDOFF_DIR)/logs/$(1)_$$mode.log; \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_OUT=$(2) HANDOFF_ODB=build/$(1)/final/6_final.odb \
+	    HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_SPEF=$(2)/$(1)_slow_1p08V_125C.spef \
+	    HANDOFF_SDC=constraints/$(1).sdc \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/handoff_write.tcl > $$log 2>&1 || true; \
+	  grep '^handoff' $$log || tail -20 $$log; \
+	  if grep -q '^handoff.*FAIL' $$log || [ ! -s $(2)/$(1)_$$mode.sdc ]; then exit 1; fi; \
+	done
+endef
+
+# Partition pin paths of the top on the partition's timing view, then flat: CORNER, SIDE
+# Both sessions read the hand-off netlists and parasitics; the first writes the table of pins
+# that the second times flat.
+port_paths_common = PORT_CORNER=$(1) PORT_SIDE=$(2) PORT_INSTANCES="u_ch0 u_ch1 u_ch2 u_ch3" \
+	PORT_SDC=constraints/bdm_bank.sdc PORT_COUNT=$(HANDOFF_PORT_COUNT) \
+	PORT_TABLE=$(HANDOFF_DIR)/ports/view_$(1)_$(2).tsv PORT_REPORT=$(HANDOFF_DIR)/ports/compare_$(1)_$(2).txt
+define port_paths
+	$(port_paths_common) PORT_STEP=hier \
+	  PORT_LIBS="$(call handoff_kit_libs,$(call srams,bdm_bank),$(1)) $(HANDOFF_DIR)/bdm_channel/bdm_channel_$(1).lib" \
+	  PORT_NETLISTS="$(HANDOFF_DIR)/bdm_bank/bdm_bank.v" \
+	  PORT_SPEFS="{{} $(HANDOFF_DIR)/bdm_bank/bdm_bank_$(1).spef}" \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/port_paths.tcl 2>&1 | tee $(HANDOFF_DIR)/ports/view_$(1)_$(2).log | grep '^port paths'
+	grep -q 'partition pins timed' $(HANDOFF_DIR)/ports/view_$(1)_$(2).log
+	$(port_paths_common) PORT_STEP=flat \
+	  PORT_LIBS="$(call handoff_kit_libs,$(call srams,bdm_bank) $(call srams,bdm_channel),$(1))" \
+	  PORT_NETLISTS="$(HANDOFF_DIR)/bdm_bank/bdm_bank.v $(HANDOFF_DIR)/bdm_channel/bdm_channel.v" \
+	  PORT_SPEFS="{{} $(HANDOFF_DIR)/bdm_bank/bdm_bank_$(1).spef} $(foreach instance,u_ch0 u_ch1 u_ch2 u_ch3,{$(instance) $(HANDOFF_DIR)/bdm_channel/bdm_channel_$(1).spef})" \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/port_paths.tcl 2>&1 | tee $(HANDOFF_DIR)/ports/flat_$(1)_$(2).log | grep '^port paths'
+	grep -q 'pins compared' $(HANDOFF_DIR)/ports/flat_$(1)_$(2).log
+endef
