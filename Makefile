@@ -219,3 +219,91 @@ signoff:
 
 clean:
 	rm -rf build/bdm_channel build/bdm_bank build/signoff
+
+# Hand-off views for the chip
+# Each level's views are collected in build/handoff/LEVEL with a manifest of their own. The GDS
+# comes from the final layout, the LEF and Liberty from the level's views, which are written one
+# corner a session from constraints without drivers, the netlists and each mode's constraints from
+# the final database, and the parasitics from the level's sign-off run. The parasitics are refused
+# when that run judged another layout or other views than those in place.
+HANDOFF_DIR := build/handoff
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# The SRAMs' bit-cell kit ships these cells without shapes.
+HANDOFF_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_.*
+handoff_view_corner = $(firstword $(subst _, ,$(1)))
+handoff_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
+handoff_kit_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(2).lib \
+	$(foreach sram,$(1),$(SRAM_DIR)/lib/$(sram)_$(call handoff_sram_corner,$(2)).lib)
+handoff_supply_layer = $(if $(filter bdm_bank,$(1)),TopMetal2,TopMetal1)
+handoff_partition_lib = $(if $(filter bdm_bank,$(1)),$(HANDOFF_DIR)/bdm_channel/bdm_channel_$(2).lib,)
+handoff_partition_netlist = $(if $(filter bdm_bank,$(1)),$(HANDOFF_DIR)/bdm_channel/bdm_channel_pg.v,)
+handoff_all_srams = $(call srams,$(1)) $(if $(filter bdm_bank,$(1)),$(call srams,bdm_channel),)
+
+.PHONY: handoff handoff-check handoff-ports $(LEVELS:%=handoff-%) $(LEVELS:%=handoff-check-%)
+handoff: $(LEVELS:%=handoff-%)
+
+build/signoff/%/report.json:
+	@echo "handoff: FAIL $@ is missing, run make signoff-$* first"; exit 1
+
+define handoff_rules
+handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt
+
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: build/$(1)/final/$(1).def build/$(1)/views/work/6_final.odb build/signoff/$(1)/report.json \
+    constraints/$(1).sdc scripts/handoff.py scripts/handoff_write.tcl
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
+	cp build/$(1)/final/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	$(HANDOFF_PYTHON) scripts/handoff.py lef $(1) build/$(1)/views/$(1).lef flow/$(1)/config.mk $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(1)/views/$(1)_$(call handoff_view_corner,$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib;)
+	$(HANDOFF_PYTHON) scripts/handoff.py spef $(1) build/signoff/$(1) build/$(1)/final/$(1).gds $(HANDOFF_DIR)/$(1)
+	$$(call handoff_write,$(1),$(HANDOFF_DIR)/$(1))
+	$(HANDOFF_PYTHON) scripts/handoff.py manifest $(1) $(HANDOFF_DIR)/$(1) build/signoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Read-back of every view by a tool other than the one that wrote it
+# KLayout reads the LEF and the GDS. The timing tool reads the Liberty, then each netlist with its
+# libraries, the parasitics of each corner and the constraints of each mode. The targets read what
+# stands in build/handoff and build nothing, so a damaged or missing view fails them. Run them with
+# make -k to see every failure.
+handoff-check: $(LEVELS:%=handoff-check-%)
+
+# Run one read-back session in the timing tool: LEVEL, STEP, CORNER, MODE, NETLIST, LIBRARIES, MODULES
+handoff_check_log = $(HANDOFF_DIR)/check/$(1)_$(2)_$(3)_$(4).log
+handoff_sta = CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF_DIR)/$(1) CHECK_STEP=$(2) CHECK_CORNER=$(3) CHECK_MODE=$(4) \
+	  CHECK_NETLIST=$(5) CHECK_LIBS="$(6)" CHECK_MODULES="$(7)" \
+	  CHECK_COUNTS=$(HANDOFF_DIR)/check/$(1)_instances.txt \
+	  sta -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_check.tcl > $(call handoff_check_log,$(1),$(2),$(3),$(4)) 2>&1 || true; \
+	grep '^handoff-check' $(call handoff_check_log,$(1),$(2),$(3),$(4)) || tail -5 $(call handoff_check_log,$(1),$(2),$(3),$(4)); \
+	grep -q '^handoff-check $(1) $(2): PASS' $(call handoff_check_log,$(1),$(2),$(3),$(4));
+
+define handoff_check_rules
+.PHONY: handoff-check-layout-$(1) handoff-check-timing-$(1)
+handoff-check-$(1): handoff-check-layout-$(1) handoff-check-timing-$(1)
+
+handoff-check-layout-$(1):
+	mkdir -p $(HANDOFF_DIR)/check
+	$(HANDOFF_PYTHON) scripts/handoff.py check $(1) $(HANDOFF_DIR)/$(1) flow/$(1)/config.mk $(HANDOFF_MAP) \
+	  --supply-layer $(call handoff_supply_layer,$(1)) --allow-empty '$(HANDOFF_EMPTY_CELLS)'
+
+handoff-check-timing-$(1):
+	mkdir -p $(HANDOFF_DIR)/check
+	rm -f $(HANDOFF_DIR)/check/$(1)_*
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),liberty,$(corner),none,,,))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),timing,$(corner),func,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),$(corner)) $(call handoff_partition_lib,$(1),$(corner)),))
+	$(call handoff_sta,$(1),timing,slow_1p08V_125C,shift,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),slow_1p08V_125C) $(call handoff_partition_lib,$(1),slow_1p08V_125C),)
+	$(call handoff_sta,$(1),supply,slow_1p08V_125C,none,$(1)_pg.v,$(call handoff_kit_libs,$(call handoff_all_srams,$(1)),slow_1p08V_125C),$(call handoff_partition_netlist,$(1)))
+	@echo "handoff-check $(1): PASS timing tool read-back"
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_check_rules,$(level))))
+
+# The top's partition pin paths on the partition's Liberty against flat timing
+# Setup is compared at the slow corner and hold at the fast one, with the hand-off netlists and
+# parasitics of both levels, and the same libraries and constraints as make flat-timing.
+HANDOFF_PORT_COUNT := 8
+handoff-ports:
+	mkdir -p $(HANDOFF_DIR)/ports
+	$(call port_paths,slow_1p08V_125C,max)
+	$(call port_paths,fast_1p32V_m40C,min)
