@@ -307,3 +307,8 @@ handoff-ports:
 	mkdir -p $(HANDOFF_DIR)/ports
 	$(call port_paths,slow_1p08V_125C,max)
 	$(call port_paths,fast_1p32V_m40C,min)
+
+# Supply taps of the top's LEF with their currents in the flat supply run
+.PHONY: handoff-taps
+handoff-taps:
+	$(HANDOFF_PYTHON) scripts/handoff.py taps bdm_bank $(HANDOFF_DIR)/bdm_bank/bdm_bank.lef $(flat_ir_dir)

@@ -361,11 +361,14 @@ def check_layout(args):
 
     # Read the LEF
     lef_path = os.path.join(args.folder, f"{args.level}.lef")
+    lef = db.Layout()
+    try:
+        lef.read(lef_path)
+    except RuntimeError as error:
+        raise HandoffError(f"KLayout can't read {lef_path}: {error}")
     lines = read_lef_text(lef_path, args.level)
     pins = lef_pins(lines)
     width, height = lef_size(lines)
-    lef = db.Layout()
-    lef.read(lef_path)
     macro = lef.cell(args.level)
     if macro is None:
         raise HandoffError(f"KLayout finds no cell {args.level} in {lef_path}")
@@ -414,7 +417,10 @@ def check_layout(args):
     # Read the GDS
     gds_path = os.path.join(args.folder, f"{args.level}.gds")
     gds = db.Layout()
-    gds.read(gds_path)
+    try:
+        gds.read(gds_path)
+    except RuntimeError as error:
+        raise HandoffError(f"KLayout can't read {gds_path}: {error}")
     tops = gds.top_cells()
     names = [cell.name for cell in tops]
     checks.result("GDS top cell", names == [args.level], f"{', '.join(names) or 'none'}, {gds.cells()} cells")
@@ -499,6 +505,66 @@ def check_layout(args):
     return 1 if checks.failures else 0
 
 
+# Supply taps and their currents
+
+def tap_currents(args):
+    lines = read_lef_text(args.lef, args.level)
+    pins = lef_pins(lines)
+    width, height = lef_size(lines)
+    taps = []
+    for rail in ("VDD", "VSS"):
+        if rail not in pins:
+            raise HandoffError(f"{args.lef} has no pin {rail}")
+        for box in pins[rail]["shapes"].get(args.layer, []):
+            edge = "north" if box[3] == height else "south" if box[1] == 0 else "inside"
+            taps.append((rail, edge, box))
+    if not taps:
+        raise HandoffError(f"{args.lef} has no supply pin on {args.layer}")
+
+    # Take each tap's current where it is highest along the tap, between its feed and its strap
+    runs = []
+    for folder in args.runs:
+        currents = {}
+        for rail in ("VDD", "VSS"):
+            path = os.path.join(folder, f"{rail}.current.csv")
+            if not os.path.isfile(path):
+                raise HandoffError(f"{path} is missing")
+            with open(path) as handle:
+                header = handle.readline().strip().split(",")
+                if len(header) != 7 or header[-1] != "Current":
+                    raise HandoffError(f"{path}: unexpected header {header}")
+                for line in handle:
+                    fields = line.strip().split(",")
+                    if len(fields) != 7:
+                        raise HandoffError(f"{path}: unparsed line '{line.strip()}'")
+                    if fields[0] != args.layer or fields[3] != args.layer:
+                        continue
+                    x1, y1, x2, y2 = (round(float(fields[index]) * DIGITS) for index in (1, 2, 4, 5))
+                    for tap in taps:
+                        tap_rail, _, box = tap
+                        if tap_rail == rail and all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in ((x1, y1), (x2, y2))):
+                            currents[tap] = max(currents.get(tap, 0.0), abs(float(fields[6])))
+        missing = [tap for tap in taps if tap not in currents]
+        if missing:
+            raise HandoffError(f"{folder}: no current found in {len(missing)} taps, such as {missing[0][0]} {missing[0][1]} {microns(missing[0][2][0])}")
+        # Check that both rails carry the same current, which fails where a feed splits at once
+        totals = [sum(value for tap, value in currents.items() if tap[0] == rail) for rail in ("VDD", "VSS")]
+        if abs(totals[0] - totals[1]) > 0.01 * max(totals):
+            raise HandoffError(f"{folder}: the taps carry {totals[0] * 1e3:.2f} mA on VDD and {totals[1] * 1e3:.2f} mA on VSS, "
+                               "so the tap currents of this run are not read right")
+        runs.append((folder, currents))
+
+    print(f"{'rail':<5} {'edge':<6} {'x (um)':>18} {'y (um)':>18}" + "".join(f" {os.path.basename(os.path.dirname(folder.rstrip('/'))) + '/' + os.path.basename(folder.rstrip('/')):>22}" for folder, _ in runs))
+    for tap in sorted(taps, key=lambda tap: (tap[0], tap[1], tap[2][0])):
+        rail, edge, box = tap
+        row = f"{rail:<5} {edge:<6} {microns(box[0]) + ' to ' + microns(box[2]):>18} {microns(box[1]) + ' to ' + microns(box[3]):>18}"
+        print(row + "".join(f" {currents[tap] * 1e3:>19.2f} mA" for _, currents in runs), flush=True)
+    for rail in ("VDD", "VSS"):
+        print(f"{rail:<5} {'all':<6} {'':>18} {'':>18}" + "".join(
+            f" {sum(value for tap, value in currents.items() if tap[0] == rail) * 1e3:>19.2f} mA" for _, currents in runs))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -533,6 +599,13 @@ def main():
     check.add_argument("--top-layer", default="TopMetal2")
     check.add_argument("--allow-empty", default="")
     check.set_defaults(run=check_layout)
+
+    taps = commands.add_parser("taps", help="list the supply taps of a LEF with their currents")
+    taps.add_argument("level")
+    taps.add_argument("lef")
+    taps.add_argument("runs", nargs="+", help="folders with VDD.current.csv and VSS.current.csv")
+    taps.add_argument("--layer", default="TopMetal2")
+    taps.set_defaults(run=tap_currents)
 
     args = parser.parse_args()
     try:
