@@ -291,10 +291,10 @@ handoff-check-layout-$(1):
 handoff-check-timing-$(1):
 	mkdir -p $(HANDOFF_DIR)/check
 	rm -f $(HANDOFF_DIR)/check/$(1)_*
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),liberty,$(corner),none,,,))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),timing,$(corner),func,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),$(corner)) $(call handoff_partition_lib,$(1),$(corner)),))
-	$(call handoff_sta,$(1),timing,slow_1p08V_125C,shift,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),slow_1p08V_125C) $(call handoff_partition_lib,$(1),slow_1p08V_125C),)
-	$(call handoff_sta,$(1),supply,slow_1p08V_125C,none,$(1)_pg.v,$(call handoff_kit_libs,$(call handoff_all_srams,$(1)),slow_1p08V_125C),$(call handoff_partition_netlist,$(1)))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),liberty,$(corner),none,,,))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(1),timing,$(corner),func,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),$(corner)) $(call handoff_partition_lib,$(1),$(corner)),))
+	@$(call handoff_sta,$(1),timing,slow_1p08V_125C,shift,$(1).v,$(call handoff_kit_libs,$(call srams,$(1)),slow_1p08V_125C) $(call handoff_partition_lib,$(1),slow_1p08V_125C),)
+	@$(call handoff_sta,$(1),supply,slow_1p08V_125C,none,$(1)_pg.v,$(call handoff_kit_libs,$(call handoff_all_srams,$(1)),slow_1p08V_125C),$(call handoff_partition_netlist,$(1)))
 	@echo "handoff-check $(1): PASS timing tool read-back"
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_check_rules,$(level))))

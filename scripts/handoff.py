@@ -505,6 +505,39 @@ def check_layout(args):
     return 1 if checks.failures else 0
 
 
+# Pins by edge
+
+def pin_edges(args):
+    lines = read_lef_text(args.lef, args.level)
+    pins = lef_pins(lines)
+    width, height = lef_size(lines)
+    groups = {}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, boxes in pin["shapes"].items():
+            for box in boxes:
+                if box[0] == 0:
+                    edge, along = "west", (box[1] + box[3]) / 2
+                elif box[2] == width:
+                    edge, along = "east", (box[1] + box[3]) / 2
+                elif box[1] == 0:
+                    edge, along = "south", (box[0] + box[2]) / 2
+                elif box[3] == height:
+                    edge, along = "north", (box[0] + box[2]) / 2
+                else:
+                    raise HandoffError(f"pin {name} on {layer} does not touch an edge")
+                key = (re.sub(r"\[\d+\]$", "", name), edge, layer)
+                entry = groups.setdefault(key, [0, along, along])
+                entry[0] += 1
+                entry[1] = min(entry[1], along)
+                entry[2] = max(entry[2], along)
+    print(f"{'pins':<16} {'edge':<6} {'layer':<7} {'count':>5}  from (um)    to (um)")
+    for (name, edge, layer), (count, low, high) in sorted(groups.items(), key=lambda item: (item[0][1], item[1][1])):
+        print(f"{name:<16} {edge:<6} {layer:<7} {count:>5}  {low / DIGITS:>9.2f}  {high / DIGITS:>9.2f}")
+    return 0
+
+
 # Supply taps and their currents
 
 def tap_currents(args):
@@ -599,6 +632,11 @@ def main():
     check.add_argument("--top-layer", default="TopMetal2")
     check.add_argument("--allow-empty", default="")
     check.set_defaults(run=check_layout)
+
+    edges = commands.add_parser("pins", help="list the signal pins of a LEF by edge and layer")
+    edges.add_argument("level")
+    edges.add_argument("lef")
+    edges.set_defaults(run=pin_edges)
 
     taps = commands.add_parser("taps", help="list the supply taps of a LEF with their currents")
     taps.add_argument("level")

@@ -1,0 +1,424 @@
+Integration notes
+=================
+
+The bank ``bdm_bank`` is handed to the chip as a hard block with its four
+channel partitions (``bdm_channel``, instances ``u_ch0`` to ``u_ch3``)
+inside. You place it as one macro, feed it at its ten TopMetal2 supply
+taps, and time it from its own Liberty views. The partition's views are
+handed over as well, for flat timing and for reviews, but the chip needs
+only the top's.
+
+Every figure on this page comes from a named run of layout 10a of the top
+and layout 09a of the partition (see ``runs/``). Both levels are being laid
+out again at a smaller outline, so positions and figures will change. Each
+table says which command prints it, and you should take the values from
+the views in ``build/handoff`` whenever they disagree with this page.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle of 3,519.84 x 2,339.82 um (``DIE_AREA`` in
+``flow/bdm_bank/config.mk``, ``SIZE`` in the LEF). The northeast corner,
+from x 2,835.84 um to the east edge and from y 1,135.68 um to the north
+edge (``KEEPOUT_AREA``), is kept free for the chip's process monitor and
+its sense lines. The block has no cell, wire, via or grid below TopMetal2
+there. Its TopMetal2 supply straps pass over the keep-out.
+
+The hand-off LEF describes this with its obstructions. Metal1 to TopMetal1
+are obstructed over the whole outline except the keep-out, and TopMetal2 is
+obstructed over the whole outline. You can therefore place and route the
+monitor in the keep-out on every layer up to TopMetal1, and you must keep
+TopMetal2 out of the whole block.
+
+Note that the well and implant shapes of the fill cells along the
+keep-out's west edge reach up to 0.24 um into it (NWell) and 0.07 um
+(pSD). ``make handoff-check`` reports this on layout 10a. Keep the
+monitor's wells at least that far plus the kit's well spacing from the
+keep-out's west edge until the layout is changed.
+
+Pins
+----
+
+Signal pins are on Metal3 along the west and east edges and on Metal2 along
+the south edge. No signal pin is on the north edge. The table gives each
+group's span along its edge, from the south end or the west end. It is
+printed by ``python3 scripts/handoff.py pins bdm_bank
+build/handoff/bdm_bank/bdm_bank.lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``rst_core_n``
+     - west
+     - Metal3
+     - 526.26
+   * - ``smp_data[47:0]``, ``smp_valid``, ``smp_ready``, ``smp_last``
+     - west
+     - Metal3
+     - 1,081.50 to 1,321.74
+   * - ``clk_core``
+     - west
+     - Metal3
+     - 1,151.22
+   * - ``llr_data[31:0]``, ``llr_valid``, ``llr_ready``, ``llr_last``
+     - east
+     - Metal3
+     - 609.42 to 979.86
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``scan_en``, ``test_mode``
+     - south
+     - Metal2
+     - 20.64 to 599.52
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - south
+     - Metal2
+     - 2,855.52 to 3,498.72
+
+``clk_core`` enters between ``u_ch1`` and ``u_ch2``, so that its trunk in
+the west column has the same length to every partition. ``hclk`` enters in
+the middle of the AHB-Lite pins under the east column, which holds all of
+the ``hclk`` logic.
+
+Supply taps
+-----------
+
+Each rail enters the block only through five TopMetal2 taps, three on the
+north edge and two on the south edge. A tap is 10 um wide and runs from the
+die edge to the nearest TopMetal2 strap of its rail. The LEF gives the taps
+as the only ports of ``VDD`` and ``VSS``, and ``SUPPLY_TAPS`` in
+``flow/bdm_bank/config.mk`` places them. Your ring must connect to every
+tap, because the block's IR drop and EM were analysed with all ten taps
+fed and with nothing else.
+
+The currents below are those of the flat supply run of the bank with all
+four partitions' grids (``make flat-ir-em`` on layout 10a), at the power of
+the workload's steady-state window, which is the peak power: 98.7 mW at
+1.2 V, or 82.2 mA a rail. ``make handoff-taps`` prints this table from the
+hand-off LEF and the flat run's currents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - x (um)
+     - y (um)
+     - current (mA)
+   * - VDD
+     - north
+     - 37.42 to 47.42
+     - 2,302.73 to 2,339.82
+     - 13.14
+   * - VDD
+     - north
+     - 87.58 to 97.58
+     - 2,302.73 to 2,339.82
+     - 17.89
+   * - VDD
+     - north
+     - 1,460 to 1,470
+     - 2,302.73 to 2,339.82
+     - 3.88
+   * - VDD
+     - south
+     - 37.42 to 47.42
+     - 0 to 21.13
+     - 26.92
+   * - VDD
+     - south
+     - 3,150 to 3,160
+     - 0 to 21.13
+     - 20.39
+   * - VSS
+     - north
+     - 62.5 to 72.5
+     - 2,318.73 to 2,339.82
+     - 14.61
+   * - VSS
+     - north
+     - 112.66 to 122.66
+     - 2,318.73 to 2,339.82
+     - 15.12
+   * - VSS
+     - north
+     - 1,500 to 1,510
+     - 2,318.73 to 2,339.82
+     - 3.48
+   * - VSS
+     - south
+     - 12.34 to 22.34
+     - 0 to 37.13
+     - 24.91
+   * - VSS
+     - south
+     - 3,190 to 3,200
+     - 0 to 37.13
+     - 24.10
+
+The flat run's worst drop at this power is 1.248% on VDD and 1.124% on
+VSS, against the 1.6% that the specification allows the block, and the
+worst supply wire carries 27.95% of its LEF DC limit, against 42%. The
+middle north pair carries little because it feeds only the straps along
+the north margin. Size your ring for the largest tap current, not for the
+mean.
+
+Clocks
+------
+
+``clk_core`` runs at 137.5 MHz (7.27 ns) in mission mode and ``hclk`` at
+50 MHz (20 ns). The two are asynchronous, and both run at 25 MHz (40 ns)
+in scan shift. The bank has no clock output and no generated clock.
+
+The table gives the insertion delay from each clock pin to the
+registers, as the mean and the range over each group, and the skew over
+every register of the clock in all levels. The figures come from ``make
+flat-timing`` on layout 10a in mode ``func``, with the sign-off runs'
+extraction. The SRAM clock pins are fed about 0.5 ns ahead of the
+registers on purpose and are left out of the skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - top registers (ns)
+     - partition registers (ns)
+     - SRAM clock pins (ns)
+     - skew (ns)
+   * - ``clk_core``
+     - slow_1p08V_125C
+     - 3.092 (2.888 to 3.474)
+     - 2.692 to 2.714 (2.597 to 3.086)
+     - 2.265 to 2.768
+     - 0.877
+   * - ``clk_core``
+     - fast_1p32V_m40C
+     - 1.368 (1.300 to 1.471)
+     - 1.155 to 1.166 (1.116 to 1.284)
+     - 0.957 to 1.206
+     - 0.355
+   * - ``hclk``
+     - slow_1p08V_125C
+     - 0.616 (0.595 to 0.656)
+     -
+     -
+     - 0.061
+   * - ``hclk``
+     - fast_1p32V_m40C
+     - 0.267 (0.257 to 0.285)
+     -
+     -
+     - 0.028
+
+The bank's Liberty views fold this latency into their arcs, so you balance
+the chip's tree to the ``clk_core`` and ``hclk`` pins and time the bank
+from its views. Every port budget below counts from the mean arrival at
+the bank's own registers.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. ``rst_core_n``
+may be released at any time, because the bank synchronizes it. ``hresetn``
+must be released in step with ``hclk``, as AHB-Lite requires, and its
+release is timed like an AHB input (8 ns on ``hclk``). Either reset can be
+asserted alone while the other domain runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted alone
+     - core domain (``clk_core``)
+     - AHB domain (``hclk``)
+   * - ``rst_core_n``
+     - Every burst, queued LLR transfer and descriptor is discarded, and a
+       running BIST is abandoned. ``smp_ready`` and ``llr_valid`` are 0
+       from the assertion until after the release.
+     - Keeps running. ``STATUS.CORE_RESET`` reads 1 and
+       ``STATUS.QUEUE_COUNT`` reads 0. Descriptor pushes and writes to
+       ``CTRL`` and ``BIST_CTRL`` get an ERROR response. Other registers
+       keep their values.
+   * - ``hresetn``
+     - Keeps running. Bursts already started finish and send their LLRs,
+       queued descriptors are discarded, and ``CTRL`` returns to its reset
+       value, so the intake opens. A running BIST finishes and its result
+       is lost.
+     - Every register returns to its reset value. ``ahb_hreadyout`` is 1,
+       ``ahb_hresp`` 0 and ``ahb_irq`` 0 during the reset.
+
+Either reset leaves the descriptor queue empty. After ``rst_core_n`` the
+channelizer must start a new burst, because the first word taken after the
+release is the first word of a burst. After ``hresetn`` the first AHB
+transfer may start in the first cycle after the release. Push new
+descriptors only once ``STATUS.CORE_RESET`` reads 0.
+
+Port budgets
+------------
+
+Each budget is the time that the chip may use outside the bank, counted
+from the mean clock arrival at the bank's registers. Inputs are assumed to
+be driven by ``sg13g2_buf_2``. Outputs are timed into 10 fF, and the LLR
+outputs into 20 fF. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mission mode (ns)
+     - scan shift (ns)
+   * - ``smp_valid``, ``smp_data``, ``smp_last``, ``smp_ready``
+     - ``clk_core``
+     - 3.3 in and out
+     - 10
+   * - ``llr_valid``, ``llr_data``, ``llr_last``, ``llr_ready``
+     - ``clk_core``
+     - 3.6 in and out
+     - 10
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 8 in and out
+     - 10
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk_core``
+     - 1, the pins are held
+     - 10
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``hclk``
+     - 1, the pins are held
+     - 10
+   * - ``rst_core_n``
+     - ``clk_core``
+     - assertion within 7.27, release not timed
+     - 10
+
+The budgets and the exceptions behind them are derived in
+:doc:`constraints`, and the resolved constraints of each mode are handed
+over as ``bdm_bank_func.sdc`` and ``bdm_bank_shift.sdc``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in 11 chains. Shift mode holds
+``scan_en`` and ``test_mode`` at 1, shifts at 25 MHz on both clocks, and
+needs ``rst_core_n`` and ``hresetn`` held inactive, because ``test_mode``
+routes the raw reset pins past the synchronizers. Each clock shifts its
+own chains, and there is no test clock mux. In mission mode both pins must
+be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains (``scan_in`` and ``scan_out`` bits)
+     - clock
+     - flip-flops
+   * - 0 and 1 (``u_ch0``), 2 and 3 (``u_ch1``), 4 and 5 (``u_ch2``), 6 and 7 (``u_ch3``)
+     - ``clk_core``
+     - 1,502 and 1,503 in each partition
+   * - 8, 9 (the bank's own)
+     - ``clk_core``
+     - 662, 653
+   * - 10 (the bank's own)
+     - ``hclk``
+     - 432
+
+The lengths are those of ``make scan-bdm_bank`` on the final netlists of
+layout 10a (13,767 flip-flops, longest chain 1,503). A full load takes
+1,503 shift cycles, or 60.1 us at 25 MHz. The SRAMs are not in the chains
+and are tested by the memory BIST.
+
+Memory BIST
+-----------
+
+The BIST runs March C- over all 18 SRAMs in parallel through their BIST
+ports. You start it and read its result over AHB-Lite, in mission mode,
+with both resets released:
+
+1. Write 1 to ``BIST_CTRL.START`` (0x024). ``BIST_STATUS.BUSY`` (0x028,
+   bit 0) rises, ``DONE``, ``FAIL`` and ``BIST_FAIL`` are cleared, and the
+   intake closes.
+2. Bursts already started finish and their LLRs leave, and then the BIST
+   runs. Descriptors stay queued.
+3. Wait for ``BIST_STATUS.DONE`` (bit 1), or set ``IRQ_ENABLE`` bit 2 and
+   wait for ``ahb_irq`` with ``IRQ_STATUS.BIST_DONE``.
+4. Read ``BIST_STATUS.FAIL`` (bit 2) and ``BIST_FAIL`` (0x02C), which has
+   one bit an SRAM: bit ``4k`` to ``4k+3`` for the sample and soft SRAMs
+   of channel ``k``, bits 16 and 17 for the LLR queue SRAMs.
+
+The intake reopens afterwards if ``CTRL.INTAKE_EN`` is 1. The BIST
+overwrites every SRAM, and a core reset abandons it. The registers are
+specified in :doc:`interface`. The BIST passes on the final netlists of
+both levels (``make bist-netlist-bdm_bank``, layout 10a).
+
+Views
+-----
+
+``make handoff`` writes the views of each level to
+``build/handoff/LEVEL`` and lists them in ``MANIFEST.txt`` with their
+size, SHA-256, the make target or sign-off run that made them and the
+commit (``git describe --always --dirty``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``LEVEL.gds``
+     - the layout, partitions and SRAMs included
+     - the layout flow (``make final-LEVEL``)
+   * - ``LEVEL.lef``
+     - the abstract, with the keep-out left open below TopMetal2 at the top
+     - ``make views-LEVEL``, then ``scripts/handoff.py``
+   * - ``LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+     - timing views, each written in a session of its own from the
+       constraints without driving cells
+     - ``make views-LEVEL``
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final netlist without and with supply connections, fill cells
+       left out
+     - the router, ``scripts/handoff_write.tcl``
+   * - ``LEVEL_slow_1p08V_125C.spef``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+     - parasitics of each extraction corner
+     - the level's sign-off run
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, resolved on the routed netlist at the
+       slow corner
+     - the router, ``scripts/handoff_write.tcl``
+
+The parasitics are taken only from a sign-off run that judged the same
+GDS, DEF and partition views as those in place, so a sign-off run after
+the last layout change is needed first. The fast SRAM views of the kit are
+fast_1p32V_m55C, which stand for the fast corner.
+
+``make -k handoff-check`` reads every view back in a tool other than the
+one that wrote it, and builds nothing. KLayout reads the LEF and the GDS
+and checks the outline, the pins against the GDS labels and shapes, the
+supply taps against ``SUPPLY_TAPS`` and the keep-out in both. The timing
+tool (OpenSTA) reads each Liberty view and holds its pins to the LEF, then
+links each netlist, reads the parasitics of each corner and the
+constraints of each mode, and times the level. ``make handoff-ports``
+compares the top's paths through the partition pins on the partition's
+Liberty with the same paths timed flat.
+
+Open items
+----------
+
+These items are open at the hand-off of layout 10a:
+
+* The die areas of both levels are above their goals (``signoff/pending``):
+  the partition has 1,404,760 um2 against 1,310,000 and the bank 8,235,790
+  um2 against 7,600,000. Both levels are being laid out again at a smaller
+  outline.
+* The reference model misses its 8PSK 20 dB bound with 4 interpolator taps
+  (``signoff/pending``), which does not concern the netlist.
+* The fill cells' wells reach into the keep-out (see above), and ``make
+  handoff-check`` fails on it.
+* The read-back in the timing tool uses the kit's standard-cell Liberty,
+  as synthesis, the layout flow and ``make flat-timing`` do, so its slacks
+  differ from the sign-off runs' figures.
+
+The repository has no ``tb/pending``, so no testbench item is open.
