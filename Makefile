@@ -258,7 +258,7 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: build/$(1)/final/$(1).def build/$(1)/views/wor
 	$(HANDOFF_PYTHON) scripts/handoff.py lef $(1) build/$(1)/views/$(1).lef flow/$(1)/config.mk $(HANDOFF_DIR)/$(1)/$(1).lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(1)/views/$(1)_$(call handoff_view_corner,$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib;)
 	$(HANDOFF_PYTHON) scripts/handoff.py spef $(1) build/signoff/$(1) build/$(1)/final/$(1).gds $(HANDOFF_DIR)/$(1)
-	$$(call handoff_write,$(1),$(HANDOFF_DIR)/$(1))
+	@$$(call handoff_write,$(1),$(HANDOFF_DIR)/$(1))
 	$(HANDOFF_PYTHON) scripts/handoff.py manifest $(1) $(HANDOFF_DIR)/$(1) build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

@@ -173,8 +173,10 @@ Clocks
 in scan shift. The bank has no clock output and no generated clock.
 
 The table gives the insertion delay from each clock pin to the
-registers, as the mean and the range over each group, and the skew over
-every register of the clock in all levels. The figures come from ``make
+registers and the skew over every register of the clock in all levels.
+The top's registers are given as their mean and range, and the partitions'
+as the range of the four instances' means and, in brackets, the range over
+all their registers. The figures come from ``make
 flat-timing`` on layout 10a in mode ``func``, with the sign-off runs'
 extraction. The SRAM clock pins are fed about 0.5 ns ahead of the
 registers on purpose and are left out of the skew.

@@ -240,7 +240,9 @@ amounts on the view should be judged flat. The scan outputs differ by up
 to 0.45 ns, because their paths end at the top's ports, whose budgets
 count from the mean clock arrival over the top's registers on the view
 and over every register of all levels flat. The full lists are in
-``build/handoff/ports``.
+``build/handoff/ports``. Pointed at an empty folder (``make handoff-ports
+HANDOFF_DIR=build/handoff_none``), the script stops with ``FAIL missing
+input`` and the target fails.
 
 Not checked
 -----------
