@@ -205,7 +205,7 @@ build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.de
 
 build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
-# Sign-off of every level, partition first
+# Sign-off of every level, partition first, then the reports and hand-off views
 # The top's run reads the partition's sign-off report, so the partition runs first. Every level
 # and every own check goes ahead after a failing one, and the target fails at the end if any
 # failed, so that one run lists every miss.
@@ -216,10 +216,13 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
+	for target in power-reports handoff handoff-check; do \
+	  $(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 clean:
-	rm -rf build/bdm_channel build/bdm_bank build/signoff
+	rm -rf build/bdm_channel build/bdm_bank build/signoff build/handoff build/power_reports
 
 # IR and EM reports at peak power
 # Each report reads a finished supply run: a level's sign-off run, or the flat run of make
