@@ -9,6 +9,8 @@ LEVELS := bdm_channel bdm_bank
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 THREADS := 4
 SIGNOFF := signoff
+# SIGNOFF_FLAGS=--record makes a whole run write its figures to runs/signoff.csv
+SIGNOFF_FLAGS :=
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 include tools/tools.mk
@@ -54,7 +56,7 @@ sim-$(1):
 	$$(call simulate,$(1))
 
 signoff-$(1): final-$(1)
-	$$(SIGNOFF) run signoff/$(1).toml
+	$$(SIGNOFF) run signoff/$(1).toml $$(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
