@@ -236,10 +236,10 @@ columns.
        generator adds on its own, since the 4 um VDD strap of the
        channel is cut beside every partition. A grid built only from
        the script's own straps would leave those rails open.
-     - None in this layout. Every shape is joined, and the rail from the
-       cut strap to the added one carries 28.0% of its limit, the flat
-       run's worst wire. The strap is to be laid by ``pdn_bank.tcl`` at
-       the next layout change of the top.
+     - From layout 11 on, the east channel's two TopMetal1 straps lie
+       wholly inside the channel and run its full height, so the grid
+       script's own straps feed every row there and the generator adds
+       none.
      - sign-off ``grid`` of the top; ``make flat-ir-em``
    * - T5
      - low
@@ -248,9 +248,8 @@ columns.
        away the via from the VDD TopMetal2 strap to the VDD TopMetal1
        strap at x 3,202.5 um, and the rails that feed that strap carry
        19% of their limit.
-     - The floorplan text now states both tap crossings as they are. A
-       VSS tap at about x 3,170 um would clear both VDD straps, and is
-       left for the next layout change of the top.
+     - From layout 11 on, the south-east VSS tap stands at x 3,170 um,
+       and its gap clears both VDD TopMetal1 straps.
      - ``make flat-ir-em``
    * - T6
      - low
@@ -270,3 +269,97 @@ columns.
        floorplan document for the chip's integration, which adds the
        fill.
      - none (documents only)
+
+Reading of the signed-off layouts
+---------------------------------
+
+A reading of layouts 09a and 10a after both levels had passed sign-off
+found the cases U1 to U7. They were closed by the layouts of run 11 (see
+``runs/11_outline_peak_power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - high
+     - Peak power was taken as the workload's mean over the whole run
+       (98.67 mW). The channels fill one by one at the start and drain at
+       the end, so the steady state draws about 1.33 times that (131.0 mW
+       on layout 10a). At that power the flat drop on VDD was 1.667%
+       against 1.6%, and the top's own drop 1.05% against its 1.1%.
+     - The workload prints the window of whole burst intervals in which
+       all four channels hold bursts and LLRs stream (``FIGURE
+       peak_from_ns``, ``peak_to_ns``), and both levels' power analysis
+       is limited to it. The TopMetal2 straps were widened from 10 to 16
+       um. On layout 11c the flat drop is under 1.25% and the top's under
+       0.95% at peak power.
+     - sign-off ``power`` and ``ir`` of both levels; ``make ir-split``,
+       ``make em-bdm_channel``, ``make em-bdm_bank``, ``make flat-ir-em``,
+       ``make power-reports``
+   * - U2
+     - medium
+     - The routed partition filled 48.3% of its core against the
+       specified 52%, because the outline allowed 15% of growth where
+       about 4% was used. The floorplan check held 52% as a ceiling.
+     - The outline is derived from the routed cell area (2,560.32 x 510.30
+       um), the die again from it (3,373.44 x 2,249.10 um), and the check
+       holds the routed partition to 51.5 to 52.5%. It fails on layout 09a
+       at 48.32%.
+     - ``make floorplan-final-bdm_channel``; sign-off ``goals`` of both
+       levels
+   * - U3
+     - medium
+     - Both pass-2 errors at 8PSK 20 dB with 4 taps were the burst's first
+       symbol at a timing offset of -0.5 sample. Its window reached two
+       samples ahead of the burst, which were zero, so half of its
+       interpolant was lost.
+     - The sequencer pushes a prediction of the sample just ahead of the
+       burst (start fill). Three changes were tried, and the one that fits
+       the partition's outline was taken (:doc:`model`).
+     - ``python3 model/check_performance.py``; the testbench with the
+       cases written again; sign-off ``bench`` and ``mutants``
+   * - U4
+     - medium
+     - The top's clock tree was balanced against the partition view's
+       latest register, so the top's registers sat 0.39 ns later than the
+       partitions' on average and the skew over both levels was 0.877 ns
+       at slow.
+     - The trunk is balanced against the mean clock latency of the
+       partition's port registers, measured on the routed partition and
+       written beside its views. Skew over both levels on layout 11c:
+       0.342 ns at slow and 0.114 ns at fast, with hold across the
+       hierarchy +0.073 ns at fast.
+     - ``make flat-timing``
+   * - U5
+     - low
+     - The RTL check's ``[[retimed]]`` entry took in the whole datapath
+       (``u_datapath.*``) with a reason that did not hold: no register was
+       moved or merged. The check names the bits of two ascending stage
+       arrays in reverse, so it paired stage k with stage 9 - k.
+     - The entry names only ``u_datapath.stage_valid`` and
+       ``u_datapath.stage_dir``, with that reason. The check fails on 564
+       registers without the entry.
+     - sign-off ``rtl`` of the partition
+   * - U6
+     - low
+     - The top's configuration set ``extra_rules = false`` under a comment
+       about runs of over 10,000 cells, while the top's DRC ran the extra
+       rules, as its header said.
+     - The setting is gone, and the header says what runs.
+     - sign-off ``drc`` of the top (its note)
+   * - U7
+     - low
+     - The make targets ``eqcheck-LEVEL`` and the tool list of the CI
+       script named a tool outside ``tools/``. Cells of the top's east
+       channel ended on the keep-out's edge, and their wells reached
+       0.24 um into it.
+     - The targets are named ``equivalence-LEVEL``, and the tool list
+       stands in ``tools/check_tools.sh``. The top's placement blockage
+       reaches two sites west and one row south of the keep-out.
+     - ``make handoff-check`` (keep-out in the GDS)

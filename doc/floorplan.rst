@@ -22,12 +22,11 @@ Partition outline
 -----------------
 
 The partition is sized so that the routed partition, SRAMs included and
-fill left out, uses 52% of its core. The cell area is the one that the
-floorplan step reports after it has added tie cells and swapped every
-flip-flop for its scan version, grown by 15% for the clock tree, timing
-repair and hold cells. The synthesized area alone is too small a base,
-because the floorplan step adds 60,000 um2 to it. An outline grown from
-391,694 um2 would already be 53% full at global placement.
+fill left out, uses 52% of its core (51.5 to 52.5%). The base is the cell
+area of a routed partition, because the floorplan step, the clock tree,
+the timing repair and the hold cells add about 18% to the synthesized
+area, and an allowance guessed ahead of the layout proved too large (the
+first outline allowed 15% growth and came out at 48.3%).
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +46,19 @@ because the floorplan step adds 60,000 um2 to it. An outline grown from
    * - cells of the synthesis (4 taps)
      - 29,022 cells
      - 391,694
-   * - cells after the floorplan step
-     - 3,005 scan flip-flops, 2,330 tie cells
-     - 451,695
+   * - cells of the routed partition, fill left out (layout 09a)
+     - 29,084 logic cells with scan, ties, tree, repair and hold cells
+     - 468,781
 
-The core area is therefore (1.15 x 451,695 + 197,954) / 0.52 = 1,379,622
-um2. Its height is chosen so that the bank comes out nearest to 3:2 (see
-below), which gives 139 rows of 3.78 um (525.42 um) and a width of
-2,626.08 um (5,471 sites of 0.48 um), or 1,379,795 um2. One row at the
-south and north and 4.8 um at each end are added for the pins, so the
-partition outline is 2,635.68 x 532.98 um. With 138 or 140 rows the bank
-would come out at 1.526 or 1.490. Since the flow times with the kit's
-standard-cell views, its floorplan step reports 451,793 um2, which would
-need 43 um2 more core. The 15% allowance covers that many times over.
+The core area is therefore (468,781 + 197,954) / 0.52 = 1,282,183 um2.
+Its height is chosen so that the bank comes out at 3:2 within the die
+area of 7.6 mm2 (see below), which gives 133 rows of 3.78 um (502.74 um)
+and a width of 2,550.72 um (5,314 sites of 0.48 um), or 1,282,349 um2.
+One row at the south and north and 4.8 um at each end are added for the
+pins, so the partition outline is 2,560.32 x 510.30 um, or 1,306,531 um2
+against the limit of 1,310,000 um2. The routed partition on this outline
+(layout 11a) holds 464,546 um2 of cells, because its wires are shorter,
+and uses 51.66% of its core.
 
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
@@ -77,18 +76,36 @@ The channels between the partitions are 39.9 um (95 tracks of 0.42 um) and
 the east channel is 39.84 um (83 sites of 0.48 um), the widest that stay on
 the routing grid within the limit of 40 um. The margins at the south and
 north are 44.1 um, which puts the partitions on the track grid and makes
-the core a whole number of rows (617). The bank's height is four
+the core a whole number of rows (593). The bank's height is four
 partitions, three channels and two margins:
 
-4 x 532.98 + 3 x 39.9 + 2 x 44.1 = 2,339.82 um.
+4 x 510.30 + 3 x 39.9 + 2 x 44.1 = 2,249.10 um.
 
-Its width is the west column, the stack, the east channel and the east
-column:
+Its width is 1.5 times the height, rounded down to the site grid:
+3,373.44 um, an area of 7,587,205 um2 against the limit of 7,600,000 um2.
+Of the 133 rows that the partition can have, 133 is the tallest for which
+the bank stays under that limit at 3:2 (134 rows give 7,690,038 um2).
 
-160.32 + 2,635.68 + 39.84 + 684.0 = 3,519.84 um,
+The west column is sized by what it carries. It holds the steering, the
+clock trunk and the reset pipeline, 61,824 um2 of cells in layout 10a,
+which would fit in a column of 60 um. It also carries the upright supply
+current from the four north taps and the two south taps above it to the
+southern and northern partitions, because the partitions do not conduct in
+the bank's IR analysis. In layout 10a its TopMetal1 straps carried 15 to
+18 mA of VDD current across the channels, and the bank's worst VDD drop lay
+in the west column at mid-height. Three pairs of 16 um straps at a pitch of
+50.16 um take 4.8 + 3 x 50.16 = 155.28 um, and the column ends on the site
+grid at 160.32 um, where the partitions begin.
 
-a ratio of 1.504 and an area of 8.24 mm2. The west column and the east
-column keep the widths of the first floorplan.
+The east column takes the rest of the width: 3,373.44 - 160.32 - 2,560.32
+- 39.84 = 612.96 um. The keep-out is a tenth of the bank, 758,720 um2,
+which is 612.96 um wide and 1,237.80 um tall at the northeast corner. Its
+south edge is rounded to the track grid at y 1,011.36 um, which gives
+758,685 um2. Below it the east column is 1,011.36 um tall, or 620,000 um2.
+It holds the LLR queue SRAMs (2 x 49,490 um2), the LLR merge, the AHB-Lite
+registers, BIST and the crossings, 214,721 um2 in all in layout 10a, so
+it is about a third full. Its width also holds an SRAM (416.64 um) with
+room for the merge logic on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -98,36 +115,32 @@ column keep the widths of the first floorplan.
      - y (um)
    * - west column (steering, clock root, reset pipeline)
      - 0 to 160.32
-     - 0 to 2,339.82
+     - 0 to 2,249.10
    * - ``u_ch0``
-     - 160.32 to 2,796.00
-     - 44.10 to 577.08
+     - 160.32 to 2,720.64
+     - 44.10 to 554.40
    * - ``u_ch1``
-     - 160.32 to 2,796.00
-     - 616.98 to 1,149.96
+     - 160.32 to 2,720.64
+     - 594.30 to 1,104.60
    * - ``u_ch2``
-     - 160.32 to 2,796.00
-     - 1,189.86 to 1,722.84
+     - 160.32 to 2,720.64
+     - 1,144.50 to 1,654.80
    * - ``u_ch3``
-     - 160.32 to 2,796.00
-     - 1,762.74 to 2,295.72
+     - 160.32 to 2,720.64
+     - 1,694.70 to 2,205.00
    * - east channel (LLR buses of the partitions beside the keep-out)
-     - 2,796.00 to 2,835.84
-     - 0 to 2,339.82
+     - 2,720.64 to 2,760.48
+     - 0 to 2,249.10
    * - east column (LLR merge and queue, AHB-Lite, BIST, crossings)
-     - 2,835.84 to 3,519.84
-     - 0 to 1,135.68
+     - 2,760.48 to 3,373.44
+     - 0 to 1,011.36
    * - keep-out
-     - 2,835.84 to 3,519.84
-     - 1,135.68 to 2,339.82
+     - 2,760.48 to 3,373.44
+     - 1,011.36 to 2,249.10
 
-The keep-out is a tenth of the bank: 0.1 x 3,519.84 x 2,339.82 = 823,580
-um2, which is 684 um wide and 1,204.06 um tall at the northeast corner. Its
-south edge is rounded down to the track grid at y 1,135.68, which gives
-823,632 um2. The floorplan hook puts a placement blockage and a routing
-obstruction on every layer from Metal1 to TopVia2 over it, so neither
-cells nor any grid below TopMetal2 can enter it. The TopMetal2 straps pass
-over it.
+The floorplan hook puts a placement blockage and a routing obstruction on
+every layer from Metal1 to TopVia2 over the keep-out, so neither cells nor
+any grid below TopMetal2 can enter it. The TopMetal2 straps pass over it.
 
 The two LLR queue SRAMs (256x32) are centred in the east column, the upper
 one in orientation N with its top 16 um or more below the keep-out, and the
@@ -197,12 +210,16 @@ and ``VDDARRAY!`` are both connected to ``VDD``.
 
 The bank's TopMetal2 straps run east to west over the whole die and join
 every partition TopMetal1 pin that they cross through a macro grid that has
-only connections. They come in pairs, VDD 6 um south of VSS, at a fifth of
-the stack's period: (532.98 + 39.9) / 5 = 114.58 um. The first VDD strap
-is placed so that one pair is centred in each channel between the
-partitions, and one pair then also lies in each margin, which feeds the
-rails there. Four pairs cross each partition. In the bank's own regions,
-TopMetal1 straps join the Metal1 rails to TopMetal2.
+only connections. They come in pairs of 16 um straps, VDD 6 um south of
+VSS, at a fifth of the stack's period: (510.30 + 39.9) / 5 = 110.04 um.
+The first VDD strap is placed so that one pair is centred in each channel
+between the partitions, and one pair then also lies in each margin, which
+feeds the rails there. Four pairs cross each partition. In the bank's own
+regions, TopMetal1 straps join the Metal1 rails to TopMetal2. The straps
+were 10 um wide up to layout 10a. At peak power the top's drop at the
+middle of the stack was then the largest share of its budget, because the
+current reaches the partitions' pins only along these straps, so they were
+widened to 16 um. They cover 29% of TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +275,9 @@ TopMetal1 straps join the Metal1 rails to TopMetal2.
    * - bank
      - TopMetal2
      - straps over the whole die
-     - 10.0
-     - 114.58, VSS 16 north of VDD
-     - VDD centre at y 16.13
+     - 16.0
+     - 110.04, VSS 22 north of VDD
+     - VDD centre at y 13.15
 
 Each rail enters the bank only through five TopMetal2 taps from the chip
 ring, three on the north edge and two on the south edge. A tap is 10 um
@@ -283,17 +300,18 @@ Where a tap crosses a strap of the other rail, the gap cuts that strap in
 two, and a piece that no via joins to the grid is removed. The north VSS
 tap at 62.5 um stands between the gaps of the two VDD taps beside it, so
 it feeds a 32 um piece of its TopMetal2 strap, which passes the tap's
-whole current (14.6 mA in the flat run) through one via array of 40 cuts
-into the 16 um TopMetal1 strap below. At the south-east pair the VSS tap's
-gap takes away the via between the VDD TopMetal2 strap and the VDD
-TopMetal1 strap at x 3,202.5 um, so that strap is fed from its neighbour
-at x 3,152.34 um through the Metal1 rails, which then carry up to 19% of
-their limit in the flat run. Taps that stood over the partitions loaded
-such rails to 59%. The east channel has no tap for the same reason. Its
-4 um VDD strap at x 2,801.22 um is cut beside every partition, and the
-channel is served by an 8 um VDD strap at x 2,812.7 um in three pieces,
-which the grid generator adds on its own (no line of ``pdn_bank.tcl``
-asks for it). A tap there loaded the rails that join the pieces to 58%.
+whole current through one via array into the 16 um TopMetal1 strap below.
+The south-east VSS tap stands at 3,170 um, so that its gap in the VDD
+TopMetal2 strap (3,166 to 3,184 um) lies between the VDD TopMetal1 straps
+at 3,152.34 and 3,202.5 um and takes no via away from them. Up to layout
+10a it stood at 3,190 um, and its gap took the via of the strap at 3,202.5
+um, whose current then ran through the Metal1 rails. The east channel has
+no tap. Its TopMetal1 straps (VSS at x 2,725.98 um and VDD at 2,751.06 um)
+now lie wholly inside the channel and run its full height, so every row
+beside it is fed from the grid script's own straps. Up to layout 10a the
+channel's VDD strap touched the partitions' edge and was cut beside every
+partition, and the grid generator had added a strap of its own to feed
+the rows.
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +330,11 @@ asks for it). A tap there loaded the rails that join the pieces to 58%.
      - 37.42, 3,150
    * - VSS
      - south
-     - 12.34, 3,190
+     - 12.34, 3,170
 
 The tap pins stay in the layout for the chip's integration, but the IR
 analysis of the sign-off run is fed only at one point of each tap, 5 um
-in from its west side and 2 um inside the die edge (y 2,337.82 um on the
+in from its west side and 2 um inside the die edge (y 2,247.10 um on the
 north edge and 2.0 um on the south edge). These ten points are the
 ``[power]`` sources of ``signoff/bdm_bank.toml``. If you move a tap in
 ``SUPPLY_TAPS``, you must move its source point with it.
