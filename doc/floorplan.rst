@@ -405,8 +405,8 @@ builds their trunk afterwards in the west column. Three ``sg13g2_buf_8``
 stand on one upright line at x 140 um. Each of the two level-one buffers
 stands midway between the clock pins of two neighbouring partitions, and
 the root stands midway between the level-one buffers, so every pin is
-the same wire length from the root. With the partition pitch of 572.88 um
-the positions are as follows.
+the same wire length from the root. With the partition pitch of 550.2 um
+the positions are as follows (layout 11c).
 
 .. list-table::
    :header-rows: 1
@@ -416,21 +416,28 @@ the positions are as follows.
      - y (um)
    * - ``clock_trunk_root``
      - both level-one buffers
-     - 1,107.96
+     - 1,057.98
    * - ``clock_trunk_south``
-     - ``u_ch0``, ``u_ch1`` (pins at 248.64 and 821.52)
-     - 535.08
+     - ``u_ch0``, ``u_ch1`` (pins at 232.68 and 782.88)
+     - 507.78
    * - ``clock_trunk_north``
-     - ``u_ch2``, ``u_ch3`` (pins at 1,394.40 and 1,967.28)
-     - 1,680.84
+     - ``u_ch2``, ``u_ch3`` (pins at 1,333.08 and 1,883.28)
+     - 1,608.18
 
 The top's own registers keep the tree that the tree builder made from the
 port, which reaches the east column as a separate trunk. The hook then
-balances the two sides at the slow corner. A partition's registers see the
-clock at the trunk's arrival at its pin plus the latency behind the pin,
-which is the ``max_clock_tree_path`` of the partition's slow view. The
+balances the two sides at the slow corner. A partition's port registers see
+the clock at the trunk's arrival at its pin plus their mean latency behind
+the pin, which ``flow/scripts/partition_latency.tcl`` measures on the
+routed partition at slow and writes to ``clock_latency.txt`` beside its
+views. The port registers are the first registers behind each input and
+the last in front of each output, through at most four cells, and scan
+pins are left out. They take part in every path between the levels. The
 hook puts delay cells (``sg13g2_dlygate4sd3_1``) or buffers in front of the
-earlier side until the two differ by at most 0.1 ns. The trunk nets and
+earlier side until the top's mean register latency and the partitions' port
+registers differ by at most 0.1 ns. Up to layout 10a the trunk was balanced
+against the ``max_clock_tree_path`` of the partition's slow view, its
+latest register, which left the top's registers 0.39 ns late on average. The trunk nets and
 the port net get ``clock_double``. ``hclk`` has its own tree, which stays
 in the east column with its registers.
 
@@ -483,14 +490,15 @@ pairs.
 
 The flow's timing repair builds the buffer tree of ``scan_en``.
 
-Placement results
------------------
+Layout results
+--------------
 
-All figures are at the slow corner (slow_1p08V_125C) with ideal clocks and
-wires estimated from the placement. The SRAM figures come from the kit's
-slow views, and the partition's figures at the top from its placed views,
-so the top's slack is an estimate until it is timed on the routed
-partition.
+The figures come from the layouts of run 11c, which ``make signoff``
+built from a clean checkout (``runs/11_outline_peak_power.rst``). Slacks
+are at the slow corner (slow_1p08V_125C) for setup and at the fast corner
+for hold, with parasitics extracted by the sign-off command. The SRAM
+figures come from the kit's views, and the partition's figures at the top
+from its routed views.
 
 .. list-table::
    :header-rows: 1
@@ -498,57 +506,39 @@ partition.
    * - figure
      - value
      - made by
-   * - partition utilization at global placement
-     - 48.2%
-     - ``make floorplan-check-bdm_channel``
-   * - partition worst slack and TNS at global placement
-     - +0.385 ns, 0
-     - ``make place-bdm_channel``
-   * - partition worst slack and TNS after detailed placement
-     - +0.365 ns, 0
-     - ``make views-placed-bdm_channel``
-   * - partition trial global route, overflow
-     - 1
-     - global route of the detailed placement
-   * - bank worst slack and TNS after detailed placement
-     - +0.507 ns, 0
-     - ``make place-bdm_bank``
+   * - routed partition utilization, SRAMs included, fill left out
+     - 52.41%
+     - ``make floorplan-final-bdm_channel``
+   * - partition setup and hold slack
+     - +0.329 ns, +0.082 ns
+     - ``signoff run signoff/bdm_channel.toml``
+   * - bank setup and hold slack
+     - @@bk_setup@@ ns, @@bk_hold@@ ns
+     - ``signoff run signoff/bdm_bank.toml``
    * - bank cells in the channels and the keep-out
      - 0
-     - ``make floorplan-check-bdm_bank``
-   * - routed partition utilization, SRAMs included, fill left out
-     - 48%
-     - ``make final-bdm_channel`` with the clock tree of ``runs/07``
-   * - routed partition setup and hold slack, sign-off extraction
-     - +0.461 ns, +0.080 ns
-     - ``signoff run signoff/bdm_channel.toml`` (``runs/07``)
-   * - routed bank setup and hold slack, sign-off extraction
-     - +0.690 ns, +0.052 ns
-     - ``signoff run signoff/bdm_bank.toml`` without the decks (``runs/08``)
+     - ``make floorplan-final-bdm_bank``
 
-Before the flow read the constraints again after the clock tree, the
-routed partition missed setup by 0.15 ns on a port path (``runs/06``).
+The routed bank shows the four partitions as their abstracts, the
+TopMetal2 strap pairs with one pair in each channel and margin, the west
+column, the east column with the LLR queue SRAMs below the keep-out, and
+the empty keep-out in the northeast corner:
 
-The placed bank shows the four partitions as their abstracts, the
-TopMetal2 strap pairs with one pair in each channel and margin, the top's
-cells at mid-height in the west column near the sample pins and beside and
-below the LLR queue SRAMs in the east column, and the empty keep-out in the
-northeast corner:
-
-.. image:: images/bdm_bank_placed.png
+.. image:: images/bdm_bank_routed.png
    :width: 100%
 
-The placed partition shows the sample SRAMs at the west end, the
-soft-decision SRAMs at the east end, the standard cells in clusters
-between them and the upright TopMetal1 straps. The Metal1 rails, Metal5
-and the vias are hidden in both pictures:
+The routed partition shows the sample SRAMs at the west end, the
+soft-decision SRAMs at the east end, the standard cells between them and
+the upright TopMetal1 straps:
 
-.. image:: images/bdm_channel_placed.png
+.. image:: images/bdm_channel_routed.png
    :width: 100%
 
 The carrier loop's four stages are reported by ``flow/scripts/loop_stages.tcl``
 after global and after detailed placement of the partition. Each stage is
-named by the registers that end it.
+named by the registers that end it. The table gives the figures of layout
+11c, with ideal clocks and wires estimated from the placement, from the
+flow's logs (``3_3_place_gp.log`` and ``3_5_place_dp.log``).
 
 .. list-table::
    :header-rows: 1
@@ -559,20 +549,20 @@ named by the registers that end it.
      - slack after detailed placement (ns)
    * - C0, loop filter and phase accumulator
      - ``u_loop_filter`` ``phase``, ``integ``, ``phase_index``
-     - +0.697
-     - +0.694
+     - +0.557
+     - +0.555
    * - C1, sine and cosine table
      - ``u_nco_rotator`` ``sine``, ``cosine``
-     - +0.930
-     - +0.979
+     - +0.847
+     - +1.005
    * - C2, rotator
      - ``u_nco_rotator`` ``z_i``, ``z_q``
-     - +0.595
-     - +0.592
+     - +0.550
+     - +0.406
    * - C3, slicer and phase error
      - ``u_soft_demapper`` ``phase_error``
-     - +0.385
-     - +0.365
+     - +0.380
+     - +0.177
 
 Checks
 ------
@@ -608,6 +598,7 @@ pixel:
    QT_QPA_PLATFORM=offscreen PICTURE_LEFS="..." PICTURE_DEF=bdm_bank.def \
      PICTURE_PNG=layout.png openroad -gui -exit scripts/layout_picture.tcl
 
-The pictures in ``doc/images`` were drawn from the placed DEF files at 2.64
-um a pixel (partition) and 3.52 um a pixel (bank), about 1,000 pixels wide,
-and reduced to 16 colours with ``convert -colors 16`` to keep them small.
+The pictures in ``doc/images`` were drawn by ``make pictures`` from the
+final DEF files at 2.64 um a pixel (partition) and 3.52 um a pixel (bank),
+about 1,000 pixels wide, and reduced to 16 colours with ``convert -colors
+16`` to keep them small.

@@ -630,16 +630,28 @@ synchronizer. Clock gates are ``sg13g2_slgcp_1`` with their scan enable on
 Power
 -----
 
-Peak power is that of the testbench's workload run: back-to-back 512-symbol
-8PSK bursts at the full input rate, every channel busy, with ``llr_ready``
-held high. The static IR drop limit of 2% of the supply applies at 1.25
-times that power, so the drop at the workload's power may be at most
-2% / 1.25 = 1.6%. Because the drops of the two levels add, the limit is
-shared as 0.5% inside a partition and 1.1% at the top.
+Peak power is the power of the workload run's steady state: back-to-back
+512-symbol 8PSK bursts at the full input rate with ``llr_ready`` held
+high, over a window of whole burst intervals in which all four channels
+hold bursts and LLRs stream. The channels fill one by one at the start of
+the run and drain at its end, so the mean over the whole run is lower
+(98.7 mW against 131.9 mW for the bank on layout 11b). The workload prints
+the window's bounds as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
+It starts at the first burst accepted, from the fourth on, once LLRs have
+left the port, and ends at the last burst accepted, which gives 7 intervals
+of 512 cycles (15,321 to 41,377 ns). Over one interval the four staggered
+channels pass through every phase of their schedule once. Both levels'
+sign-off power analysis is limited to this window (``[power] from_ns`` and
+``to_ns``).
+
+The static IR drop limit of 2% of the supply applies at 1.25 times peak
+power, so the drop at peak power may be at most 2% / 1.25 = 1.6%. Because
+the drops of the two levels add, the limit is shared as 0.5% inside a
+partition and 1.1% at the top.
 
 For electromigration every supply wire and via may carry at most
-0.7 x 0.6 = 0.42 of its DC current limit in the technology LEF at the
-workload's power. The 0.6 accounts for 15 years at a 110 C junction.
+0.7 x 0.6 = 0.42 of its DC current limit in the technology LEF at peak
+power. The 0.6 accounts for 15 years at a 110 C junction.
 
 Each rail enters only through five TopMetal2 pins, three on the north edge
 and two on the south edge, fed from the chip ring. The top's sign-off
@@ -671,38 +683,39 @@ top's with the routed channel's timing view. Macros are not counted.
      - registers
      - cell area (um2)
    * - ``bdm_channel``, 4 taps
-     - 29,084
-     - 28,363
-     - 3,005
-     - 392,806
+     - 29,747
+     - 28,952
+     - 3,008
+     - 399,220
    * - ``bdm_bank``, own logic
-     - 6,407
-     - 5,920
+     - 6,409
+     - 5,905
      - 1,747
-     - 126,477
+     - 126,737
 
-The partition is still 1.7 times the planned count with the parameter at
-its lowest, so the bank places about 122,700 cells against the 80,000 of
-the estimate. No function was cut to reach the estimate. Both levels stay
-within the locked cell ceilings (34,000 and 24,000). The 4-tap
-interpolator costs accuracy: the model run in :doc:`model` shows two
-pass-2 symbol errors at 8PSK 20 dB in 24,576 symbols, where 6 taps gave
-none.
+The partition is still 1.75 times the first estimate with the parameter
+at its lowest, so the bank places about 125,400 cells against the 80,000
+of the estimate. No function was cut to reach the estimate. Both levels
+stay within the locked cell ceilings (34,000 and 24,000). The counts
+include the start fill of the 4-tap window (663 cells), which removed the
+model's error floor at 8PSK 20 dB (:doc:`model`). The plan's corrected
+counts (29,100 and 6,400) were taken before it.
 
-The partition outline follows from the cell area as
-``(1.15 x cell area + SRAM area) / 0.52``, where 1.15 allows for the clock
-tree, repair and hold cells and 52% is the routed utilization. The cell
-area is taken after the floorplan step, with the scan flip-flops and tie
-cells that it adds (451,695 um2), because the synthesized area alone
-(391,694 um2) would fill the partition to 53% before the clock tree. The
-derived outline and the die are given in :doc:`floorplan`.
+The partition outline follows from the routed cell area as
+``(routed cell area + SRAM area) / 0.52``, where 52% is the routed
+utilization. The routed area is that of a routed partition, with its scan
+flip-flops, ties, clock tree, repair and hold cells, because an allowance
+added to the synthesized area came out far from the result. The derived
+outline and the die are given in :doc:`floorplan`.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the counts above, with the partition outline of
-2,635.68 by 532.98 um and the die of 3,519.84 by 2,339.82 um derived from
-them. The routed partition fills 47.9% of its core (``make
-floorplan-final-bdm_channel``). A later change of the RTL needs a reason
-from a sign-off report, a review finding or a failing test, and is
-recorded with that reason in ``runs/`` or in :doc:`design_review`.
+2,560.32 by 510.30 um and the die of 3,373.44 by 2,249.10 um derived from
+them. The routed partition fills 52.41% of its core (``make
+floorplan-final-bdm_channel``, layout 11c). A later change of the RTL
+needs a reason from a sign-off report, a review finding or a failing test,
+and is recorded with that reason in ``runs/`` or in :doc:`design_review`.
+The start fill was such a change: the model's performance check failed
+(design review U3, ``runs/11_outline_peak_power.rst``).

@@ -1,0 +1,219 @@
+Outline at 52%, peak power, start fill and clock balance
+=======================================================
+
+Layouts 09a and 10a passed sign-off, but the partition filled only 48.3%
+of its core against the specified 52%, the IR and EM figures rested on the
+workload's mean over the whole run rather than on its steady state, the
+model missed its 8PSK 20 dB bound with 4 taps, and the top's registers sat
+0.39 ns later than the partitions'. Both levels were laid out again in
+runs 11a to 11c, and the last layout went through ``make signoff`` from a
+clean checkout.
+
+Peak power
+----------
+
+The workload run now prints the window of whole burst intervals in which
+all four channels hold bursts and LLRs stream, and both levels' power
+analysis is limited to it:
+
+.. code-block:: text
+
+   FIGURE peak_from_ns 15321
+   FIGURE peak_to_ns 41377
+   FIGURE peak_intervals 7
+   note: activity is counted from 15321 to 41377 ns of the run's 58143.1
+
+On the layouts of 09a and 10a the window drew 1.33 times the whole run's
+mean, and the flat supply run missed its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layouts 09a and 10a)
+     - whole run
+     - peak window
+   * - partition power
+     - 21.04 mW
+     - 28.75 mW
+   * - bank power
+     - 98.67 mW
+     - 131.04 mW
+   * - top's own drop, VDD
+     - 0.82%
+     - 1.052% (share 1.1%)
+   * - flat drop, VDD
+     - 1.248%
+     - 1.667% (limit 1.6%)
+   * - flat worst supply segment, share of the LEF limit
+     - 27.95%
+     - 38.11% (limit 42%), a Metal1 rail in the east channel
+
+The top's drop lay at the middle of the stack and in the west column at
+mid-height, where the current reaches the partitions' pins only along the
+TopMetal2 straps. The straps were widened from 10 to 16 um at the same
+pitch. In the new die the east channel's TopMetal1 straps lie wholly inside
+the channel, so the rails there no longer carry the channel's current
+between cut pieces, and the south-east VSS tap moved to x 3,170 um, clear
+of the VDD straps (design review T4 and T5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at peak power
+     - 10a (10 um straps)
+     - 11b (16 um straps)
+     - 11c, estimate
+   * - bank power (sign-off ``power``)
+     - 131.04 mW
+     - 131.94 mW
+     - 131.70 mW
+   * - top's own drop (sign-off ``ir``)
+     - 1.052%
+     - 0.925%
+     - 0.930%
+   * - flat drop, VDD and VSS
+     - 1.667%, 1.503%
+     - 1.167%, 1.217%
+     - not run
+   * - top's worst supply segment (``check_em.py``)
+     - 24.5%
+     - not run
+     - 23.22%
+   * - flat worst supply segment
+     - 38.11%
+     - 20.87% (a TopMetal2 tap)
+     - not run
+
+The 11c estimate took the partition's power from the 11b run
+(``macro_mw.bdm_channel = 28.91`` in a copy of the configuration), because
+the top's power check reads a partition's power only from a whole run on
+the same GDS. The flat run of 11c could not use the 11b partition's power
+table, whose cell names differ, and was left to ``make signoff``.
+
+Partition outline
+-----------------
+
+The outline was derived from the routed cell area of 09a (468,781 um2)
+and the SRAMs (197,954 um2) at 52%: 2,560.32 x 510.30 um, 133 rows, the
+tallest partition for which the bank stays under 7.6 mm2 at 3:2. The
+floorplan check holds the routed partition to 51.5 to 52.5% and fails on
+09a:
+
+.. code-block:: text
+
+   FAIL  utilization: 48.32% of the core (468781 um2 cells, 197954 um2 SRAMs, 1379795 um2 core), target 51.5% to 52.5% routed
+   PASS  utilization: 51.66% of the core (464546 um2 cells, 197954 um2 SRAMs, 1282349 um2 core), target 51.5% to 52.5% routed
+
+The die followed from the partition (3,373.44 x 2,249.10 um, 7,587,205
+um2), with the west column kept at 160.32 um for the upright supply current
+that it carries and the keep-out a tenth of the die (see
+``doc/floorplan.rst``).
+
+Start fill
+----------
+
+Both pass-2 errors of the model at 8PSK 20 dB were the burst's first
+symbol at a timing offset of -0.5 sample, whose window reached two zero
+samples ahead of the burst. Of the three changes tried (``doc/model.rst``),
+the Lagrange table with a predicted sample ahead of the burst fits the
+outline, and it was taken into ``pass_sequencer``. The partition grew from
+29,088 to 29,751 cells (590,760 to 597,174 um2 with the SRAMs, by the
+synthesis estimate). The testbench passes with the cases written again
+(bench 14 of 14 at the top, 13 of 13 at the partition), and the mutant
+check passes with the same survivors as before.
+
+Partition timing
+----------------
+
+Run 11b passed the partition's own sign-off with +0.222 ns of setup, but
+flat timing across the hierarchy missed by 0.088 ns inside ``u_ch2``:
+
+.. code-block:: text
+
+   flat bdm_bank func slow: setup clk_core worst -0.088 ns between registers, 4 failing endpoints, at u_ch2/u_datapath.u_loop_filter.phase_index[9]$_DFF_P_/D from u_ch2/u_datapath.stage_dir[3]$_DFF_PN0_/Q
+
+The same path reads 6.30 ns of data delay in the partition's run and
+6.51 ns in the flat run, and the flat run's clock reconvergence credit
+does not make up the longer clock path through the top's trunk. The path
+runs through a ``sg13g2_buf_1`` that the repair put on a 118 fF net
+(0.62 ns). A setup margin for the whole repair was tried on the 11b
+netlist, and a sizing pass alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair after the tree
+     - flow slack
+     - routed utilization
+   * - as in 11b
+     - +0.01 ns
+     - 52.23%
+   * - setup margin 0.15 ns
+     - +0.17 ns
+     - 52.57%
+   * - setup margin 0.2 ns
+     - +0.26 ns
+     - 52.79%
+   * - setup margin 0.3 ns
+     - +0.34 ns
+     - 52.80%
+   * - setup margin 0.15 ns, core 6.72 um wider (the die-area limit)
+     - +0.26 ns
+     - 52.53%
+   * - sizing only, to 0.3 ns (``SETUP_SIZING_MARGIN``), 11c
+     - +0.27 ns
+     - 52.41%
+
+The margins buffered the paths and pushed the partition over 52.5%. The
+sizing pass in ``cts_repair.tcl`` keeps the partition in range, and in
+11c the partition's sign-off timing reads +0.329 ns setup and +0.082 ns
+hold, and flat timing passes.
+
+Clock balance
+-------------
+
+The top's trunk was balanced against the partition view's
+``max_clock_tree_path``, its latest register. It is now balanced against
+the mean clock latency of the partition's port registers, which
+``flow/scripts/partition_latency.tcl`` measures on the routed partition at
+slow and writes beside its views:
+
+.. code-block:: text
+
+   partition latency: 225 port registers, mean 2.029 ns; all registers, mean 1.954 ns, at slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make flat-timing``
+     - 10a
+     - 11a
+     - 11c
+   * - setup, slow
+     - +0.369 ns
+     - +0.024 ns
+     - +0.295 ns
+   * - hold, fast
+     - +0.041 ns
+     - +0.055 ns
+     - +0.073 ns
+   * - skew over every register of both levels, slow
+     - 0.877 ns
+     - 0.485 ns
+     - 0.342 ns
+   * - skew over every register of both levels, fast
+     - 0.355 ns
+     - 0.184 ns
+     - 0.114 ns
+
+The figures of 11a and 11c were read on the flow's extraction of the
+partition.
+
+Keep-out
+--------
+
+The hand-off check of the top's GDS found fill cells of the east channel
+ending on the keep-out's west edge, with n-well and implant shapes up to
+0.24 um inside it. The top's placement blockage now reaches two sites west
+and one row south of the keep-out, while the routing obstructions stay on
+its edge.
