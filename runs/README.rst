@@ -195,6 +195,33 @@ that the run did not measure the figure.
      - 0, DRC clean on every deck, extra rules included
      - 72%
      - flow of ``make final-bdm_bank``, commit dbe6165; SIGNOFF PASS
+   * - 11a
+     - partition and top at the outline for 52%, peak-power window, routed
+     - partition +0.192, top +0.72 (flow, extracted); flat +0.024
+     - 0
+     - partition +0.076 (sign-off)
+     - -
+     - 0 (partition)
+     - partition 51.66%
+     - ``make final-bdm_channel final-bdm_bank``, commit f67cce5; partition SIGNOFF PASS
+   * - 11b
+     - start fill in the RTL, routed
+     - partition +0.222 (sign-off), top +0.45 (flow); flat -0.088
+     - 0
+     - partition +0.084 (sign-off)
+     - -
+     - 0 (partition)
+     - partition 52.23%
+     - commit 3bad8a2; partition SIGNOFF PASS, flat timing failed in ``u_ch2``
+   * - 11c
+     - sizing pass after the tree, keep-out halo, routed, clean checkout
+     - partition +0.329, top @@bk_setup@@ (sign-off); flat @@flat_setup@@
+     - 0
+     - partition +0.082, top @@bk_hold@@ (sign-off)
+     - -
+     - 0
+     - partition 52.41%
+     - ``make signoff`` from a clean checkout of 29e9f6d; @@verdicts@@
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -212,3 +239,6 @@ Records:
 * ``08_top_routed.rst``, runs 08a and 08b
 * ``09_reset_and_partition_signoff.rst``, runs 09a to 09d
 * ``10_clean_top_and_flat_supply.rst``, run 10a, the flat supply run and the top's whole sign-off
+* ``11_outline_peak_power.rst``, runs 11a to 11c, the outline at 52%, peak power, the start fill and the clock balance
+* ``12_handoff_views.rst``, the hand-off views and their read-back
+* ``13_bist_run.rst``, the memory BIST run on both final netlists
