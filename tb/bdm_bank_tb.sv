@@ -133,6 +133,8 @@ module bdm_bank_tb;
   int seed = 1;
   int max_errors = 1;
   int error_count = 0;
+  string stuck_sram = "";
+  int stuck_index = -1;
 
   // Random streams
   localparam int STREAM_SOURCE = 0;
@@ -170,6 +172,23 @@ module bdm_bank_tb;
 
   function automatic void note(input string message);
     $display("[%9.3f us] %s", now_us(), message);
+  endfunction
+
+  // SRAM of each BIST_FAIL bit
+  localparam int SRAM_COUNT = 18;
+
+  function automatic string sram_name(input int index);
+    string kinds [4] = '{"u_sample0", "u_sample1", "u_soft0", "u_soft1"};
+    if (index >= 16)
+      return $sformatf("u_llr_queue.u_sram%0d", index - 16);
+    return $sformatf("u_ch%0d.%s", index / 4, kinds[index % 4]);
+  endfunction
+
+  function automatic int sram_index(input string sram);
+    for (int index = 0; index < SRAM_COUNT; index++)
+      if (sram == sram_name(index) || sram == $sformatf("%0d", index))
+        return index;
+    return -1;
   endfunction
 
   // Case data
@@ -1472,8 +1491,14 @@ module bdm_bank_tb;
     reg_check(ADDR_STATUS, STATUS_IDLE);
   endtask
 
+  longint bist_write_cycle = 0;
+  longint bist_done_cycle = 0;
+
   task automatic test_bist();
     logic [31:0] value;
+    logic [31:0] fail_bits;
+    logic [31:0] expected_status;
+    logic [31:0] expected_fail;
     realtime start_request;
     realtime last_busy;
     int starts_before;
@@ -1492,10 +1517,19 @@ module bdm_bank_tb;
     core_wait(50);
 
     // Start the BIST in the middle of burst 1
-    note("BIST started");
     starts_before = start_count;
     reg_write(ADDR_BIST_CTRL, 32'h1);
     start_request = $realtime;
+    bist_write_cycle = core_cycle;
+    note($sformatf("BIST started by an AHB-Lite write of %08h to %03h (BIST_CTRL.START)", 32'h1, ADDR_BIST_CTRL));
+
+    // Time the run by BIST_DONE, the only interrupt enabled
+    fork
+      begin
+        wait (ahb_irq === 1'b1);
+        bist_done_cycle = core_cycle;
+      end
+    join_none
     ahb.idle(14);
     batch_start();
     batch_read(ADDR_BIST_STATUS, 32'h1);
@@ -1522,10 +1556,34 @@ module bdm_bank_tb;
       end
       ahb.idle(16);
     end
-    note($sformatf("BIST done, BIST_STATUS %08h", value));
-    if (value != 32'h2)
-      error($sformatf("BIST_STATUS %08h after the run, expected DONE only", value));
-    reg_check(ADDR_BIST_FAIL, 32'h0);
+    if (bist_done_cycle > 0)
+      note($sformatf("BIST_DONE raised %0d clk_core cycles after the write (%0.3f us at %0.2f ns), the drain of burst 1 included",
+                     bist_done_cycle - bist_write_cycle, (bist_done_cycle - bist_write_cycle) * core_period_ns / 1000.0,
+                     core_period_ns));
+    else
+      error("ahb_irq did not rise for BIST_DONE");
+
+    // Read the result back and name every failing SRAM
+    reg_read(ADDR_BIST_FAIL, fail_bits);
+    note($sformatf("BIST_STATUS read %08h (BUSY %0d, DONE %0d, FAIL %0d)", value, value[0], value[1], value[2]));
+    note($sformatf("BIST_FAIL read %08h", fail_bits));
+    for (int index = 0; index < SRAM_COUNT; index++)
+      if (fail_bits[index])
+        note($sformatf("BIST_FAIL bit %0d: SRAM %s failed", index, sram_name(index)));
+    if (value == 32'h2 && fail_bits == 32'h0)
+      note($sformatf("BIST PASS, all %0d SRAMs", SRAM_COUNT));
+    else
+      note($sformatf("BIST FAIL, %0d of %0d SRAMs", $countones(fail_bits), SRAM_COUNT));
+
+    // Expect exactly the stuck SRAM to fail, if there is one
+    expected_status = stuck_index < 0 ? 32'h2 : 32'h6;
+    expected_fail = stuck_index < 0 ? 32'h0 : 32'h1 << stuck_index;
+    if (value != expected_status)
+      error($sformatf("BIST_STATUS %08h after the run, expected %08h", value, expected_status));
+    if (fail_bits != expected_fail)
+      error($sformatf("BIST_FAIL %08h after the run, expected %08h", fail_bits, expected_fail));
+    if (stuck_index >= 0 && value == expected_status && fail_bits == expected_fail)
+      note($sformatf("stuck bit found: BIST_FAIL names exactly SRAM %0d, %s", stuck_index, sram_name(stuck_index)));
     reg_check(ADDR_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE | IRQ_BURST_ABORT | IRQ_PUSH_ERROR);
     ahb.idle(2);
     if (ahb_irq !== 1'b1)
@@ -1629,6 +1687,16 @@ module bdm_bank_tb;
       random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h1234_5677 * (stream + 1);
     if (max_errors < 1)
       max_errors = 1;
+
+    // Expect a BIST failure where the SRAM probe holds a bit
+    if ($value$plusargs("stuck_sram=%s", stuck_sram)) begin
+      stuck_index = sram_index(stuck_sram);
+      if (stuck_index < 0 || test_name != "bist") begin
+        $display("BENCH FAIL: stuck_sram=%s names no SRAM, or the test is not bist", stuck_sram);
+        $fatal(1, "bad stuck_sram");
+      end
+      note($sformatf("stuck bit expected in SRAM %0d, %s", stuck_index, sram_name(stuck_index)));
+    end
 
     case (test_name)
       "workload": watchdog_us = 150.0;
