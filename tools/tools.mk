@@ -196,9 +196,10 @@ define scan_shift
 	grep -q '^SCAN PASS' build/$(1)/scan/scan.log
 endef
 
-# Memory BIST run of the testbench on the final netlist: LEVEL
+# Memory BIST run of the testbench on the final netlist: LEVEL, RUN NAME, MORE PLUSARGS
 # Each module of the netlists replaces its RTL file. For the partition, the rest of the bank
-# stays RTL.
+# stays RTL. The SRAM probe is bound into every SRAM model, counts March C- and holds a read
+# data bit where the plusargs name one.
 define bist_netlist
 	mkdir -p build/$(1)/bist
 	for netlist in $(call gate_netlists,$(1)); do \
@@ -209,13 +210,16 @@ define bist_netlist
 	grep -v -x -F -f build/$(1)/bist/replaced.txt build/$(1)/bist/files.f | grep -v '^tb/' > build/$(1)/bist/bist.f
 	for line in +define+FUNCTIONAL $(call gate_netlists,$(1)); do echo $$line; done >> build/$(1)/bist/bist.f
 	grep '^tb/' build/$(1)/bist/files.f >> build/$(1)/bist/bist.f
+	echo tb/sram_probe.sv >> build/$(1)/bist/bist.f
 	plusargs=$$(awk '$$1 ~ /^test-bist/ { $$1 = ""; print }' build/$(1)/bist/runs.txt); \
 	if [ -z "$$plusargs" ]; then echo "bist $(1): FAIL the bench has no bist run"; exit 1; fi; \
+	plusargs="$$plusargs $(3)"; \
 	echo "bist $(1): run$$plusargs on the final netlist"; \
-	$(SIM_TOOL) sim -f build/$(1)/bist/bist.f --top $$(cat build/$(1)/bist/top) --seed 1 $$plusargs \
-	  > build/$(1)/bist/bist.log 2>&1 || { grep -v -i warning build/$(1)/bist/bist.log | tail -20; exit 1; }
-	grep -v -i warning build/$(1)/bist/bist.log | tail -3
-	grep -q '^BENCH PASS' build/$(1)/bist/bist.log
+	$(SIM_TOOL) sim -f build/$(1)/bist/bist.f --top $$(cat build/$(1)/bist/top) --seed 1 --threads $(THREADS) $$plusargs \
+	  > build/$(1)/bist/$(or $(2),bist).log 2>&1 || { grep -v -i warning build/$(1)/bist/$(or $(2),bist).log | tail -20; exit 1; }
+	grep -E '(BIST|stuck|held|released)' build/$(1)/bist/$(or $(2),bist).log | grep -v -i warning
+	grep -v -i warning build/$(1)/bist/$(or $(2),bist).log | tail -3
+	grep -q '^BENCH PASS' build/$(1)/bist/$(or $(2),bist).log
 endef
 
 # Flat timing of the bank with its four channels
