@@ -134,6 +134,9 @@ bist-netlist-bdm_channel: build/bdm_channel/final/bdm_channel.def
 bist-netlist-bdm_bank: build/bdm_bank/final/bdm_bank.def
 	$(call bist_netlist,bdm_bank)
 
+bist-stuck-%:
+	$(call bist_netlist,$*,stuck,+stuck_sram=u_ch1.u_sample0 +stuck_bit=5 +stuck_value=1)
+
 # Supply electromigration and the IR-drop split, from the sign-off runs' IR results
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
