@@ -142,7 +142,8 @@ The testbench without the probe still passes ``signoff run
 signoff/LEVEL.toml --only design,bench`` on both levels (14 of 14 and 13 of
 13 items). The probe reaches into the design, so it is kept out of the
 testbench's file list, which the sign-off runs, and only the BIST make
-targets compile it.
+targets compile it. It runs in the four-state simulator alone, because
+Verilator refuses its force through an inout port.
 
 Not checked
 -----------

@@ -112,6 +112,8 @@ module sram_probe #(
 
   // Hold the read data bit during the BIST run only
   // Functional reads then stay intact, so the bursts around the run still check clean.
+  // Verilator refuses a force through an inout port, so the probe runs in the four-state
+  // simulator alone.
   always @(posedge bist_en)
     if (stuck) begin
       force dout = (read_data & ~stuck_mask) | stuck_set;
