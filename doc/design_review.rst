@@ -131,8 +131,8 @@ of the flow. Its present result is in the README's table and in
      - A flat IR and EM run of the top with all four partition grids,
        fed only at the five taps a rail, holds every segment to 42% of its
        limit and the total drop to 1.6%.
-     - ``make flat-ir-em`` (drop 1.25% on VDD and 1.12% on VSS, worst
-       wire 28.0% of its limit, on layout 10a)
+     - ``make flat-ir-em`` (at peak power on layout 11c, see U1 and the
+       README)
    * - S3
      - high
      - One domain's asynchronous reset clears crossing logic that the
@@ -261,13 +261,14 @@ columns.
      - ``make flat-ir-em``
    * - T7
      - low
-     - The middle north pair reaches no partition and carries under 4 mA
-       of each rail's 82 mA, so four taps feed each rail and the
-       south-west one takes a third. TopMetal2 covers about 17.5% of the
-       die, under the kit's minimum density of 25%.
+     - The middle north pair reaches no partition and carried under 4 mA
+       of each rail's 82 mA in the flat run of layout 10a (whole-run
+       mean), so four taps feed each rail and the south-west one takes a
+       third. TopMetal2 covered about 17.5% of the die with 10 um straps,
+       under the kit's minimum density of 25%.
      - The tap currents and the TopMetal2 density are given in the
-       floorplan document for the chip's integration, which adds the
-       fill.
+       floorplan document for the chip's integration. With the 16 um
+       straps of layout 11c TopMetal2 covers about 29%.
      - none (documents only)
 
 Reading of the signed-off layouts
@@ -355,8 +356,8 @@ found the cases U1 to U7. They were closed by the layouts of run 11 (see
      - sign-off ``drc`` of the top (its note)
    * - U7
      - low
-     - The make targets ``eqcheck-LEVEL`` and the tool list of the CI
-       script named a tool outside ``tools/``. Cells of the top's east
+     - The equivalence targets and the tool list of the CI script named a
+       tool outside ``tools/``. Cells of the top's east
        channel ended on the keep-out's edge, and their wells reached
        0.24 um into it.
      - The targets are named ``equivalence-LEVEL``, and the tool list

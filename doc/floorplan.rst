@@ -24,7 +24,7 @@ Partition outline
 The partition is sized so that the routed partition, SRAMs included and
 fill left out, uses 52% of its core (51.5 to 52.5%). The base is the cell
 area of a routed partition, because the floorplan step, the clock tree,
-the timing repair and the hold cells add about 18% to the synthesized
+the timing repair and the hold cells add about 19% to the synthesized
 area, and an allowance guessed ahead of the layout proved too large (the
 first outline allowed 15% growth and came out at 48.3%).
 
@@ -43,11 +43,11 @@ first outline allowed 15% growth and came out at 48.3%).
    * - SRAMs
      -
      - 197,954
-   * - cells of the synthesis (4 taps)
-     - 29,022 cells
-     - 391,694
+   * - cells of the synthesis (4 taps, layout 09a)
+     - 29,084 cells
+     - 392,806
    * - cells of the routed partition, fill left out (layout 09a)
-     - 29,084 logic cells with scan, ties, tree, repair and hold cells
+     - with scan flip-flops, ties, tree, repair and hold cells
      - 468,781
 
 The core area is therefore (468,781 + 197,954) / 0.52 = 1,282,183 um2.
@@ -58,7 +58,9 @@ One row at the south and north and 4.8 um at each end are added for the
 pins, so the partition outline is 2,560.32 x 510.30 um, or 1,306,531 um2
 against the limit of 1,310,000 um2. The routed partition on this outline
 (layout 11a) holds 464,546 um2 of cells, because its wires are shorter,
-and uses 51.66% of its core.
+and uses 51.66% of its core. With the start fill of the 4-tap window and
+the sizing pass after the tree (layout 11c) it holds 474,088 um2 and uses
+52.41%.
 
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
@@ -138,9 +140,12 @@ room for the merge logic on both sides.
      - 2,760.48 to 3,373.44
      - 1,011.36 to 2,249.10
 
-The floorplan hook puts a placement blockage and a routing obstruction on
-every layer from Metal1 to TopVia2 over the keep-out, so neither cells nor
-any grid below TopMetal2 can enter it. The TopMetal2 straps pass over it.
+The floorplan hook puts a routing obstruction on every layer from Metal1
+to TopVia2 over the keep-out, and a placement blockage that reaches two
+sites (0.96 um) further west and one row (3.78 um) further south, so
+neither cells nor any grid below TopMetal2 can enter it. The margin keeps
+the cells' n-well and implant shapes, which reach up to 0.24 um past a
+cell's outline, out of the keep-out. The TopMetal2 straps pass over it.
 
 The two LLR queue SRAMs (256x32) are centred in the east column, the upper
 one in orientation N with its top 16 um or more below the keep-out, and the
@@ -368,10 +373,10 @@ pins, so it carries the least.
      - 20.39
      - 24.10
 
-TopMetal2 holds only the supply straps and the taps, about 17.5% of its
-area (a pair of 10 um straps every 114.58 um), which is under the kit's
-minimum TopMetal2 density of 25%. The bank leaves TopMetal2 fill to the chip,
-and the sign-off runs do not check density.
+TopMetal2 holds only the supply straps and the taps, about 29% of its
+area (a pair of 16 um straps every 110.04 um), between the kit's minimum
+and maximum TopMetal2 densities of 25% and 70%. The sign-off runs do not
+check density, and the bank adds no fill of its own.
 
 Clock trees
 -----------
@@ -393,9 +398,15 @@ Delay cells close the rest of the hold.
 After the tree, ``flow/scripts/cts_repair.tcl`` reads the constraints
 again with ``clock_tree_built`` set, so that the port budgets count from
 the registers' mean clock arrival and not from the clock port, and only
-then repairs setup and hold with a hold margin of 0.1 ns. The stock
-repair inside the tree step is switched off (``SKIP_CTS_REPAIR_TIMING``),
-because it works against the budgets of ideal clocks. The port net
+then repairs setup and hold with a hold margin of 0.1 ns. In the partition
+a second pass then sizes up the cells of every path with less than 0.3 ns
+of setup slack, without adding buffers (``SETUP_SIZING_MARGIN``). Flat
+timing of the bank reads the partition's worst paths about 0.3 ns lower
+than the partition's own sign-off, and a repair that buffered to that
+margin pushed the partition over 52.5% (``runs/11_outline_peak_power.rst``).
+The stock repair inside the tree step is switched off
+(``SKIP_CTS_REPAIR_TIMING``), because it works against the budgets of
+ideal clocks. The port net
 ``clk_core`` and the output net of the first tree buffer get the rule
 ``clock_double``, which doubles the width and the spacing of every layer.
 
@@ -406,7 +417,8 @@ stand on one upright line at x 140 um. Each of the two level-one buffers
 stands midway between the clock pins of two neighbouring partitions, and
 the root stands midway between the level-one buffers, so every pin is
 the same wire length from the root. With the partition pitch of 550.2 um
-the positions are as follows (layout 11c).
+the positions are as follows (layout 11c, from the ``clock trunk`` lines
+of the flow's log ``4_1_cts.log`` in ``make final-bdm_bank``).
 
 .. list-table::
    :header-rows: 1

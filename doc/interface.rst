@@ -1,9 +1,10 @@
 Interface
 =========
 
-This page gives what you see at the bank's ports and registers. Together
-with the arithmetic in :doc:`specification` it is enough to verify the bank
-from its ports.
+The bank is seen through its sample, LLR and AHB-Lite ports, its test
+ports and its registers. Together with the arithmetic in
+:doc:`specification`, the tables below are enough to verify the bank from
+its ports.
 
 Ports of ``bdm_bank``
 ---------------------

@@ -7,8 +7,7 @@ feed the bank's TopMetal2 straps, which reach every partition's TopMetal1
 supply pins and the TopMetal1 straps of the bank's own regions. Inside a
 partition, Metal5 straps join the TopMetal1 straps to the Metal1 rails and
 to the SRAMs' Metal4 supply pins. ``doc/floorplan.rst`` gives the grid and
-the tap positions. This page derives the power at which the grid is
-judged and its limits, and shows the reports that judge it.
+the tap positions.
 
 Peak power
 ----------

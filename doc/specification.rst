@@ -17,8 +17,7 @@ The top steers bursts, merges the four LLR streams through a two-SRAM
 queue, holds the AHB-Lite registers and runs memory BIST over all 18 SRAMs.
 
 What is seen at the ports and registers is specified in
-:doc:`interface`. This document gives the structure, the arithmetic and the
-budgets. The reference model in ``model/`` implements the arithmetic below
+:doc:`interface`. The reference model in ``model/`` implements the arithmetic below
 bit for bit, and the testbench compares every LLR word with it.
 
 Levels, clocks and modes
@@ -79,7 +78,7 @@ west and east. Only the registers behind ``smp_ready`` and ``llr_valid``
 take the synchronizer's output directly, so that those ports close as soon
 as the reset is asserted. Every other register of the top takes its reset
 through one plain register of its column, which keeps each recovery path
-local on the 3.7 mm die and adds one cycle of reset latency. The four
+local on the 3.4 mm die and adds one cycle of reset latency. The four
 partitions' ``rst_core_n`` pins are driven by a third chain of four
 stages, which the pin also clears. A partition takes its pin straight to
 the asynchronous clears of its registers and times the release as a
@@ -635,7 +634,7 @@ Peak power is the power of the workload run's steady state: back-to-back
 high, over a window of whole burst intervals in which all four channels
 hold bursts and LLRs stream. The channels fill one by one at the start of
 the run and drain at its end, so the mean over the whole run is lower
-(98.7 mW against 131.9 mW for the bank on layout 11b). The workload prints
+(98.67 mW against 131.04 mW for the bank on layout 10a). The workload prints
 the window's bounds as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
 It starts at the first burst accepted, from the fourth on, once LLRs have
 left the port, and ends at the last burst accepted, which gives 7 intervals
@@ -670,8 +669,9 @@ The plan estimated 17,000 cells for a partition and 12,000 for the top's
 own logic. The first synthesis of the partition with 6 taps gave 35,339
 cells (460,825 um2 of cells), of which the datapath alone took about
 26,000, so ``INTERP_TAPS`` is set to 4, the smallest length that the
-requirements accept. The counts below come from ``make synth-bdm_channel``
-and ``make synth-bdm_bank`` on the current RTL at the slow corner, the
+requirements accept. The counts below are those of the netlists of
+``make synth-bdm_channel`` and ``make synth-bdm_bank``, without the macros, as
+the sign-off command's ``size`` check counts them, on the current RTL at the slow corner, the
 top's with the routed channel's timing view. Macros are not counted.
 
 .. list-table::

@@ -29,7 +29,8 @@ To run it by hand, build it from the project's root with every RTL file
 that ``designs/bdm_bank.json`` lists, both bench files, the PDK's SRAM
 models with ``FUNCTIONAL`` defined, and a model of ``sg13g2_slgcp_1`` (a
 latch that is transparent while ``CLK`` is low, and ``GCLK`` as ``CLK``
-and the latched ``GATE | SCE``), here ``slgcp_model.v``. Then start the
+and the latched ``GATE | SCE``), which you write as ``slgcp_model.v``
+because the kit's Verilog has none that Verilator accepts. Then start the
 binary from the project's root::
 
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -389,6 +390,14 @@ bit tied to 1, and a flat layout whose partition grids had lost their vias
    * - check
      - make target
      - rule
+   * - floorplan of the routed levels
+     - ``floorplan-final-LEVEL``
+     - ``scripts/check_floorplan.py --routed`` on the final DEF: the
+       partition's utilization within 51.5 to 52.5% (SRAMs counted, fill
+       left out), macro places and orientations, the stack and its
+       channels, nothing in the keep-out below TopMetal2, pin sides,
+       supply pins and taps, routing layers and the scan chains
+       (:doc:`floorplan`). It fails on layout 09a at 48.32%.
    * - unknown outputs
      - ``xcheck-bdm_bank``
      - In the four-state simulator, with both resets held and then
@@ -439,6 +448,10 @@ bit tied to 1, and a flat layout whose partition grids had lost their vias
        place of its RTL. The log is kept as ``build/LEVEL/bist/bist.log``.
 
 ``make own-checks`` runs them all, and ``make signoff`` runs them after the
-sign-off command. The EM check also prints the worst segments, the worst use
+sign-off command. ``make bist-stuck-LEVEL`` runs the BIST run on the final
+netlist with one read data bit of ``u_ch1.u_sample0`` held at 1
+(``tb/sram_probe.sv``, plusargs ``+stuck_sram``, ``+stuck_bit`` and
+``+stuck_value``), and passes when the BIST fails and names exactly that
+SRAM (``runs/13_bist_run.rst``). The EM check also prints the worst segments, the worst use
 on each layer and the current at each supply pin: the TopMetal1 pins of the
 partition and the TopMetal2 pins of the top.

@@ -3,8 +3,8 @@ Partition with 4 taps on the derived outline
 
 With ``INTERP_TAPS`` at 4 the partition synthesizes to 29,022 cells
 (391,694 um2). The outline was derived again from the area after the
-floorplan step, 451,695 um2, as ``doc/floorplan.rst`` shows: 139 rows,
-2,635.68 x 532.98 um. The partition was then placed with ``make
+floorplan step, 451,695 um2, grown by 15%: 139 rows, 2,635.68 x 532.98
+um. Run 11 replaced this outline. The partition was then placed with ``make
 place-bdm_channel`` (global placement) and ``make views-placed-bdm_channel``
 (detailed placement and the views for the top). The carrier loop stages are
 reported by the flow's own hook after each placement step.
