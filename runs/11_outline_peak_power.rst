@@ -9,6 +9,39 @@ model missed its 8PSK 20 dB bound with 4 taps, and the top's registers sat
 runs 11a to 11c, and the last layout went through ``make signoff`` from a
 clean checkout.
 
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - partition (sign-off)
+     - top
+     - made by
+   * - 11a
+     - outline at 52%, die derived again, 16 um TopMetal2 straps, trunk
+       balanced on the port registers
+     - setup +0.192 ns, hold +0.076 ns, 28.62 mW, 51.66%, SIGNOFF PASS
+     - flow slack +0.72 ns; flat timing +0.024 ns setup, +0.055 ns hold
+     - ``make final-bdm_channel final-bdm_bank``, ``signoff run
+       signoff/bdm_channel.toml --record``, ``make flat-timing``,
+       commit f67cce5
+   * - 11b
+     - start fill in ``pass_sequencer``
+     - setup +0.222 ns, hold +0.084 ns, 28.91 mW, 52.23%, SIGNOFF PASS
+     - flow slack +0.45 ns; flat timing -0.088 ns setup (failed)
+     - the same, commit 3bad8a2
+   * - 11c
+     - sizing pass after the partition's tree, keep-out margin
+     - setup +0.329 ns, hold +0.082 ns, 29.04 mW, 52.41%, SIGNOFF PASS
+     - see below
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+       commit 29e9f6d
+
+The partition's figures are those of its whole sign-off runs; the
+top's flow slack is the flow's own report after routing
+(``6_finish.rpt``), and flat timing used the flow's extraction of the
+partition.
+
 Peak power
 ----------
 
