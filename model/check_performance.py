@@ -45,9 +45,10 @@ def ideal_error_rate(modulation, esn0_db):
     return math.erfc(math.sqrt(ratio) * math.sin(math.pi / 8.0))
 
 
-def run_point(modulation, esn0_db, offsets, gains, taps, seed, trace_name=None):
+def run_point(modulation, esn0_db, offsets, gains, taps, seed, trace_name=None,
+              bursts=BURSTS_PER_POINT):
     errors_first = errors_second = 0
-    for index in range(BURSTS_PER_POINT):
+    for index in range(bursts):
         rng = np.random.default_rng([seed, index])
         words, points = burst_signal.make_burst(rng, modulation, LENGTH, esn0_db, offsets)
         result = model.demodulate(words, modulation, gains, taps, keep_trace=trace_name is not None)
@@ -74,19 +75,30 @@ def main():
                         choices=sorted(model.FARROW_TABLES))
     parser.add_argument("--trace", metavar="DIR",
                         help="write the trace of every burst with pass-2 errors to DIR")
+    parser.add_argument("--bursts", type=int, default=BURSTS_PER_POINT,
+                        help="bursts at each point and offset set")
+    parser.add_argument("--point", metavar="MOD:DB",
+                        help="run one operating point alone, such as 8PSK:20")
     args = parser.parse_args()
+    points = POINTS
+    if args.point is not None:
+        points = [point for point in POINTS
+                  if "%s:%.0f" % (model.MODULATION_NAMES[point[0]], point[1]) == args.point]
+        if not points:
+            parser.error("no operating point %s" % args.point)
     if args.trace is not None:
         os.makedirs(args.trace, exist_ok=True)
     gains = model.gains_from_register(args.gains)
 
-    symbols = BURSTS_PER_POINT * LENGTH
+    symbols = args.bursts * LENGTH
     print("gains 0x%08X (%s), %d taps, %d bursts of %d symbols a point" % (
         args.gains, ", ".join("%s %d" % item for item in gains._asdict().items()),
-        args.taps, BURSTS_PER_POINT, LENGTH))
+        args.taps, args.bursts, LENGTH))
     print("%-5s %6s %-5s %8s %8s %10s %10s %10s" % ("mod", "Es/N0", "offs", "errors1",
                                                     "errors2", "SER1", "SER2", "ideal"))
     failures = []
-    for point_index, (modulation, esn0_db, bound) in enumerate(POINTS):
+    for modulation, esn0_db, bound in points:
+        point_index = POINTS.index((modulation, esn0_db, bound))
         for offset_index, (label, offsets) in enumerate(OFFSET_SETS):
             seed = 1000 * point_index + offset_index
             name = model.MODULATION_NAMES[modulation]
@@ -94,7 +106,7 @@ def main():
             if args.trace is not None:
                 trace_name = os.path.join(args.trace, "%s_%.0f_%s" % (name, esn0_db, label))
             first, second = run_point(modulation, esn0_db, offsets, gains, args.taps, seed,
-                                      trace_name)
+                                      trace_name, args.bursts)
             print("%-5s %6.1f %-5s %8d %8d %10.2e %10.2e %10.2e" % (
                 name, esn0_db, label, first, second, first / symbols, second / symbols,
                 ideal_error_rate(modulation, esn0_db)), flush=True)
