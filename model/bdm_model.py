@@ -61,7 +61,7 @@ def constellation(modulation):
     return PSK8_POINTS, PSK8_LABELS
 
 
-# Integer helpers
+# Integer arithmetic
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
     return min(max(value, -high - 1), high)

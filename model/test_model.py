@@ -15,7 +15,7 @@ from burst_signal import Offsets
 
 TURN = 1 << 20
 
-# Bit labels, typed in from the specification
+# Bit labels
 PSK8_GRAY = {(256, 0): 0b000, (181, 181): 0b001, (0, 256): 0b011, (-181, 181): 0b010,
              (-256, 0): 0b110, (-181, -181): 0b111, (0, -256): 0b101, (181, -181): 0b100}
 

@@ -37,7 +37,7 @@ fill cells.
 
 The constraints of each mode are read by the router on the final database
 with the slow extraction and the tree built, and written back resolved.
-The written files set no mode variable and source no helper, and each
+The written files set no mode variable and source no other file, and each
 budget names the register clock pin that the port budgets count from.
 
 Read-back

@@ -299,7 +299,7 @@ def route_shapes(words, kind, net, use, scale):
     return shapes
 
 
-# Geometry helpers
+# Geometry functions
 
 def overlaps(a, b):
     # Boxes that only touch do not overlap. The margin takes up the rounding of a DEF position plus a LEF size.
