@@ -136,8 +136,11 @@ east column, where ``llr_merge`` captures it. In the floorplan of
 the budgets allow for 1.5 mm.
 
 A 1.5 mm wire with the flow's wire values (``setRC.tcl``) and the 5% late
-derate was timed at the slow corner with a buffer every 500 um. It took
-0.70 ns with ``sg13g2_buf_8`` and 1.02 ns with ``sg13g2_buf_4``. A
+derate was timed at the slow corner with a buffer every 500 um, before
+the top was laid out. It took 0.70 ns with ``sg13g2_buf_8`` and 1.02 ns
+with ``sg13g2_buf_4``. These are estimates, and the script that made them
+is not kept. The routed top's port paths are in the sign-off timing
+reports. A
 flip-flop's clock-to-output is 0.35 to 0.51 ns there. The two budgets then
 work out as follows:
 

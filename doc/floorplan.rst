@@ -26,7 +26,8 @@ fill left out, uses 52% of its core (51.5 to 52.5%). The base is the cell
 area of a routed partition, because the floorplan step, the clock tree,
 the timing repair and the hold cells add about 19% to the synthesized
 area, and an allowance guessed ahead of the layout proved too large (the
-first outline allowed 15% growth and came out at 48.3%).
+first outline allowed 15% growth and came out at 48.32% in layout 09a,
+see ``runs/11_outline_peak_power.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,9 @@ against the limit of 1,310,000 um2. The routed partition on this outline
 (layout 11a) holds 464,546 um2 of cells, because its wires are shorter,
 and uses 51.66% of its core. With the start fill of the 4-tap window and
 the sizing pass after the tree (layout 11c) it holds 474,088 um2 and uses
-52.41%.
+52.41%. The outline was not derived again for the larger netlist of
+layout 11c (29,751 cells), because that partition still lands inside
+51.5 to 52.5%.
 
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
@@ -166,8 +169,7 @@ net between the two columns pulls them. The top therefore legalizes its
 placement right after global placement (``flow/scripts/legalize.tcl``),
 before the repair buffers the long nets. Without that step the legalizer
 moved such cells by up to 1.1 mm after the repair, and the burst intake
-gate (``u_burst_steering.gate_q``) missed by 6 ns. The runs are recorded
-in ``runs/``.
+gate (``u_burst_steering.gate_q``) missed by 6 ns (``runs/05_top_channel_blockages.rst``).
 
 Pins
 ----

@@ -439,8 +439,10 @@ its coefficients need more adders than the three-digit ones.
 
 All three changes pass the check. The Lagrange table with the start fill
 is kept, because it is the only one that fits the partition's outline.
-The outline is held to 1,310,000 um2 at 52% routed utilization, which
-leaves room for about 12,000 um2 more of routed cells. The start fill
+The routed partition may use at most 52.5% of its core of 1,282,349 um2,
+or 673,233 um2, of which the SRAMs take 197,954 um2. That leaves 475,279
+um2 for routed cells, 10,733 um2 more than layout 11a held (464,546 um2,
+``runs/11_outline_peak_power.rst``). The start fill
 adds 6,414 um2 of synthesized area (29,751 cells), and the three-digit
 fit 14,400 um2 (30,561 cells). The three-digit fit with the fill is the
 more accurate of the two: in a longer run of 1,600 bursts over the four

@@ -116,8 +116,7 @@ Reports
 flat run in ``build/power_reports``, a summary of each in ``runs/power``,
 and a voltage map of each rail of the flat run in ``doc/images``. It
 starts no analysis, so you run the whole sign-off of both levels first
-(``make signoff``, which also makes the flat run). The target takes about
-two and a half minutes.
+(``make signoff``, which also makes the flat run).
 
 .. list-table::
    :header-rows: 1

@@ -348,7 +348,9 @@ the directions alternating:
 
 Stage C3 of symbol ``j`` feeds stage C0 of symbol ``j + 2``. Nothing else
 sits inside the loop, so each stage must close at the slow corner with
-scan, clock gating, 5% OCV and 0.22 ns of uncertainty included: about
+scan, clock gating, 5% OCV and 0.22 ns of uncertainty included. Of the
+7.27 ns, the uncertainty takes 0.22 ns, OCV about 0.35 ns and the scan
+flip-flop's clock-to-output and setup about 0.8 ns, which leaves about
 5.9 ns of logic and wire a stage.
 
 Slicer
@@ -667,12 +669,14 @@ Size and interpolator length
 
 The plan estimated 17,000 cells for a partition and 12,000 for the top's
 own logic. The first synthesis of the partition with 6 taps gave 35,339
-cells (460,825 um2 of cells), of which the datapath alone took about
+cells (460,825 um2 of cells, 35,235 cells after the floorplan step in run
+01, ``runs/01_partition_6tap.rst``), of which the datapath alone took about
 26,000, so ``INTERP_TAPS`` is set to 4, the smallest length that the
 requirements accept. The counts below are those of the netlists of
-``make synth-bdm_channel`` and ``make synth-bdm_bank``, without the macros, as
-the sign-off command's ``size`` check counts them, on the current RTL at the slow corner, the
-top's with the routed channel's timing view. Macros are not counted.
+``make synth-bdm_channel`` and ``make synth-bdm_bank`` on the current RTL
+at the slow corner, the top's with the routed channel's timing view, as
+the sign-off command's ``size`` check counts them in the whole sign-off
+runs of layout 11c. Macros are not counted.
 
 .. list-table::
    :header-rows: 1

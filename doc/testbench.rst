@@ -68,8 +68,7 @@ binary from the project's root::
 A run passes when it ends with ``BENCH PASS``. Every error prints a line
 that begins with ``ERROR`` and the simulated time, and then
 ``BENCH FAIL``. Each run has a watchdog of 60 to 250 us of simulated time.
-All ten runs take about two seconds together on the RTL, and most of a
-sign-off bench check is the build.
+Most of the time of a sign-off bench check is the simulator's build.
 
 Runs
 ----
