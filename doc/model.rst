@@ -424,13 +424,14 @@ samples after the burst stay zero.
      - 30,561
 
 The cells give pass-1 / pass-2 errors in 24,576 symbols (4,096 in the
-rows of one set). The last column is
+rows of one set). Column (2) is the model's default,
 ``python3 model/check_performance.py``. The others come from the same
-check with the model's tables replaced, run from ``model/``::
+check with the model's tables replaced, run from ``model/``, in the order
+of the columns::
 
    python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL.clear(); sys.exit(c.main())"
    python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.pulse_fit()); m.START_FILL.clear(); sys.exit(c.main())"
-   python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.lagrange_cubic()); m.START_FILL[4] = (9, -4); sys.exit(c.main())"
+   python3 -c "import sys, bdm_model as m, farrow_design as f, check_performance as c; m.FARROW_TABLES[4] = f.quantize(f.signed_digit_fit()); m.START_FILL[4] = (8, -4); sys.exit(c.main())"
 
 The partition cells are from ``make synth-bdm_channel`` with the RTL
 changed to match each column. The full fit with the start fill gave the
@@ -444,13 +445,36 @@ or 673,233 um2, of which the SRAMs take 197,954 um2. That leaves 475,279
 um2 for routed cells, 10,733 um2 more than layout 11a held (464,546 um2,
 ``runs/11_outline_peak_power.rst``). The start fill
 adds 6,414 um2 of synthesized area (29,751 cells), and the three-digit
-fit 14,400 um2 (30,561 cells). The three-digit fit with the fill is the
-more accurate of the two: in a longer run of 1,600 bursts over the four
-timing corners at 8PSK 20 dB (not kept in the repository) it gave no
-pass-2 error, where the Lagrange table with the fill gave 4, all inside
-the burst at ``mu`` near 0.5, and the Lagrange table with zero fill gave
-12. The fit alone passes with the first symbol still at an error
-estimate of 9.4e-3 at that timing.
+fit 14,400 um2 (30,561 cells). The three-digit fit with the fill is the more accurate of the two. A
+longer run at 8PSK 20 dB, 400 bursts at each of the six offset sets
+(1,228,800 symbols), was made with ``--point 8PSK:20 --bursts 400`` added
+to each command above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - pass-1 errors
+     - pass-2 errors
+     - sets with pass-2 errors
+   * - Lagrange, zero fill
+     - 30
+     - 13
+     - (-0.002, -0.5, -50) 8, (0.002, -0.5, 50) 5
+   * - (2) Lagrange, fill, the design
+     - 18
+     - 1
+     - (-0.002, -0.5, -50) 1
+   * - (3) 3-digit fit, fill
+     - 11
+     - 0
+     -
+
+The design therefore still has a pass-2 error rate of about 8e-7 at 8PSK
+20 dB, all of it at timing offset -0.5 sample with -50 ppm, where coherent
+detection gives 6.2e-8. The check's own bound of no error in 24,576
+symbols is met. The fit alone passes with the first symbol still at an
+error estimate of 9.4e-3 at that timing.
 
 Two self-checks hold the start fill: ``test_start_fill`` checks the
 predicted sample and its saturation, and
