@@ -554,7 +554,9 @@ def tap_currents(args):
     if not taps:
         raise HandoffError(f"{args.lef} has no supply pin on {args.layer}")
 
-    # Take each tap's current where it is highest along the tap, between its feed and its strap
+    # Take each tap's current where it leaves the tap's shape, into its strap or through vias.
+    # The solver holds every node of a strap that overlaps the feed, so the current along the
+    # tap alone can be zero.
     runs = []
     for folder in args.runs:
         currents = {}
@@ -570,13 +572,18 @@ def tap_currents(args):
                     fields = line.strip().split(",")
                     if len(fields) != 7:
                         raise HandoffError(f"{path}: unparsed line '{line.strip()}'")
-                    if fields[0] != args.layer or fields[3] != args.layer:
-                        continue
-                    x1, y1, x2, y2 = (round(float(fields[index]) * DIGITS) for index in (1, 2, 4, 5))
+                    ends = [(fields[0], round(float(fields[1]) * DIGITS), round(float(fields[2]) * DIGITS)),
+                            (fields[3], round(float(fields[4]) * DIGITS), round(float(fields[5]) * DIGITS))]
                     for tap in taps:
                         tap_rail, _, box = tap
-                        if tap_rail == rail and all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in ((x1, y1), (x2, y2))):
-                            currents[tap] = max(currents.get(tap, 0.0), abs(float(fields[6])))
+                        if tap_rail != rail:
+                            continue
+                        inside = [layer == args.layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                                  for layer, x, y in ends]
+                        if any(inside):
+                            currents.setdefault(tap, 0.0)
+                        if inside[0] != inside[1]:
+                            currents[tap] += abs(float(fields[6]))
         missing = [tap for tap in taps if tap not in currents]
         if missing:
             raise HandoffError(f"{folder}: no current found in {len(missing)} taps, such as {missing[0][0]} {missing[0][1]} {microns(missing[0][2][0])}")

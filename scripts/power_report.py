@@ -103,7 +103,7 @@ def worst_drop(path, nominal):
 
 
 def tap_currents(path, layer, squares):
-    """Return the current that leaves each fed square, summed over the segments from its nodes on the tap's layer."""
+    """Return the current that leaves each box, summed over the segments from its nodes on the tap's layer."""
     currents = [0.0] * len(squares)
     with open(need(path)) as file:
         reader = csv.reader(file)
@@ -309,19 +309,23 @@ def main():
             length = strap_distance(fed, net, wires, layer, die)
             if length is None:
                 fail(f"feed {net} ({x}, {y}): no strap of {net} on {layer} beyond its tap")
+            # Count the tap's current where it leaves the tap, up to its strap's centre line. The
+            # solver holds every node of a strap that overlaps the fed square, so a square alone
+            # misses the current of a tap whose strap reaches into it.
+            reach = (fed[0], fed[1] - length, fed[2], fed[3]) if north else (fed[0], fed[1], fed[2], fed[3] + length)
             feeds.append({"net": net, "layer": layer, "x": x, "y": y, "edge": "north" if north else "south",
-                          "square": fed, "length": length / 1000, "width": width / 1000})
+                          "square": fed, "reach": reach, "length": length / 1000, "width": width / 1000})
         if len(feeds) != args.taps:
             fail(f"expected {args.taps} taps, found {len(feeds)}")
 
-        # Take each tap's current where it leaves its fed square, and check that the taps carry the whole run
+        # Take each tap's current where it leaves the tap, and check that the taps carry the whole run
         for net in sorted(nets):
             ours = [feed for feed in feeds if feed["net"] == net]
             layers = {feed["layer"] for feed in ours}
             if len(layers) != 1:
                 fail(f"the {net} taps lie on {len(layers)} layers")
             currents = tap_currents(os.path.join(args.ir_dir, f"{net}.current.csv"), layers.pop(),
-                                    [feed["square"] for feed in ours])
+                                    [feed["reach"] for feed in ours])
             for feed, amperes in zip(ours, currents):
                 feed["ma"] = amperes * 1000
             expected = power_mw / args.volts
@@ -410,9 +414,11 @@ def main():
     # Feeds
     lines += ["", "Feeds", "-----"]
     if feeds:
-        lines.append(f"Each tap is held at the supply over a {feeds[0]['width']:g} um square at the die edge, so the "
-                     "voltage at each feed point is the supply's. The drop along a tap is its current times "
-                     "the resistance from that square to the centre of its strap (LEF sheet resistance).")
+        lines.append(f"Each tap is held at the supply over a {feeds[0]['width']:g} um square at the die edge, and over "
+                     "the part of a strap that reaches into that square, so the voltage at each feed point is the "
+                     "supply's. The drop along a tap is its current times the resistance from that square to the "
+                     "centre of its strap (LEF sheet resistance). The tap's current is taken where it leaves the "
+                     "tap, up to that centre line.")
         lines.append("")
         lines.append(f"  {'rail':5s} {'edge':6s} {'x (um)':>9s} {'mA':>8s} {'um':>7s} {'mohm':>7s} {'drop mV':>8s} "
                      f"{'V at strap':>10s}")
