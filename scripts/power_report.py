@@ -309,10 +309,12 @@ def main():
             length = strap_distance(fed, net, wires, layer, die)
             if length is None:
                 fail(f"feed {net} ({x}, {y}): no strap of {net} on {layer} beyond its tap")
-            # Count the tap's current where it leaves the tap, up to its strap's centre line. The
-            # solver holds every node of a strap that overlaps the fed square, so a square alone
-            # misses the current of a tap whose strap reaches into it.
-            reach = (fed[0], fed[1] - length, fed[2], fed[3]) if north else (fed[0], fed[1], fed[2], fed[3] + length)
+            # Count a feed point's current where it leaves the fed square. A run fed at its pins
+            # holds every node of a strap that reaches into the square at the supply, so its tap's
+            # current is counted where it leaves the tap, up to the strap's centre line.
+            reach = fed
+            if not sources:
+                reach = (fed[0], fed[1] - length, fed[2], fed[3]) if north else (fed[0], fed[1], fed[2], fed[3] + length)
             feeds.append({"net": net, "layer": layer, "x": x, "y": y, "edge": "north" if north else "south",
                           "square": fed, "reach": reach, "length": length / 1000, "width": width / 1000})
         if len(feeds) != args.taps:
@@ -417,8 +419,8 @@ def main():
         lines.append(f"Each tap is held at the supply over a {feeds[0]['width']:g} um square at the die edge, and over "
                      "the part of a strap that reaches into that square, so the voltage at each feed point is the "
                      "supply's. The drop along a tap is its current times the resistance from that square to the "
-                     "centre of its strap (LEF sheet resistance). The tap's current is taken where it leaves the "
-                     "tap, up to that centre line.")
+                     "centre of its strap (LEF sheet resistance). Where the run is fed at its pins, the tap's "
+                     "current is taken where it leaves the tap, up to that centre line.")
         lines.append("")
         lines.append(f"  {'rail':5s} {'edge':6s} {'x (um)':>9s} {'mA':>8s} {'um':>7s} {'mohm':>7s} {'drop mV':>8s} "
                      f"{'V at strap':>10s}")
