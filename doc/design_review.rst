@@ -298,8 +298,8 @@ found the cases U1 to U7. They were closed by the layouts of run 11 (see
        all four channels hold bursts and LLRs stream (``FIGURE
        peak_from_ns``, ``peak_to_ns``), and both levels' power analysis
        is limited to it. The TopMetal2 straps were widened from 10 to 16
-       um. On layout 11c the flat drop is under 1.25% and the top's under
-       0.95% at peak power.
+       um. On layout 11c the flat drop is 1.171% on VDD and 1.220% on VSS
+       and the top's 0.933% at peak power (``make signoff`` on 47a91af).
      - sign-off ``power`` and ``ir`` of both levels; ``make ir-split``,
        ``make em-bdm_channel``, ``make em-bdm_bank``, ``make flat-ir-em``,
        ``make power-reports``

@@ -348,8 +348,9 @@ north edge and 2.0 um on the south edge). These ten points are the
 
 The taps do not share the current evenly. The table gives each tap's
 current in the flat run of the bank with all four partitions' grids
-(``make flat-ir-em``, 98.7 mW at 1.2 V, layout 10a of ``runs/``), fed at a
-10 um square on the die edge. The middle north pair feeds only the
+(``make flat-ir-em`` in the ``make signoff`` run of layout 11c, 132.21 mW
+at 1.2 V, the peak power), fed at the taps' pins. ``make handoff-taps``
+prints it. The middle north pair feeds only the
 TopMetal2 straps along the north margin, which stop short of ``u_ch3``'s
 pins, so it carries the least.
 
@@ -360,20 +361,20 @@ pins, so it carries the least.
      - VDD (mA)
      - VSS (mA)
    * - 42.42 south (VDD), 17.34 south (VSS)
-     - 26.92
-     - 24.91
+     - 36.41
+     - 33.47
    * - 42.42 north (VDD), 67.5 north (VSS)
-     - 13.14
-     - 14.61
+     - 17.59
+     - 20.07
    * - 92.58 north (VDD), 117.66 north (VSS)
-     - 17.89
-     - 15.12
+     - 22.06
+     - 20.73
    * - 1,465 north (VDD), 1,505 north (VSS)
-     - 3.88
-     - 3.48
-   * - 3,155 south (VDD), 3,195 south (VSS)
-     - 20.39
-     - 24.10
+     - 5.86
+     - 5.28
+   * - 3,155 south (VDD), 3,175 south (VSS)
+     - 28.27
+     - 30.63
 
 TopMetal2 holds only the supply straps and the taps, about 29% of its
 area (a pair of 16 um straps every 110.04 um), between the kit's minimum
@@ -527,7 +528,7 @@ from its routed views.
      - +0.329 ns, +0.082 ns
      - ``signoff run signoff/bdm_channel.toml``
    * - bank setup and hold slack
-     - @@bk_setup@@ ns, @@bk_hold@@ ns
+     - +1.020 ns, +0.087 ns
      - ``signoff run signoff/bdm_bank.toml``
    * - bank cells in the channels and the keep-out
      - 0

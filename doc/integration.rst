@@ -8,18 +8,18 @@ taps, and time it from its own Liberty views. The partition's views are
 handed over as well, for flat timing and for reviews, but the chip needs
 only the top's.
 
-Every figure on this page comes from a named run of layout 10a of the top
-and layout 09a of the partition (see ``runs/``). Both levels are being laid
-out again at a smaller outline, so positions and figures will change. Each
-table says which command prints it, and you should take the values from
-the views in ``build/handoff`` whenever they disagree with this page.
+Every figure on this page comes from layout 11c of both levels, built
+and signed off by the ``make signoff`` run of commit 47a91af from a
+clean checkout. Each table says which command prints it, and you should
+take the values from the views in ``build/handoff`` whenever they disagree
+with this page.
 
 Outline and keep-out
 --------------------
 
-The block is a rectangle of 3,519.84 x 2,339.82 um (``DIE_AREA`` in
+The block is a rectangle of 3,373.44 x 2,249.10 um (``DIE_AREA`` in
 ``flow/bdm_bank/config.mk``, ``SIZE`` in the LEF). The northeast corner,
-from x 2,835.84 um to the east edge and from y 1,135.68 um to the north
+from x 2,760.48 um to the east edge and from y 1,011.36 um to the north
 edge (``KEEPOUT_AREA``), is kept free for the chip's process monitor and
 its sense lines. The block has no cell, wire, via or grid below TopMetal2
 there. Its TopMetal2 supply straps pass over the keep-out.
@@ -29,12 +29,6 @@ are obstructed over the whole outline except the keep-out, and TopMetal2 is
 obstructed over the whole outline. You can therefore place and route the
 monitor in the keep-out on every layer up to TopMetal1, and you must keep
 TopMetal2 out of the whole block.
-
-Note that the well and implant shapes of the fill cells along the
-keep-out's west edge reach up to 0.24 um into it (NWell) and 0.07 um
-(pSD). ``make handoff-check`` reports this on layout 10a. Keep the
-monitor's wells at least that far plus the kit's well spacing from the
-keep-out's west edge until the layout is changed.
 
 Pins
 ----
@@ -55,19 +49,19 @@ build/handoff/bdm_bank/bdm_bank.lef``.
    * - ``rst_core_n``
      - west
      - Metal3
-     - 526.26
+     - 460.74
    * - ``smp_data[47:0]``, ``smp_valid``, ``smp_ready``, ``smp_last``
      - west
      - Metal3
-     - 1,081.50 to 1,321.74
+     - 1,021.86 to 1,257.90
    * - ``clk_core``
      - west
      - Metal3
-     - 1,151.22
+     - 1,106.70
    * - ``llr_data[31:0]``, ``llr_valid``, ``llr_ready``, ``llr_last``
      - east
      - Metal3
-     - 609.42 to 979.86
+     - 493.50 to 763.14
    * - ``scan_in[10:0]``, ``scan_out[10:0]``, ``scan_en``, ``test_mode``
      - south
      - Metal2
@@ -75,7 +69,7 @@ build/handoff/bdm_bank/bdm_bank.lef``.
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - south
      - Metal2
-     - 2,855.52 to 3,498.72
+     - 2,780.64 to 3,352.80
 
 ``clk_core`` enters between ``u_ch1`` and ``u_ch2``, so that its trunk in
 the west column has the same length to every partition. ``hclk`` enters in
@@ -94,10 +88,10 @@ tap, because the block's IR drop and EM were analysed with all ten taps
 fed and with nothing else.
 
 The currents below are those of the flat supply run of the bank with all
-four partitions' grids (``make flat-ir-em`` on layout 10a), at the power of
-the workload's steady-state window, which is the peak power: 98.7 mW at
-1.2 V, or 82.2 mA a rail. ``make handoff-taps`` prints this table from the
-hand-off LEF and the flat run's currents.
+four partitions' grids (``make flat-ir-em`` in the ``make signoff`` run),
+at the power of the workload's steady-state window, which is the peak
+power: 132.21 mW at 1.2 V, or 110.18 mA a rail. ``make handoff-taps``
+prints this table from the hand-off LEF and the flat run's currents.
 
 .. list-table::
    :header-rows: 1
@@ -110,57 +104,57 @@ hand-off LEF and the flat run's currents.
    * - VDD
      - north
      - 37.42 to 47.42
-     - 2,302.73 to 2,339.82
-     - 13.14
+     - 2,205.95 to 2,249.10
+     - 17.59
    * - VDD
      - north
      - 87.58 to 97.58
-     - 2,302.73 to 2,339.82
-     - 17.89
+     - 2,205.95 to 2,249.10
+     - 22.06
    * - VDD
      - north
      - 1,460 to 1,470
-     - 2,302.73 to 2,339.82
-     - 3.88
+     - 2,205.95 to 2,249.10
+     - 5.86
    * - VDD
      - south
      - 37.42 to 47.42
-     - 0 to 21.13
-     - 26.92
+     - 0 to 21.15
+     - 36.41
    * - VDD
      - south
      - 3,150 to 3,160
-     - 0 to 21.13
-     - 20.39
+     - 0 to 21.15
+     - 28.27
    * - VSS
      - north
      - 62.5 to 72.5
-     - 2,318.73 to 2,339.82
-     - 14.61
+     - 2,227.95 to 2,249.10
+     - 20.07
    * - VSS
      - north
      - 112.66 to 122.66
-     - 2,318.73 to 2,339.82
-     - 15.12
+     - 2,227.95 to 2,249.10
+     - 20.73
    * - VSS
      - north
      - 1,500 to 1,510
-     - 2,318.73 to 2,339.82
-     - 3.48
+     - 2,227.95 to 2,249.10
+     - 5.28
    * - VSS
      - south
      - 12.34 to 22.34
-     - 0 to 37.13
-     - 24.91
+     - 0 to 43.15
+     - 33.47
    * - VSS
      - south
-     - 3,190 to 3,200
-     - 0 to 37.13
-     - 24.10
+     - 3,170 to 3,180
+     - 0 to 43.15
+     - 30.63
 
-The flat run's worst drop at this power is 1.248% on VDD and 1.124% on
+The flat run's worst drop at this power is 1.171% on VDD and 1.220% on
 VSS, against the 1.6% that the specification allows the block, and the
-worst supply wire carries 27.95% of its LEF DC limit, against 42%. The
+worst supply wire carries 20.92% of its LEF DC limit, against 42%. The
 middle north pair carries little because it feeds only the straps along
 the north margin. Size your ring for the largest tap current, not for the
 mean.
@@ -176,10 +170,10 @@ The table gives the insertion delay from each clock pin to the
 registers and the skew over every register of the clock in all levels.
 The top's registers are given as their mean and range, and the partitions'
 as the range of the four instances' means and, in brackets, the range over
-all their registers. The figures come from ``make
-flat-timing`` on layout 10a in mode ``func``, with the sign-off runs'
-extraction. The SRAM clock pins are fed about 0.5 ns ahead of the
-registers on purpose and are left out of the skew.
+all their registers. The figures come from ``make flat-timing`` in mode
+``func``, with the sign-off runs' extraction, in the ``make signoff``
+run. The SRAM clock pins are fed about 0.5 ns ahead of the registers on
+purpose and are left out of the skew.
 
 .. list-table::
    :header-rows: 1
@@ -192,28 +186,28 @@ registers on purpose and are left out of the skew.
      - skew (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 3.092 (2.888 to 3.474)
-     - 2.692 to 2.714 (2.597 to 3.086)
-     - 2.265 to 2.768
-     - 0.877
+     - 2.905 (2.854 to 3.120)
+     - 2.810 to 2.819 (2.750 to 3.048)
+     - 2.284 to 2.482
+     - 0.370
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.368 (1.300 to 1.471)
-     - 1.155 to 1.166 (1.116 to 1.284)
-     - 0.957 to 1.206
-     - 0.355
+     - 1.237 (1.207 to 1.280)
+     - 1.209 to 1.215 (1.188 to 1.276)
+     - 0.983 to 1.043
+     - 0.092
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.616 (0.595 to 0.656)
+     - 0.634 (0.619 to 0.649)
      -
      -
-     - 0.061
+     - 0.030
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.267 (0.257 to 0.285)
+     - 0.275 (0.267 to 0.283)
      -
      -
-     - 0.028
+     - 0.016
 
 The bank's Liberty views fold this latency into their arcs, so you balance
 the chip's tree to the ``clk_core`` and ``hclk`` pins and time the bank
@@ -319,7 +313,7 @@ be 0.
      - flip-flops
    * - 0 and 1 (``u_ch0``), 2 and 3 (``u_ch1``), 4 and 5 (``u_ch2``), 6 and 7 (``u_ch3``)
      - ``clk_core``
-     - 1,502 and 1,503 in each partition
+     - 1,504 and 1,504 in each partition
    * - 8, 9 (the bank's own)
      - ``clk_core``
      - 662, 653
@@ -328,8 +322,8 @@ be 0.
      - 432
 
 The lengths are those of ``make scan-bdm_bank`` on the final netlists of
-layout 10a (13,767 flip-flops, longest chain 1,503). A full load takes
-1,503 shift cycles, or 60.1 us at 25 MHz. The SRAMs are not in the chains
+layout 11c (13,779 flip-flops, longest chain 1,504). A full load takes
+1,504 shift cycles, or 60.2 us at 25 MHz. The SRAMs are not in the chains
 and are tested by the memory BIST.
 
 Memory BIST
@@ -353,7 +347,9 @@ with both resets released:
 The intake reopens afterwards if ``CTRL.INTAKE_EN`` is 1. The BIST
 overwrites every SRAM, and a core reset abandons it. The registers are
 specified in :doc:`interface`. The BIST passes on the final netlists of
-both levels (``make bist-netlist-bdm_bank``, layout 10a).
+both levels of layout 11c in 2,560 ``clk_core`` cycles (``make
+bist-netlist-bdm_channel bist-netlist-bdm_bank``,
+``runs/13_bist_run.rst``).
 
 Views
 -----
@@ -409,18 +405,15 @@ Liberty with the same paths timed flat.
 Open items
 ----------
 
-These items are open at the hand-off of layout 10a:
+No item is open at the hand-off of layout 11c. ``signoff/pending`` is
+empty and the repository has no ``tb/pending``. Note these limits of what
+was checked:
 
-* The die areas of both levels are above their goals (``signoff/pending``):
-  the partition has 1,404,760 um2 against 1,310,000 and the bank 8,235,790
-  um2 against 7,600,000. Both levels are being laid out again at a smaller
-  outline.
-* The reference model misses its 8PSK 20 dB bound with 4 interpolator taps
-  (``signoff/pending``), which does not concern the netlist.
-* The fill cells' wells reach into the keep-out (see above), and ``make
-  handoff-check`` fails on it.
 * The read-back in the timing tool uses the kit's standard-cell Liberty,
   as synthesis, the layout flow and ``make flat-timing`` do, so its slacks
   differ from the sign-off runs' figures.
-
-The repository has no ``tb/pending``, so no testbench item is open.
+* Power, IR drop and EM take the SRAMs' power from the kit's typical SRAM
+  views, so those figures are estimates for the SRAMs' share (11.5% of
+  the bank's peak power).
+* The partition's DRC ran the kit's main rules only. The top's DRC ran
+  the main and the extra rules, with the partitions as black boxes.

@@ -211,71 +211,61 @@ Results
      - flat run
      - limit
    * - power in the peak window
-     - 28.75 mW
-     - 131.04 mW
-     - 131.04 mW
+     - 29.04 mW
+     - 132.21 mW
+     - 132.21 mW
      -
    * - VDD drop, at peak and at 1.25 x
-     - 0.025%, 0.032%
-     - 1.052%, 1.315%
-     - 1.667%, 2.084% (fails)
+     - 0.020%, 0.026%
+     - 0.850%, 1.062%
+     - 1.171%, 1.464%
      - 0.625%, 1.375% and 2% at 1.25 x
    * - VSS drop, at peak and at 1.25 x
-     - 0.026%, 0.033%
-     - 1.046%, 1.308%
-     - 1.503%, 1.878%
+     - 0.025%, 0.031%
+     - 0.933%, 1.167%
+     - 1.220%, 1.525%
      - as VDD
    * - both levels summed, VDD and VSS at 1.25 x
      -
-     - 1.346%, 1.341%
+     - 1.087%, 1.198%
      -
      - 2%
    * - tap currents
-     - 54 VDD and 53 VSS pins, at most 0.72 mA
-     - 2.84 to 39.24 mA
-     - 4.68 to 35.76 mA
+     - 53 VDD and 51 VSS pins, at most 0.76 mA
+     - 3.62 to 39.84 mA
+     - 5.28 to 36.41 mA
      -
    * - largest drop along a tap
      -
-     - 1.10 mV
-     - 1.06 mV
+     - 1.27 mV
+     - 1.22 mV
      -
    * - worst supply segment, share of 0.42 x LEF
-     - 18.6% (Metal1 pin stub)
-     - 58.4% (TopMetal2, south-west VDD tap)
-     - 90.7% (Metal1 rail, east channel)
+     - 18.9% (Metal1)
+     - 55.5% (TopMetal2)
+     - 49.8% (TopMetal2)
      - 100%
    * - headroom, drop and EM
-     - 19 x, 5.4 x
-     - 1.05 x, 1.71 x
-     - 0.96 x, 1.10 x
+     - 20 x, 5.3 x
+     - 1.18 x, 1.80 x
+     - 1.31 x, 2.01 x
      - 1 x
-   * - power over the whole run, and its worst VDD drop
-     - 21.04 mW, 0.025%
-     - 98.67 mW, 0.821%
-     - 98.67 mW, 1.248%
-     -
 
-The figures are those of layouts 09a (partition) and 10a (bank), made
-before the window was part of the sign-off configurations. The power and
-IR checks alone (``signoff run ... --only power,ir``) were run on both
-levels with the window and the workload that prints it. The partition
-drew 28.75 mW in the window. That partial run's power is not one that the
-bank's power check takes for a partition, so the bank's run set it with
-``[power] macro_mw`` to 28.75 mW a partition. ``make flat-ir-em`` and
-``make power-reports`` then read those runs. The last row comes from the
-whole sign-off runs of the same layouts (``runs/10_clean_top_and_flat_supply.rst``),
-without a window.
+The figures are those of layout 11c of both levels, from the whole
+sign-off runs and ``make flat-ir-em`` of the ``make signoff`` run of
+commit 47a91af, read by ``make power-reports``. Every drop and every
+segment is within its limit at peak power and at 1.25 times it. The
+bank's own drop is the tightest figure: its power may grow 1.18 times
+before VSS reaches the top's share of 1.1%.
 
-The power in the window is 1.33 times the whole run's mean. The flat
-run's VDD drop therefore rises from 1.248% to 1.667% and exceeds the 1.6%
-that the specification allows at peak, with its worst point in ``u_ch2``.
-Its worst supply segment, a Metal1 rail of the east channel between
-``u_ch1`` and ``u_ch2``, reaches 90.7% of its allowed current. Each
-level's own drop stays within its share. The maps above are those of this
-run.
+On layouts 09a and 10a, with 10 um TopMetal2 straps, the flat run's VDD
+drop had been 1.667% at peak power and its worst segment 90.7% of the
+allowed current (``runs/11_outline_peak_power.rst``). The 16 um straps of
+layout 11c brought them to 1.171% and 49.8%. The whole workload run's mean
+was 98.67 mW for the bank on layout 10a, and the window draws 1.33 times
+that.
 
-The SRAMs draw 15.15 mW of the 131.04 mW (11.6%). Their power comes from
+The SRAMs draw 15.17 mW of the 132.21 mW (11.5%). Their power comes from
 the kit's typ_1p20V_25C Liberty views, which give one fixed energy for
 each kind of access, whatever the slew, load or data. Every figure of the
 table rests on that model in part, so all of them are estimates.

@@ -285,7 +285,7 @@ Mutants
 
 The sign-off mutant check passes its bars at both levels: 27 of 30 and 19
 of 20 in the partition, 27 of 30 and 18 of 20 at the top, in the whole
-sign-off runs of the frozen RTL. The table lists the mutants that they left
+sign-off runs of ``make signoff`` on commit 47a91af. The table lists the mutants that they left
 alive, with the test that catches each one now or the reason why none can.
 The numbers are those of the check's draw at each level.
 

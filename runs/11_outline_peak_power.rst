@@ -33,14 +33,15 @@ clean checkout.
    * - 11c
      - sizing pass after the partition's tree, keep-out margin
      - setup +0.329 ns, hold +0.082 ns, 29.04 mW, 52.41%, SIGNOFF PASS
-     - see below
+     - setup +1.020 ns, hold +0.087 ns, 132.21 mW, SIGNOFF PASS; flat
+       timing +0.270 ns setup, +0.062 ns hold (sign-off extraction)
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-       commit 29e9f6d
+       commit 47a91af
 
-The partition's figures are those of its whole sign-off runs; the
-top's flow slack is the flow's own report after routing
-(``6_finish.rpt``), and flat timing used the flow's extraction of the
-partition.
+The partition's figures are those of its whole sign-off runs. The top's
+flow slack in 11a and 11b is the flow's own report after routing
+(``6_finish.rpt``), and flat timing there used the flow's extraction of
+the partition. The 11c figures of the top come from the clean run below.
 
 Peak power
 ----------
@@ -250,3 +251,97 @@ ending on the keep-out's west edge, with n-well and implant shapes up to
 0.24 um inside it. The top's placement blockage now reaches two sites west
 and one row south of the keep-out, while the routing obstructions stay on
 its edge.
+
+The clean run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run on a clean clone of
+commit 47a91af with an empty build folder. Two starts failed before it.
+The first was stopped within its first minute and started again in the
+same folder, while its layout processes still ran, and the partition's
+detailed placement then found no ``3_4_place_resized.odb`` (ORD-0007).
+The second asked the sign-off command for ``--record`` and ``--release``
+in one run, which it refuses:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The third start took the layouts that the second had built from the same
+commit, and went through the whole target in 2 h 25 min, 2 h 5 min of it
+in the top's DRC, whose extra latch-up rules run on one core:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 694 s
+   SIGNOFF PASS bdm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 7528 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS bdm_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR SPLIT PASS: partition 0.025%, top 0.933%, sum 0.958%
+   SCAN PASS 11 chains, 13779 flops, longest 1504
+   flat bdm_bank func slow: PASS setup 0.270 ns, hold 0.214 ns
+   flat bdm_bank func fast: PASS setup 4.241 ns, hold 0.062 ns
+   flat ir: VDD worst drop 14.05 mV (1.171%) at {u_ch2/u_datapath.stage_c\[2\]\[1\]$_DFF_P_} VDD Metal1 1938.1870 1310.3280, limit 1.60%, over 143650 pins: pass
+   EM PASS bdm_bank-flat: worst 20.92% of the LEF limit in 433120 segments (allowed 42%)
+   power report: FAIL the VDD taps carry 45.50 mA, where 132.21 mW at 1.2 V needs 110.18 mA
+
+Every check passed but the flat run's power report. The report takes each
+tap's current where it leaves the fed 10 um square at the die edge. In
+layout 11c the south VDD straps and the north VSS straps lie 3.15 um from
+their fed squares and reach into them, and the solver holds every node of
+those straps inside the tap at the supply, so no current crosses the
+square's edge on those six taps. The report's check that the taps carry
+the whole run stopped it. The report and ``make handoff-taps`` now take
+each tap's current where it leaves the tap, up to its strap's centre
+line, in a run fed at its pins such as the flat run. Counted so, the
+top's sign-off run, which feeds points inside the squares, read 181.97 mA
+on VDD, because current along a strap crossed the box twice, so that run
+keeps the squares. ``make power-reports`` was run again on the same runs:
+
+.. code-block:: text
+
+   VDD taps carry 110.18 mA in all
+   VSS taps carry 110.17 mA in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, layout 11c
+     - partition
+     - top
+     - flat
+   * - sign-off setup and hold (slow, fast)
+     - +0.329 ns, +0.082 ns
+     - +1.020 ns, +0.087 ns
+     - +0.270 ns, +0.062 ns
+   * - clock skew over every register of both levels (slow, fast)
+     - 0.290 ns (sign-off ``clock_skew_ns``)
+     - 0.263 ns (sign-off ``clock_skew_ns``)
+     - 0.370 ns, 0.092 ns
+   * - power in the peak window
+     - 29.04 mW
+     - 132.21 mW
+     - 132.21 mW
+   * - worst drop at peak power
+     - 0.025%
+     - 0.933%
+     - 1.171% VDD, 1.220% VSS
+   * - worst supply segment, share of the LEF limit
+     - 7.94%
+     - 23.31%
+     - 20.92%
+
+Flat timing with the sign-off runs' extraction reads 0.025 ns less setup
+slack and 0.011 ns less hold slack than with the flow's extraction
+(+0.295 ns and +0.073 ns above). In mode ``func`` at fast, the flat run
+also prints -0.007 ns of hold on the port ``llr_data[3]``, which it does
+not judge: it counts the port budget from the mean clock arrival over the
+registers of all levels, while the top's sign-off run counts it from the
+top's own registers and passes every port.
+
+The hand-off manifest names the commit as ``47a91af-dirty``, because
+``--record`` had rewritten ``runs/signoff.csv`` in the clone. The figures
+that it wrote are committed as they were written. Each level was then run
+with ``--release`` on the same build, with its own output folder.

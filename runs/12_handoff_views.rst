@@ -256,3 +256,95 @@ currents are listed from the flat supply run only. The same reading of
 the top's sign-off IR run gives 82.21 mA on VDD and 66.70 mA on VSS,
 because that run feeds each tap at a point where the current splits at
 once, so ``scripts/handoff.py taps`` refuses that run.
+
+Layout 11c
+----------
+
+The ``make signoff`` run of commit 47a91af built the views of layout 11c
+and read them back (``make handoff handoff-check``), and ``make
+handoff-ports`` and ``make handoff-taps`` were then run on its build
+folder. Every read-back check passed, the GDS keep-out included, since
+the top's placement blockage now keeps the fill cells' wells out of it:
+
+.. code-block:: text
+
+   handoff bdm_bank: manifest build/handoff/bdm_bank/MANIFEST.txt: 12 files, commit 47a91af-dirty
+   handoff-check bdm_bank: PASS LEF supply taps: 10 of 10 taps of SUPPLY_TAPS, 0 other supply ports
+   handoff-check bdm_bank: PASS LEF keep-out: open on 6 layers below TopMetal2, TopMetal2 obstructed over it
+   handoff-check bdm_bank: PASS GDS pin labels: 210 of 210 LEF pins labelled inside their LEF shape
+   handoff-check bdm_bank: PASS GDS keep-out: 0 shapes below TopMetal2 inside it
+   handoff-check bdm_bank timing: worst hold slack 0.078 ns, u_llr_queue.hold_data_q[11]$_DFFE_PP_/Q to u_llr_queue.u_sram0.u_sram/A_DIN[11]
+   handoff-check bdm_bank: PASS timing tool read-back
+
+The manifest's commit reads ``-dirty`` because the run's ``--record`` had
+rewritten ``runs/signoff.csv``. The worst pins of ``make handoff-ports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - pin
+     - direction
+     - view (ns)
+     - flat (ns)
+     - flat less view (ns)
+   * - setup, slow
+     - ``u_ch0/rst_core_n``
+     - into
+     - 1.243
+     - 1.235
+     - -0.008
+   * - setup, slow
+     - ``u_ch1/smp_ready``
+     - out of
+     - 1.632
+     - 1.541
+     - -0.092
+   * - setup, slow
+     - ``u_ch2/bist_fail[2]``
+     - out of
+     - 2.279
+     - 2.134
+     - -0.145
+   * - setup, slow
+     - ``u_ch0/desc_valid``
+     - into
+     - 1.995
+     - 1.919
+     - -0.076
+   * - hold, fast
+     - ``u_ch0/scan_in[0]``
+     - into
+     - 0.281
+     - 0.209
+     - -0.071
+   * - hold, fast
+     - ``u_ch2/smp_data[12]``
+     - into
+     - 0.310
+     - 0.266
+     - -0.044
+   * - hold, fast
+     - ``u_ch3/llr_data[29]``
+     - out of
+     - 0.281
+     - 0.292
+     - +0.011
+
+The view is again the more optimistic on most pins, by up to 0.145 ns for
+setup (``bist_fail``) and 0.072 ns for hold (the scan inputs), so a margin
+below those amounts on the view should be judged flat. The smallest flat
+margin through a partition pin is 0.209 ns of hold and 1.235 ns of setup.
+
+The tap currents of the flat run (``make handoff-taps``) are in
+``doc/integration.rst``. The first reading failed on this layout:
+
+.. code-block:: text
+
+   handoff bdm_bank: FAIL build/bdm_bank/flat_ir: the taps carry 45.50 mA on VDD and 64.10 mA on VSS, so the tap currents of this run are not read right
+
+It took each tap's highest segment current along the tap, and the south
+VDD and north VSS taps, whose straps reach into the fed squares, carry
+none along the tap (``runs/11_outline_peak_power.rst``). It now sums the
+current that leaves the tap's shape, and reads 110.18 mA on VDD and
+110.17 mA on VSS.

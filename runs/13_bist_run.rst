@@ -6,7 +6,9 @@ The memory BIST runs March C- over all 18 SRAMs: two sample SRAMs
 channels, and the two LLR queue SRAMs (256x32) at the top. It was run on
 the final netlists of layout 11c, which ``make signoff`` built from a clean
 checkout of commit 29e9f6d (partition 2,560.32 x 510.30 um, top
-3,373.44 x 2,249.10 um). The netlists were copied into a build folder of
+3,373.44 x 2,249.10 um). The later ``make signoff`` run of commit 47a91af,
+which built the same layouts again, printed the same cycle count,
+``BIST_STATUS`` and ``BIST_FAIL`` on both levels. The netlists were copied into a build folder of
 their own, and no layout was rebuilt. ``make -n`` with the ``-o`` flags
 below listed only the file lists and the simulation.
 

@@ -215,13 +215,13 @@ that the run did not measure the figure.
      - commit 3bad8a2; partition SIGNOFF PASS, flat timing failed in ``u_ch2``
    * - 11c
      - sizing pass after the tree, keep-out halo, routed, clean checkout
-     - partition +0.329, top @@bk_setup@@ (sign-off); flat @@flat_setup@@
+     - partition +0.329, top +1.020 (sign-off); flat +0.270
      - 0
-     - partition +0.082, top @@bk_hold@@ (sign-off)
+     - partition +0.082, top +0.087 (sign-off)
      - -
      - 0
      - partition 52.41%
-     - ``make signoff`` from a clean checkout of 29e9f6d; @@verdicts@@
+     - ``make signoff`` from a clean checkout of 47a91af; both levels SIGNOFF PASS, ``--release`` partition PASS, top not finished at this commit
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
