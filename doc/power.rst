@@ -156,9 +156,12 @@ currents come from ``NET.current.csv``. The EM figures are those of
 ``scripts/check_em.py``, which matches every segment to its wire or via in
 the layout. The analysis holds a 10 um square of each tap at the die edge
 at the supply (the sign-off run's source square, the flat run's pin), so
-the voltage at every feed point is exactly the supply. A tap's current is
-the sum over the segments that leave that square, and the taps of each
-rail must carry the whole run's current (power / 1.2 V) within 1%. The
+the voltage at every feed point is exactly the supply. In the flat run it
+also holds the part of a strap that reaches into the pin, which the south
+VDD and north VSS straps do. A tap's current is the sum over the segments
+that leave the square, or in the flat run the tap up to its strap's centre
+line, and the taps of each rail must carry the whole run's current (power
+/ 1.2 V) within 1%. The
 drop along a tap is its current times the TopMetal2 resistance from the
 square to the centre of its strap, from the LEF's sheet resistance.
 
