@@ -334,8 +334,9 @@ found the cases U1 to U7. They were closed by the layouts of run 11 (see
      - The trunk is balanced against the mean clock latency of the
        partition's port registers, measured on the routed partition and
        written beside its views. Skew over both levels on layout 11c:
-       0.342 ns at slow and 0.114 ns at fast, with hold across the
-       hierarchy +0.073 ns at fast.
+       0.370 ns at slow and 0.092 ns at fast, with hold across the
+       hierarchy +0.062 ns at fast (``make signoff`` on 47a91af, with the
+       sign-off extraction).
      - ``make flat-timing``
    * - U5
      - low
