@@ -344,4 +344,16 @@ top's own registers and passes every port.
 The hand-off manifest names the commit as ``47a91af-dirty``, because
 ``--record`` had rewritten ``runs/signoff.csv`` in the clone. The figures
 that it wrote are committed as they were written. Each level was then run
-with ``--release`` on the same build, with its own output folder.
+with ``--release`` on the same build, with its own output folder. Each
+command is followed by lines of its report:
+
+.. code-block:: text
+
+   signoff run signoff/bdm_channel.toml --release --out build/signoff_release/bdm_channel
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bdm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/bdm_bank.toml --release --out build/signoff_release/bdm_bank
+   PASS  drc          3 of 3 items passed, 7775 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bdm_bank: 31 passed; not applicable: frozen, rebuilt, faults

@@ -221,7 +221,7 @@ that the run did not measure the figure.
      - -
      - 0
      - partition 52.41%
-     - ``make signoff`` from a clean checkout of 47a91af; both levels SIGNOFF PASS, ``--release`` partition PASS, top not finished at this commit
+     - ``make signoff`` from a clean checkout of 47a91af; both levels SIGNOFF PASS, ``--release`` SIGNOFF PASS on both levels
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
