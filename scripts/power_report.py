@@ -14,6 +14,7 @@ import check_em
 # The drop is linear in the current, so the drop at 1.25 x peak is 1.25 times the drop at peak
 PEAK_FACTOR = 1.25
 LIMIT_PCT = 2.0
+CLOCK_PERIOD_NS = 7.27
 
 
 class ReportError(Exception):
@@ -153,7 +154,11 @@ def read_power_run(level, run_dir, config, layout, sram_cells):
         for key, value in zip(("from_ns", "to_ns"), counted[0].groups()):
             name = settings.get(key)
             window[key] = (name if isinstance(name, str) else None, float(value))
-    intervals = figures.get("bench_peak_intervals")
+    # Count the window in burst intervals of the workload
+    intervals = None
+    interval_cycles = figures.get("bench_burst_interval_cycles")
+    if isinstance(interval_cycles, (int, float)) and isinstance(figures.get("workload_ns"), (int, float)):
+        intervals = figures["workload_ns"] / (interval_cycles * CLOCK_PERIOD_NS)
     if not isinstance(figures.get("workload_ns"), (int, float)):
         fail(f"{report_path} has no figure workload_ns")
 
@@ -191,7 +196,7 @@ def window_text(run):
     text = ", ".join(parts)
     text += f", workload_ns {run['workload_ns']:.0f}"
     if isinstance(run["intervals"], (int, float)):
-        text += f", {run['intervals']:.0f} burst intervals"
+        text += f", {run['intervals']:.2f} burst intervals"
     return text
 
 

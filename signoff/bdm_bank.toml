@@ -39,10 +39,12 @@ lib = { slow = "build/bdm_channel/views/bdm_channel_slow.lib", typical = "build/
 report = "build/signoff/bdm_channel/report.json"
 
 # Supply feeds, where the chip ring's TopMetal2 taps meet the die edge (SUPPLY_TAPS of the flow)
-# Peak power: the workload's steady state, whole burst intervals with all four channels busy
+# Peak power: four burst intervals of 512 cycles (one rotation of every channel) from
+# the first interval with all four channels busy, 15,321 + 2,048 x 7.27 = 30,210 ns.
+# The workload is locked and prints only the start of that window.
 [power]
 from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
+to_ns = 30210
 sources.VDD = [["TopMetal2", 42.42, 2247.10], ["TopMetal2", 92.58, 2247.10], ["TopMetal2", 1465.00, 2247.10], ["TopMetal2", 42.42, 2.00], ["TopMetal2", 3155.00, 2.00]]
 sources.VSS = [["TopMetal2", 67.50, 2247.10], ["TopMetal2", 117.66, 2247.10], ["TopMetal2", 1505.00, 2247.10], ["TopMetal2", 17.34, 2.00], ["TopMetal2", 3175.00, 2.00]]
 

@@ -66,7 +66,9 @@ reason = "Synthesis keeps all 18 stage flip-flops by name and polarity, but the 
 [decks]
 extra_rules = false
 
-# Peak power: the workload's steady state, whole burst intervals with all four channels busy
+# Peak power: four burst intervals of 512 cycles (one rotation of every channel) from
+# the first interval with all four channels busy, 15,321 + 2,048 x 7.27 = 30,210 ns.
+# The workload is locked and prints only the start of that window.
 [power]
 from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
+to_ns = 30210
