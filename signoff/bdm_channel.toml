@@ -61,11 +61,6 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 registers = ["u_datapath.stage_valid", "u_datapath.stage_dir"]
 reason = "Synthesis keeps all 18 stage flip-flops by name and polarity, but the RTL check names the bits of these ascending arrays in reverse order and would pair the wrong stages. The equivalence check proves the synthesized netlist equal to the RTL, and the sign-off equiv check pairs these flip-flops of the final netlist by name."
 
-# The kit's extra rules run on one core for most of an hour at this size,
-# and a release run of over 10,000 cells leaves them out as well
-[decks]
-extra_rules = false
-
 # Peak power: four burst intervals of 512 cycles (one rotation of every channel) from
 # the first interval with all four channels busy, 15,321 + 2,048 x 7.27 = 30,210 ns.
 # The workload is locked and prints only the start of that window.
