@@ -637,13 +637,22 @@ high, over a window of whole burst intervals in which all four channels
 hold bursts and LLRs stream. The channels fill one by one at the start of
 the run and drain at its end, so the mean over the whole run is lower
 (98.67 mW against 131.04 mW for the bank on layout 10a). The workload prints
-the window's bounds as ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``.
-It starts at the first burst accepted, from the fourth on, once LLRs have
-left the port, and ends at the last burst accepted, which gives 7 intervals
-of 512 cycles (15,321 to 41,377 ns). Over one interval the four staggered
-channels pass through every phase of their schedule once. Both levels'
+the steady state's bounds as ``FIGURE peak_from_ns`` and ``FIGURE
+peak_to_ns``. It starts at the first burst accepted, from the fourth on,
+once LLRs have left the port, and ends at the last burst accepted, 7
+intervals of 512 cycles later (15,321 to 41,377 ns).
+
+Peak power is measured over four burst intervals (2,048 cycles) from
+``peak_from_ns``, which is 15,321 to 30,210 ns. A channel's schedule
+repeats every four intervals, so over this window each channel passes
+through the load, both passes and its idle phase once, and the partition's
+own run of ``u_ch0`` gives the mean of every copy. The bank counts each
+partition at that figure, which is a channel's mean only over whole
+rotations, although the four staggered channels together pass through
+every phase in each interval. Both levels'
 sign-off power analysis is limited to this window (``[power] from_ns`` and
-``to_ns``).
+``to_ns``). Release 1.0 was signed off on the 7-interval window, which
+weighted ``u_ch0``'s load and pass phases 2/7 and its idle phase 1/7.
 
 The static IR drop limit of 2% of the supply applies at 1.25 times peak
 power, so the drop at peak power may be at most 2% / 1.25 = 1.6%. Because
