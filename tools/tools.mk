@@ -314,3 +314,19 @@ define port_paths
 	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/port_paths.tcl 2>&1 | tee $(HANDOFF_DIR)/ports/flat_$(1)_$(2).log | grep '^port paths'
 	grep -q 'pins compared' $(HANDOFF_DIR)/ports/flat_$(1)_$(2).log
 endef
+
+# Workload run of the testbench with a waveform of the whole design: FOLDER
+# The simulator writes every variable and, with +vcd_arrays, every element of an unpacked array,
+# so that register groups held in arrays are counted too. The run's line goes to workload.run.
+define trace_workload
+	mkdir -p $(1)
+	python3 tools/bench_runs.py designs/bdm_bank.json $(1)
+	awk '$$1 ~ /workload/ { print; exit }' $(1)/runs.txt > $(1)/workload.run
+	if [ ! -s $(1)/workload.run ]; then echo "trace: FAIL the bench has no workload run"; exit 1; fi
+	read -r name plusargs < $(1)/workload.run; \
+	echo "trace: run $$name with a waveform"; \
+	$(SIM_TOOL) sim -f $(1)/files.f --top $$(cat $(1)/top) --seed 1 --threads $(THREADS) -vcd $(1)/workload.vcd +vcd_arrays \
+	  $$plusargs > $(1)/workload.log 2>&1 || { grep -v -i warning $(1)/workload.log | tail -20; exit 1; }
+	grep -v -i warning $(1)/workload.log | tail -2
+	grep -q '^BENCH PASS' $(1)/workload.log
+endef
