@@ -279,6 +279,32 @@ power-reports:
 	    --net $$net --nominal $$nominal --supply $(power_volts) --title "$$net drop in the flat run of bdm_bank"; \
 	done
 
+# Unit power and register activity in the peak window
+# The table reads both levels' sign-off power runs, routed netlists and synthesis register
+# records, which POWER_RUNS holds, and a waveform of the workload run that it makes itself.
+# A bank run made apart from the others is named by TOP_POWER_RUN.
+POWER_RUNS := build
+PARTITION_POWER_RUN := $(POWER_RUNS)/signoff/bdm_channel
+TOP_POWER_RUN := $(POWER_RUNS)/signoff/bdm_bank
+power_table_dir := build/power_table
+power_table_level = $(1) $(2) $(POWER_RUNS)/$(1)/final/$(1).v $(POWER_RUNS)/$(1)/synth/reports/registers.tsv
+power_table_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(call srams,bdm_channel) $(call srams,bdm_bank),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+	$(POWER_RUNS)/bdm_channel/views/bdm_channel_typ.lib
+power_table_command = make power-table$(if $(filter-out build,$(POWER_RUNS)), POWER_RUNS=$(POWER_RUNS),)$(if \
+	$(filter-out $(POWER_RUNS)/signoff/bdm_bank,$(TOP_POWER_RUN)), TOP_POWER_RUN=$(TOP_POWER_RUN),)
+
+.PHONY: power-table
+power-table:
+	$(call trace_workload,$(power_table_dir))
+	python3 scripts/power_table.py \
+	  --level $(call power_table_level,bdm_bank,$(TOP_POWER_RUN)) \
+	  --level $(call power_table_level,bdm_channel,$(PARTITION_POWER_RUN)) \
+	  --config signoff/bdm_bank.toml --config signoff/bdm_channel.toml --designs designs \
+	  --liberty $(power_table_libs) --vcd $(power_table_dir)/workload.vcd --sim-log $(power_table_dir)/workload.log \
+	  --run "$$(cat $(power_table_dir)/workload.run)" --out $(power_table_dir)/power_table.txt --summary runs/power/power_table.txt \
+	  --command "$(power_table_command)"
+
 # Hand-off views for the chip
 # Each level's views are collected in build/handoff/LEVEL with a manifest of their own. The GDS
 # comes from the final layout, the LEF and Liberty from the level's views, which are written one
