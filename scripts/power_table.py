@@ -1441,6 +1441,10 @@ def write_tables(args, levels, window, figures, edges, high, gate_scopes):
     lines.append(group_header())
     for rank, group in enumerate(ranked, 1):
         lines.append(group_line(group, copies[group["level"]], rank))
+    lines.append(f"  all {len(every)} groups of the bank: figure "
+                 f"{sum(copies[group['level']] * group['recoverable'] for group in every):.1f}, element "
+                 f"{sum(copies[group['level']] * group['element_recoverable'] for group in every):.1f}, "
+                 f"{sum(copies[group['level']] * group['bits'] for group in every)} flip-flops")
 
     # Groups of each unit
     lines += ["", "Register groups by unit", ""] + LEGEND + [
