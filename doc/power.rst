@@ -44,16 +44,443 @@ From the first of these accepts on, all four channels hold a burst at
 every accept, and the testbench fails the run if an interval of the
 window carries less than 15/16 of a burst's LLR transfers.
 
-The ``[power]`` tables of ``signoff/bdm_channel.toml`` and
-``signoff/bdm_bank.toml`` name these figures as ``from_ns`` and ``to_ns``,
-so the sign-off power analysis, and the IR analysis that takes its power,
-see only the window. The flat run takes every cell's power from the two
+One channel alone repeats its schedule only every four intervals, and the
+partition's run measures ``u_ch0`` alone, so the window is four intervals
+(2,048 cycles) long. The ``[power]`` tables of ``signoff/bdm_channel.toml``
+and ``signoff/bdm_bank.toml`` start it at ``FIGURE peak_from_ns`` (15,321
+ns) and end it at 30,210 ns, so the sign-off power analysis, and the IR
+analysis that takes its power, see only the window. The flat run takes every cell's power from the two
 sign-off runs, so it sees the same window. A report states the window of
 every power run that it used. Where a run has no window, the report calls
 its figures the mean and not the peak.
 
 Power is computed at typ_1p20V_25C, the specification's power corner, on
 the final netlists with extracted parasitics, and without glitches.
+
+Where the power goes
+--------------------
+
+The figures of this section are those of release 1.0 in the window of four
+burst intervals (15,321 to 30,210 ns, 2,048 ``clk_core`` cycles and 744
+``hclk`` cycles). They come from layout 11c built again by make from commit
+1ee97c7, whose RTL and layout scripts equal release 1.0's, and from the
+sign-off command's ``power`` check of each level on that layout at
+typ_1p20V_25C. The partition's run measures ``u_ch0``, and the bank counts
+each of its four partitions at that figure. The top's run gives its own
+cells only, so the bank's power is the top's own power plus four times the
+partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flops
+     - clock gates
+     - clock buffers
+     - other logic
+     - SRAMs
+     - total
+   * - ``bdm_channel``, each
+     - 12.43 mW (3,008)
+     - 0.01 mW
+     - 3.78 mW
+     - 7.45 mW
+     - 2.89 mW
+     - 26.56 mW
+   * - ``bdm_bank``, own cells
+     - 9.13 mW (1,747)
+     - 0.01 mW
+     - 3.54 mW
+     - 1.42 mW
+     - 2.06 mW
+     - 16.16 mW
+   * - bank
+     - 58.83 mW (13,779)
+     - 0.06 mW
+     - 18.67 mW
+     - 31.21 mW
+     - 13.61 mW
+     - 122.38 mW
+
+The SRAMs' 13.61 mW (11.1%) comes from the kit's typical SRAM views, which
+give one fixed energy for each access, so that share, and with it every
+total, is an estimate. Release 1.1 must bring the bank to 104.02 mW or less
+(15% of 122.38 mW) on the same window.
+
+The datapath alone draws 53.7% of the bank. The table gives the units of
+one partition with their share of the bank, four copies counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - flip-flops
+     - flip-flop power
+     - clock gates and buffers
+     - other logic and SRAMs
+     - total
+     - share of the bank
+   * - ``u_datapath``
+     - 1,781
+     - 8.05 mW
+     - 1.68 mW
+     - 6.71 mW
+     - 16.44 mW
+     - 53.7%
+   * - SRAMs (``u_sample0``, ``u_sample1``, ``u_soft0``, ``u_soft1``)
+     - 0
+     - 0
+     - 0.03 mW
+     - 3.12 mW
+     - 3.15 mW
+     - 10.3%
+   * - port buffers (``u_desc_buffer``, ``u_smp_buffer``, ``u_llr_buffer``)
+     - 235
+     - 1.41 mW
+     - 0.29 mW
+     - 0.09 mW
+     - 1.79 mW
+     - 5.9%
+   * - ``u_preamble_estimator``
+     - 446
+     - 0.80 mW
+     - 0.22 mW
+     - 0.21 mW
+     - 1.23 mW
+     - 4.0%
+   * - clock tree from the pin to the gates and units
+     - 0
+     - 0
+     - 1.17 mW
+     - 0
+     - 1.17 mW
+     - 3.8%
+   * - ``u_pass_sequencer``
+     - 122
+     - 0.91 mW
+     - 0.16 mW
+     - 0.08 mW
+     - 1.14 mW
+     - 3.7%
+   * - the channel's own registers (BIST pins, SRAM read words, status)
+     - 154
+     - 0.73 mW
+     - 0.16 mW
+     - 0.04 mW
+     - 0.92 mW
+     - 3.0%
+   * - ``u_burst_loader``, ``u_llr_drain``, ``u_bist_collar``
+     - 270
+     - 0.54 mW
+     - 0.09 mW
+     - 0.06 mW
+     - 0.69 mW
+     - 2.3%
+
+The scan and reset nets draw the remaining 0.02 mW of a partition.
+
+The top's own cells draw 13.2% of the bank. By unit: ``u_burst_steering``
+4.76 mW, ``u_llr_queue`` 4.30 mW (2.06 mW of it in its SRAMs),
+``u_llr_merge`` 1.90 mW, the port registers (``u_sample_skid`` and
+``u_llr_skid``) 1.73 mW, the ``clk_core`` and ``hclk`` trees 1.53 mW,
+``u_descriptor_queue`` 0.80 mW, ``u_cdc`` 0.41 mW, ``u_ahb_regs`` 0.30 mW,
+``u_mbist_ctrl`` 0.29 mW and the clock trunk to the partitions 0.14 mW.
+By clock, with 2 uW in the scan and reset nets left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's own cells
+     - flip-flops
+     - flip-flop power
+     - clock gates and buffers
+     - other logic and SRAMs
+     - total
+   * - ``clk_core``
+     - 1,315
+     - 8.21 mW
+     - 3.10 mW
+     - 3.46 mW
+     - 14.77 mW
+   * - ``hclk``
+     - 432
+     - 0.92 mW
+     - 0.31 mW
+     - 0.02 mW
+     - 1.24 mW
+   * - clock trunk to the partitions' pins
+     - 0
+     - 0
+     - 0.14 mW
+     - 0
+     - 0.14 mW
+
+Six clock gates run in release 1.0. Their enables are high in these shares
+of the window's cycles: ``u_gate_datapath`` 51.9% (1,877 flip-flops behind
+it, 8.42 mW of flip-flops and 1.82 mW of clock buffers),
+``u_gate_preamble_estimator`` 26.9%, ``u_gate_llr_drain`` 25.1%,
+``u_llr_queue.u_capture_gate`` 49.8%, and ``u_gate_bist_collar`` and
+``u_mbist_ctrl.u_march_gate`` 0%.
+
+Register activity
+~~~~~~~~~~~~~~~~~
+
+A register group is the set of flip-flops that one ``always_ff`` variable
+holds. For each group the table gives its clock duty (the share of the
+window's cycles in which its clock runs, which is its unit gate's enable,
+else 100%), its change duty (the share of cycles in which one of its bits
+changes, a lower bound of its enable's duty), its toggles per bit and
+cycle, and, where the RTL's ``if`` and ``case`` statements give the
+variable's enable, that enable's duty. Bits x (clock duty - change duty)
+counts the clocked cycles in which the group holds its value, in
+flip-flops clocked in every cycle. For an unpacked array the change duty
+is also taken for each element, because each direction's state changes
+only on its own cycles, and the figure from that mean element duty stands
+in the column "element". Groups are ranked by that figure, four copies
+counted for the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - bits
+     - copies
+     - clock
+     - change
+     - figure
+     - element
+   * - ``u_datapath.u_farrow_interpolator.window``
+     - 264
+     - 4
+     - 51.9%
+     - 50.6%
+     - 13.4
+     - 280.5
+   * - ``u_descriptor_queue.storage_q`` (``hclk``)
+     - 240
+     - 1
+     - 100%
+     - 0%
+     - 240.0
+     - 240.0
+   * - ``u_datapath.u_timing_detector.timing_error``
+     - 192
+     - 4
+     - 51.9%
+     - 49.8%
+     - 16.1
+     - 206.8
+   * - ``u_smp_buffer.spare_data``
+     - 49
+     - 4
+     - 100%
+     - 0%
+     - 196.0
+     - 196.0
+   * - ``u_smp_buffer.out_data``
+     - 49
+     - 4
+     - 100%
+     - 25.0%
+     - 147.0
+     - 147.0
+   * - ``u_llr_buffer.spare_data``
+     - 34
+     - 4
+     - 100%
+     - 0%
+     - 135.9
+     - 135.9
+   * - ``u_desc_buffer.out_data``
+     - 30
+     - 4
+     - 100%
+     - 0%
+     - 120.0
+     - 120.0
+   * - ``u_desc_buffer.spare_data``
+     - 30
+     - 4
+     - 100%
+     - 0%
+     - 120.0
+     - 120.0
+   * - ``u_llr_buffer.out_data``
+     - 34
+     - 4
+     - 100%
+     - 12.3%
+     - 119.3
+     - 119.3
+   * - ``u_llr_queue.buffer_q``
+     - 128
+     - 1
+     - 100%
+     - 49.8%
+     - 64.2
+     - 112.1
+   * - ``u_burst_loader.gains``
+     - 19
+     - 4
+     - 100%
+     - 0%
+     - 76.0
+     - 76.0
+   * - ``u_llr_merge.data_q``
+     - 124
+     - 1
+     - 100%
+     - 49.8%
+     - 62.3
+     - 62.3
+   * - ``u_datapath.u_timing_detector.previous_z``
+     - 56
+     - 4
+     - 51.9%
+     - 50.0%
+     - 4.2
+     - 60.2
+   * - ``sample0_word``
+     - 48
+     - 4
+     - 51.9%
+     - 25.0%
+     - 51.6
+     - 51.6
+   * - ``u_datapath.u_soft_demapper.phase_error``
+     - 48
+     - 4
+     - 51.9%
+     - 49.9%
+     - 3.8
+     - 51.6
+   * - ``sample1_word``
+     - 48
+     - 4
+     - 51.9%
+     - 25.1%
+     - 51.4
+     - 51.4
+   * - ``u_datapath.u_timing_detector.last_tint``
+     - 42
+     - 4
+     - 51.9%
+     - 42.8%
+     - 15.3
+     - 51.2
+   * - ``u_datapath.u_timing_detector.tint``
+     - 42
+     - 4
+     - 51.9%
+     - 42.9%
+     - 15.1
+     - 51.0
+   * - ``u_burst_steering.u_sample_skid.spare_data``
+     - 51
+     - 1
+     - 100%
+     - 0%
+     - 51.0
+     - 51.0
+   * - ``u_burst_steering.gen_lane[0].u_lane_skid.spare_data``, and
+       lanes 1 to 3 alike
+     - 49
+     - 1
+     - 100%
+     - 0%
+     - 49.0
+     - 49.0
+
+Over all 416 groups of the bank (13,779 flip-flops, four copies counted)
+the figure adds up to 3,622 and the element figure to 4,449. In this run a
+flip-flop that is clocked in every cycle and holds its value draws about
+6.0 uW (``u_desc_buffer.spare_data``, 30 bits, 0.179 mW), and one whose
+clock is stopped about 0.6 uW (the 150 flip-flops behind
+``u_gate_bist_collar``, 0.096 mW). At 5.3 uW a held cycle, the flip-flops
+alone could give back at most about 19.2 mW by group and 23.6 mW by
+element. Note that this is an upper bound: a gate's enable is high at least
+as often as its group changes, and the gates and their enable logic draw
+power of their own. The clock buffers behind new gates are not in it.
+
+How the table is made
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` runs the testbench's workload once more in the
+simulator with a waveform of the whole bank, and runs
+``scripts/power_table.py``. The script reads both levels' sign-off power
+runs (``power/instances.tsv`` and ``report.json``), their routed netlists
+and DEF, the synthesis register records
+(``build/LEVEL/synth/reports/registers.tsv``), the typical Liberty views
+and the RTL. With the runs and layouts in another build folder, you name
+it, and a bank run kept apart, on the command line:
+
+.. code-block:: text
+
+   make power-table POWER_RUNS=DIR TOP_POWER_RUN=DIR/signoff_power/bdm_bank
+
+The full table goes to ``build/power_table/power_table.txt``, with every
+register group by unit, and its summary to ``runs/power/power_table.txt``.
+
+``instances.tsv`` lists the leaf cells of one level by flat name.
+Synthesis names flip-flops after their RTL variable and bit, with the
+hierarchy in dots and the generic cell after a ``$``
+(``u_datapath.u_loop_filter.integ[0][3]$_DFFE_PP_``), the clock gates and
+SRAMs after their wrapper (``u_gate_datapath.u_cell``,
+``u_sample0.u_sram``), and tie cells after the register they serve. All
+other logic (``_26866_``) and everything that the layout flow adds (clock
+buffers ``clkbuf_*``, the top's ``clock_trunk_*``, ``rebuffer*``,
+``hold*``, ``fanout*``, ``input*``, ``output*``) has no hierarchy in its
+name. Such cells are therefore placed by their connections in the routed
+netlist:
+
+* A flip-flop belongs to the unit of its register, a clock gate to the
+  unit whose flip-flops it clocks, and an SRAM to its wrapper's unit.
+* A buffer or inverter on a clock net belongs to the unit whose
+  flip-flops all lie below it, else to the clock tree, or to the clock
+  trunk if a partition's clock pin lies below it.
+* Other logic belongs to the units whose flip-flops, gate enables or SRAM
+  pins its fan-out reaches, and where it reaches only ports, to the units
+  that drive it. Logic that reaches several units is shared out evenly
+  between them (0.12 mW in the partition, 0.05 mW at the top). Logic that
+  reaches only scan and reset pins forms its own row.
+
+The script fails unless every cell of the netlist has a power and the
+cells add up to the run's ``power_mw`` within 0.1%. Fill cells and antenna
+diodes, which the netlists lack, draw 1 nW in all and stay unattributed,
+and so does one tie cell at the top, which holds ``llr_data[31]`` at 0 and
+reaches no register.
+
+Each flip-flop's clock is found by tracing its ``CLK`` net back through
+buffers, inverters and clock gates to a clock port of the level. The
+gates found must be those that the register record names for each
+register. The register groups come from the register record: its kept
+bits, which must be exactly the flip-flops of the routed netlist, taken
+by the RTL variable that each bit is named after. The partition's 3,008
+flip-flops are its unit counts added up, and the top's 1,747 likewise.
+
+The activity comes from the four-state simulator's run of the same
+workload, on the RTL, with every variable and array element in the
+waveform. Each edge of a group's clock in the window is a cycle. A gate's
+enable is sampled just before the edge, which is when the gate's latch
+takes it. The RTL's enable of a variable is the OR, over the statements
+that assign it, of the ``if`` and ``case`` conditions on the way there,
+evaluated on the waveform, and counted only in cycles in which the
+group's clock runs. It is given for 134 of the 416 groups. A group
+assigned in every cycle, in a ``for`` loop or inside a generate block has
+none, and its change duty is the only bound.
+
+Release 1.1 keeps this table. Its gates are instances of ``clock_gate``
+named ``u_gate_GROUP``, which the script finds in the routed netlist and
+lists with their enable duty, the share of cycles in which their clock
+runs with the gates before them, and the power of the flip-flops and
+clock buffers behind them.
+
+Not measured here: glitch power (the sign-off activity has no delays),
+the partitions ``u_ch1`` to ``u_ch3`` apart from ``u_ch0``, and the
+enable of any group whose RTL gives none. The register activity is that
+of the RTL, not of the netlist, so the 32 bits of the partition and 4 of
+the top that synthesis removed are still in the toggle rates. The SRAM
+power is an estimate.
 
 Limits
 ------

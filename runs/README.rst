@@ -242,3 +242,4 @@ Records:
 * ``11_outline_peak_power.rst``, runs 11a to 11c, the outline at 52%, peak power, the start fill and the clock balance
 * ``12_handoff_views.rst``, the hand-off views and their read-back
 * ``13_bist_run.rst``, the memory BIST run on both final netlists
+* ``14_power_baseline.rst``, release 1.0's power by unit, clock and register group in the four-interval window
