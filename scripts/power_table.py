@@ -147,7 +147,7 @@ def netlist_tokens(text):
 
 
 def read_netlist(path, top):
-    """Return the ports, the instances with their pin connections, and the nets of the top module."""
+    """Return the ports and the instances, with their pin connections, of the top module."""
     with open(need(path)) as file:
         text = re.sub(r"//[^\n]*", "", file.read())
     match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
