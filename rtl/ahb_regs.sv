@@ -3,6 +3,7 @@
 module ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
 
   // AHB-Lite slave
   input  logic [11:0] ahb_haddr,
@@ -185,7 +186,6 @@ module ahb_regs (
     if (!hresetn) begin
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
-      hrdata_q <= '0;
       push_wait_q <= 1'b0;
       error_first_q <= 1'b0;
       write_ctrl_q <= 1'b0;
@@ -200,9 +200,6 @@ module ahb_regs (
       write_irq_enable_q <= write_access && (address == ADDRESS_IRQ_ENABLE);
       write_bist_ctrl_q <= write_access && !error_now && (address == ADDRESS_BIST_CTRL);
       push_wait_q <= write_access && !error_now && (address == ADDRESS_DESC_PUSH);
-      if (read_access) begin
-        hrdata_q <= read_value;
-      end
       if (push_wait_q) begin
         hreadyout_q <= push;
         hresp_q <= !push;
@@ -222,6 +219,24 @@ module ahb_regs (
         hreadyout_q <= 1'b1;
         hresp_q <= 1'b0;
       end
+    end
+  end
+
+  // Read data register
+  logic read_data_clk;
+
+  clock_gate u_gate_read_data (
+    .clk       (hclk),
+    .enable    (read_access),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata_q <= '0;
+    end else begin
+      hrdata_q <= read_value;
     end
   end
 

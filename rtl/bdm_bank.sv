@@ -71,6 +71,7 @@ module bdm_bank (
     .rst_core_n         (rst_core_n),
     .hresetn            (hresetn),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .west_port_rst_n    (west_port_rst_n),
     .east_port_rst_n    (east_port_rst_n),
     .west_rst_n         (west_rst_n),
@@ -105,6 +106,7 @@ module bdm_bank (
   ahb_regs u_ahb_regs (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .scan_en            (scan_en),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
     .ahb_hwrite         (ahb_hwrite),
@@ -136,6 +138,7 @@ module bdm_bank (
   logic [3:0]  desc_count;
 
   descriptor_queue u_descriptor_queue (
+    .scan_en         (scan_en),
     .hclk            (hclk),
     .hresetn         (hresetn),
     .rst_core_n_hclk (rst_core_n_hclk),
@@ -167,6 +170,7 @@ module bdm_bank (
     .clk           (clk_core),
     .rst_n         (west_rst_n),
     .port_rst_n    (west_port_rst_n),
+    .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
     .smp_last      (smp_last),
@@ -205,6 +209,7 @@ module bdm_bank (
   llr_merge u_llr_merge (
     .clk           (clk_core),
     .rst_n         (east_rst_n),
+    .scan_en       (scan_en),
     .order_push    (order_push),
     .order_channel (order_channel),
     .order_room    (order_room),

@@ -4,6 +4,7 @@ module burst_steering (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
+  input  logic             scan_en,
 
   // Sample port
   input  logic             smp_valid,
@@ -93,11 +94,13 @@ module burst_steering (
   assign in_burst_next = (in_burst_q || accept) && !(accept && smp_last);
   assign word_channel = in_burst_q ? burst_channel_q : next_channel_q;
 
-  skid_buffer #(
-    .WIDTH (51)
+  gated_skid_buffer #(
+    .WIDTH       (51),
+    .GATE_OUTPUT (1'b0)
   ) u_sample_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (smp_valid && gate_q),
     .in_ready  (skid_in_ready),
     .in_data   ({word_channel, smp_last, smp_data}),
@@ -152,9 +155,20 @@ module burst_steering (
 
   always_ff @(posedge clk) begin
     order_channel_q <= burst_channel_q;
-    if (first_q) begin
-      desc_data_q <= desc_head;
-    end
+  end
+
+  // Take the descriptor from the queue head
+  logic descriptor_clk;
+
+  clock_gate u_gate_descriptor (
+    .clk       (clk),
+    .enable    (first_q),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    desc_data_q <= desc_head;
   end
 
   // Hand descriptors to the channels
@@ -219,11 +233,13 @@ module burst_steering (
   // Each lane's skid buffer drives its partition's pins and is the only logic
   // that sees that partition's smp_ready.
   for (genvar channel = 0; channel < 4; channel++) begin : gen_lane
-    skid_buffer #(
-      .WIDTH (49)
+    gated_skid_buffer #(
+      .WIDTH       (49),
+      .GATE_OUTPUT (1'b1)
     ) u_lane_skid (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (word_valid_q && (word_channel_q == channel)),
       .in_ready  (lane_ready[channel]),
       .in_data   ({word_last_q, word_data_q}),

@@ -6,6 +6,7 @@ module cdc (
   input  logic       rst_core_n,
   input  logic       hresetn,
   input  logic       test_mode,
+  input  logic       scan_en,
 
   // Resets
   output logic       west_port_rst_n,
@@ -233,32 +234,56 @@ module cdc (
   logic [2:0] abort_count_q;
   logic [2:0] abort_gray_q;
   logic       done_toggle_q;
+  logic       left_clk;
+  logic       abort_clk;
 
-  always_ff @(posedge clk_core or negedge east_rst_n) begin
+  clock_gate u_gate_left (
+    .clk       (clk_core),
+    .enable    (!hresetn_core || burst_left),
+    .scan_en   (scan_en),
+    .gated_clk (left_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge east_rst_n) begin
     if (!east_rst_n) begin
       left_count_q <= '0;
       left_gray_q <= '0;
-      abort_count_q <= '0;
-      abort_gray_q <= '0;
-      done_toggle_q <= 1'b0;
     end else if (!hresetn_core) begin
       left_count_q <= '0;
       left_gray_q <= '0;
+    end else begin
+      left_count_q <= left_count_q + 3'd1;
+      left_gray_q <= to_gray(left_count_q + 3'd1);
+    end
+  end
+
+  clock_gate u_gate_abort (
+    .clk       (clk_core),
+    .enable    (!hresetn_core || burst_abort),
+    .scan_en   (scan_en),
+    .gated_clk (abort_clk)
+  );
+
+  always_ff @(posedge abort_clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       abort_count_q <= '0;
       abort_gray_q <= '0;
-      done_toggle_q <= 1'b0;
+    end else if (!hresetn_core) begin
+      abort_count_q <= '0;
+      abort_gray_q <= '0;
     end else begin
-      if (burst_left) begin
-        left_count_q <= left_count_q + 3'd1;
-        left_gray_q <= to_gray(left_count_q + 3'd1);
-      end
-      if (burst_abort) begin
-        abort_count_q <= abort_count_q + 3'd1;
-        abort_gray_q <= to_gray(abort_count_q + 3'd1);
-      end
-      if (bist_done) begin
-        done_toggle_q <= !done_toggle_q;
-      end
+      abort_count_q <= abort_count_q + 3'd1;
+      abort_gray_q <= to_gray(abort_count_q + 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      done_toggle_q <= 1'b0;
+    end else if (!hresetn_core) begin
+      done_toggle_q <= 1'b0;
+    end else if (bist_done) begin
+      done_toggle_q <= !done_toggle_q;
     end
   end
 

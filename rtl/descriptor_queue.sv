@@ -1,6 +1,8 @@
 // Descriptor queue, hclk to clk_core
 
 module descriptor_queue (
+  input  logic        scan_en,
+
   // Write side, hclk
   input  logic        hclk,
   input  logic        hresetn,
@@ -27,28 +29,47 @@ module descriptor_queue (
   endfunction
 
   // Storage, written on hclk and read on clk_core
-  logic [29:0] storage_q [8];
+  // Each entry has its own gate, opened by a push to that entry.
+  logic [7:0][29:0] storage_q;
 
   logic [3:0] write_pointer_q;
   logic [3:0] write_gray_q;
   logic [3:0] read_pointer_q;
   logic [3:0] read_gray_q;
 
-  always_ff @(posedge hclk) begin
-    if (push) begin
-      storage_q[write_pointer_q[2:0]] <= push_data;
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_storage
+    logic storage_clk;
+
+    clock_gate u_gate_storage (
+      .clk       (hclk),
+      .enable    (push && (write_pointer_q[2:0] == entry)),
+      .scan_en   (scan_en),
+      .gated_clk (storage_clk)
+    );
+
+    always_ff @(posedge storage_clk) begin
+      storage_q[entry] <= push_data;
     end
   end
 
   // Write pointer
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic write_pointer_clk;
+
+  clock_gate u_gate_write_pointer (
+    .clk       (hclk),
+    .enable    (!rst_core_n_hclk || push),
+    .scan_en   (scan_en),
+    .gated_clk (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge hresetn) begin
     if (!hresetn) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
     end else if (!rst_core_n_hclk) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
-    end else if (push) begin
+    end else begin
       write_pointer_q <= write_pointer_q + 4'd1;
       write_gray_q <= to_gray(write_pointer_q + 4'd1);
     end
@@ -111,14 +132,23 @@ module descriptor_queue (
   assign stored = from_gray(write_gray_seen_q) - read_pointer_q;
   assign pop_taken = pop && (stored != 4'd0);
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic read_pointer_clk;
+
+  clock_gate u_gate_read_pointer (
+    .clk       (clk_core),
+    .enable    (!hresetn_core || pop_taken),
+    .scan_en   (scan_en),
+    .gated_clk (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
     end else if (!hresetn_core) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
-    end else if (pop_taken) begin
+    end else begin
       read_pointer_q <= read_pointer_q + 4'd1;
       read_gray_q <= to_gray(read_pointer_q + 4'd1);
     end

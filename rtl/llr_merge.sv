@@ -3,6 +3,7 @@
 module llr_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Order queue
   input  logic             order_push,
@@ -85,7 +86,7 @@ module llr_merge (
   // Two-word buffer
   // Bit 31 of an LLR transfer is bit 15 of an LLR word, which is always 0,
   // so the queue carries llr_last there.
-  logic [31:0] buffer_q [2];
+  logic [1:0][31:0] buffer_q;
   logic        buffer_write_q;
   logic        buffer_read_q;
   logic [1:0]  buffer_count_q;
@@ -99,9 +100,18 @@ module llr_merge (
   assign write_valid = buffer_count_q != 2'd0;
   assign write_data = buffer_q[buffer_read_q];
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_q[buffer_write_q] <= {transfer_last, transfer_data[30:0]};
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_buffer
+    logic buffer_clk;
+
+    clock_gate u_gate_buffer (
+      .clk       (clk),
+      .enable    (buffer_push && (buffer_write_q == entry)),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q[entry] <= {transfer_last, transfer_data[30:0]};
     end
   end
 

@@ -153,7 +153,7 @@ module llr_queue (
   assign bist_word1 = capture1_q;
 
   // Output buffer
-  logic [31:0] buffer_q [4];
+  logic [3:0][31:0] buffer_q;
   logic [1:0]  buffer_write_q;
   logic [1:0]  buffer_read_q;
   logic        skid_in_ready;
@@ -186,18 +186,29 @@ module llr_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid_q) begin
-      buffer_q[buffer_write_q] <= data_bank_q ? capture1_q : capture0_q;
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_buffer
+    logic buffer_clk;
+
+    clock_gate u_gate_buffer (
+      .clk       (clk),
+      .enable    (data_valid_q && (buffer_write_q == entry)),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q[entry] <= data_bank_q ? capture1_q : capture0_q;
     end
   end
 
   // The port skid buffer clears at once on a core reset, so llr_valid falls with it
-  skid_buffer #(
-    .WIDTH (32)
+  gated_skid_buffer #(
+    .WIDTH       (32),
+    .GATE_OUTPUT (1'b0)
   ) u_llr_skid (
     .clk       (clk),
     .rst_n     (port_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (buffer_count_q != 3'd0),
     .in_ready  (skid_in_ready),
     .in_data   (buffer_q[buffer_read_q]),

@@ -159,7 +159,6 @@ module mbist_ctrl (
       second_q <= 1'b0;
       wait_q <= '0;
       queue_fail_q <= '0;
-      result_q <= '0;
     end else begin
       if (state_q != state_next) begin
         wait_q <= '0;
@@ -189,9 +188,26 @@ module mbist_ctrl (
       if (compare_q && (queue_word1 != {32{compare_expect_q}})) begin
         queue_fail_q[1] <= 1'b1;
       end
-      if ((state_q == STATE_LEAVE) && (state_next == STATE_IDLE)) begin
-        result_q <= {queue_fail_q, bist_fail_q};
-      end
+    end
+  end
+
+  // Result, taken as the run ends
+  // The gate runs on clk, because busy_q is 1 in STATE_LEAVE and the march
+  // clock is then open anyway.
+  logic result_clk;
+
+  clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    ((state_q == STATE_LEAVE) && (state_next == STATE_IDLE)),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_q <= '0;
+    end else begin
+      result_q <= {queue_fail_q, bist_fail_q};
     end
   end
 
