@@ -604,6 +604,131 @@ is gated on its busy state. Pin registers, handshake state and the gate
 enables stay on the free-running clock, and a gate opens on busy or on an
 incoming valid, so that an idle unit still sees its start.
 
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the BIST march gate and the LLR queue's capture gate, the top
+clocks every register group that is loaded in few cycles through a gate of
+its own. The gate takes the place of the group's hold multiplexer, and its
+enable is exactly the condition under which the group loads, so a gate that
+stays open or shut changes what the bank does. Where a group has several
+load cases (the spare word or the input word of a skid buffer, the clear or
+the increment of a pointer), the choice stays in front of the flip-flops.
+Every gate is a ``clock_gate`` on the group's own clock with its scan enable
+on ``scan_en``, so shift clocks every chain as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group (gate)
+     - bits
+     - clock
+     - enable
+   * - ``ahb_regs``
+     - ``hrdata_q`` (``u_gate_read_data``)
+     - 32
+     - ``hclk``
+     - ``read_access``, a read in its address phase
+   * - ``descriptor_queue``
+     - ``storage_q`` entry ``e``, 8 gates (``gen_storage[e].u_gate_storage``)
+     - 8 x 30
+     - ``hclk``
+     - ``push && write_pointer_q[2:0] == e``
+   * - ``descriptor_queue``
+     - ``write_pointer_q``, ``write_gray_q`` (``u_gate_write_pointer``)
+     - 8
+     - ``hclk``
+     - ``!rst_core_n_hclk || push``
+   * - ``descriptor_queue``
+     - ``read_pointer_q``, ``read_gray_q`` (``u_gate_read_pointer``)
+     - 8
+     - ``clk_core``
+     - ``!hresetn_core || pop_taken``
+   * - ``burst_steering``
+     - ``desc_data_q`` (``u_gate_descriptor``)
+     - 30
+     - ``clk_core``
+     - ``first_q``
+   * - ``burst_steering``, four lane skid buffers
+     - ``out_data`` (``gen_output_gate.u_gate_output``)
+     - 4 x 49
+     - ``clk_core``
+     - ``out_free && (spare_valid || in_fire)``
+   * - ``burst_steering``, four lane skid buffers and the sample skid buffer
+     - ``spare_data`` (``u_gate_spare``)
+     - 4 x 49 and 51
+     - ``clk_core``
+     - ``in_fire && !out_free``
+   * - ``llr_queue``, LLR port skid buffer
+     - ``spare_data`` (``u_gate_spare``)
+     - 32
+     - ``clk_core``
+     - ``in_fire && !out_free``
+   * - ``llr_merge``
+     - ``buffer_q`` entry ``e``, 2 gates (``gen_buffer[e].u_gate_buffer``)
+     - 2 x 32
+     - ``clk_core``
+     - ``buffer_push && buffer_write_q == e``
+   * - ``llr_queue``
+     - ``buffer_q`` entry ``e``, 4 gates (``gen_buffer[e].u_gate_buffer``)
+     - 4 x 32
+     - ``clk_core``
+     - ``data_valid_q && buffer_write_q == e``
+   * - ``mbist_ctrl``
+     - ``result_q`` (``u_gate_result``)
+     - 18
+     - ``clk_core``
+     - ``state_q == STATE_LEAVE && state_next == STATE_IDLE``
+   * - ``cdc``
+     - ``left_count_q``, ``left_gray_q`` (``u_gate_left``)
+     - 6
+     - ``clk_core``
+     - ``!hresetn_core || burst_left``
+   * - ``cdc``
+     - ``abort_count_q``, ``abort_gray_q`` (``u_gate_abort``)
+     - 6
+     - ``clk_core``
+     - ``!hresetn_core || burst_abort``
+
+The top's skid buffers are ``gated_skid_buffer``. Its parameter
+``GATE_OUTPUT`` is 0 for the sample and LLR port buffers, whose output
+registers keep the free-running clock, and 1 for the lanes. The partition
+keeps ``skid_buffer``. ``result_q`` has its gate on ``clk_core`` and not
+behind the march gate, because ``busy_q`` is 1 in ``STATE_LEAVE``.
+
+The 31 gates clock 1,015 of the top's 1,747 flip-flops. Most enables come
+from registers of the gate's own domain, and the others follow ports, as
+the multiplexers' selects did. The read data gate opens on the AHB address
+phase, and the descriptor entries and the write pointer on a push, which
+is decided in the wait cycle from ``LENGTH`` on ``ahb_hwdata``. Both
+arrive 8 ns after ``hclk`` and leave about 11 ns of the 20 ns period. The spare entries of the sample and LLR port skid buffers
+follow ``smp_valid`` and ``llr_ready``, with 3.3 and 3.6 ns budgets in the
+7.27 ns period. Gating keeps the capture edges of the crossings: the
+descriptor words, the Gray pointers and counters and the BIST result are
+written and read at the same edges as with the multiplexers.
+
+These groups keep their multiplexers:
+
+* groups loaded in most cycles while bursts stream: the sample skid
+  buffer's output and the staged word in ``burst_steering`` (every cycle),
+  and in ``llr_queue`` the write holding register, both pointers and the
+  port skid buffer's output, which drives ``llr_data`` (every second cycle
+  at the full LLR rate);
+* ``GAINS``, ``BIST_STATUS.DONE`` and ``BIST_FAIL`` in ``ahb_regs``, which
+  ``hresetn`` alone clears. In simulation ``hresetn`` can be low from time
+  0 without a falling edge, and a register behind a shut gate then keeps
+  its start value. Opening the gate on ``hresetn`` would make the raw reset
+  a data input, which its crossing rule does not allow. ``hrdata_q`` is
+  cleared by ``hresetn`` too, but ``ahb_hrdata`` counts only in the data
+  phase of a read, which loads it;
+* groups of four bits or fewer, among them the configuration request
+  (``cdc``), the merge's order pointers and ``IRQ_ENABLE``.
+
+``BURST_COUNT`` and ``ABORT_COUNT`` add the event count in every cycle and
+have no hold multiplexer, so a gate in front of them would save power
+without being part of the function.
+
 Memory BIST
 -----------
 

@@ -368,6 +368,49 @@ The numbers are those of the check's draw at each level.
        place of -17, and 5 of the burst's 32 LLR transfers change. The
        ``short`` run sends it to ``u_ch1`` and fails on it.
 
+Mutants of the gated top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the top's clock gates in place of its hold multiplexers
+(:doc:`specification`, clock gates of the top), the top's mutant check
+passes with 26 of 30 and 17 of 20 (``signoff run signoff/bdm_bank.toml
+--only mutants`` on commit bfe06d1). Survivors 13, 18, 20, 94 and 95 are
+those of the table above. The new text of ``gated_skid_buffer.sv`` drew two
+more, and both lie in a lane skid buffer. They change the buffer only where
+its channel's ``smp_ready`` is 0 while a word arrives or waits. The
+channel's loader takes a word in every cycle of a burst, and no input of
+the bank can make it stall, so no run reaches that case. A monitor bound
+into every ``gated_skid_buffer`` for all ten runs counted no such cycle in
+any lane and no filled spare entry. No check on these runs can catch the
+two mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - survivor
+     - where
+     - at the ports
+     - reason
+   * - bank 21
+     - ``gated_skid_buffer.sv``, ``~out_valid`` inverted in ``out_free``
+       of ``u_ch3``'s lane
+     - no
+     - ``out_free`` then differs only while the lane is empty and
+       ``smp_ready`` is 0, and an arriving word would go to the spare
+       entry for a cycle. No word arrives then.
+   * - bank 103
+     - ``gated_skid_buffer.sv``, ``in_fire`` stuck at 0 in the spare
+       gate's enable of ``u_ch3``'s lane
+     - no
+     - The spare entry of a lane is never filled, so its data are never
+       read.
+
+The spare entries of the sample and LLR port skid buffers share that
+code. The sample buffer's spare entry is never filled either. The LLR
+port's is filled in 12,653 cycles of the backpressure run and 57 of the
+stress run, where every LLR transfer is compared with the model.
+
 
 Own checks
 ----------
