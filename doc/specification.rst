@@ -729,6 +729,13 @@ These groups keep their multiplexers:
 have no hold multiplexer, so a gate in front of them would save power
 without being part of the function.
 
+With the gates, ``make synth-bdm_bank`` gives 4,513 cells of the top's own
+(111,044 um2) against 6,409 (126,737 um2) on release 1.0's RTL, with the
+same 1,747 registers. In the peak window of the workload the top's own
+power at typ_1p20V_25C falls from 16.16 to 12.49 mW (sign-off ``power``
+check on each routed top, partitions not counted): sequential cells from
+9.13 to 6.63 mW and the clock network from 3.55 to 2.36 mW.
+
 Memory BIST
 -----------
 
