@@ -341,6 +341,7 @@ module bdm_channel #(
   ) u_datapath (
     .clk           (datapath_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .pass          (pass),
     .mod           (modulation),

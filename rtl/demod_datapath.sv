@@ -5,6 +5,7 @@ module demod_datapath #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pass_start,
   input  logic               pass,
   input  logic               mod,
@@ -81,6 +82,7 @@ module demod_datapath #(
     .TAPS (INTERP_TAPS)
   ) u_farrow_interpolator (
     .clk          (clk),
+    .scan_en      (scan_en),
     .win_valid    (win_valid),
     .win_dir      (win_dir),
     .win_data     (win_data),
@@ -100,6 +102,7 @@ module demod_datapath #(
   loop_filter u_loop_filter (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .pass_start  (pass_start),
     .pass        (pass),
     .theta0      (theta0),
@@ -130,6 +133,7 @@ module demod_datapath #(
   soft_demapper u_soft_demapper (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .pass          (pass),
     .mod           (mod),
@@ -163,6 +167,7 @@ module demod_datapath #(
   // Timing loop
   timing_detector u_timing_detector (
     .clk           (clk),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .pass          (pass),
     .tau0          (tau0),

@@ -4,6 +4,7 @@ module farrow_interpolator #(
   parameter int TAPS = 6
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               win_valid,
   input  logic               win_dir,
   input  logic [47:0]        win_data,
@@ -63,17 +64,23 @@ module farrow_interpolator #(
     return 13'(value);
   endfunction
 
-  // Sample windows, newest word last
+  // Sample windows, newest word last, each shifted on its own pushes
   logic [47:0] window [2][WORDS];
+  logic        window_clk [2];
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
-      if (win_valid && (win_dir == d[0])) begin
-        for (int w = 0; w < WORDS - 1; w++) begin
-          window[d][w] <= window[d][w + 1];
-        end
-        window[d][WORDS - 1] <= win_data;
+  for (genvar d = 0; d < 2; d++) begin : g_direction
+    clock_gate u_gate_window (
+      .clk       (clk),
+      .enable    (win_valid && (win_dir == 1'(d))),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk[d])
+    );
+
+    always_ff @(posedge window_clk[d]) begin
+      for (int w = 0; w < WORDS - 1; w++) begin
+        window[d][w] <= window[d][w + 1];
       end
+      window[d][WORDS - 1] <= win_data;
     end
   end
 

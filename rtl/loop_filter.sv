@@ -3,6 +3,7 @@
 module loop_filter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pass_start,
   input  logic               pass,
   input  logic [19:0]        theta0,
@@ -53,17 +54,43 @@ module loop_filter (
     end
   end
 
-  // Take integ_0 back out of the phase, so that the first symbol takes the ordinary update with e at 0.
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      integ[0] <= pass ? f1 : f0;
-      integ[1] <= pass ? f1_negated : -f0;
-    end else if (phase_start) begin
-      phase[0] <= theta0 + half_f0 - integ[0];
-      phase[1] <= theta0 - half_f0 - integ[1];
-    end else if (step_valid) begin
-      phase[step_dir] <= phase_next;
-      integ[step_dir] <= integ_next;
+  // Clock each direction's state on its own steps. integ_0 is taken back out
+  // of the phase, so that the first symbol takes the ordinary update with e at 0.
+  logic signed [19:0] integ_initial [2];
+  logic [19:0]        phase_initial [2];
+  logic               phase_clk [2];
+  logic               integ_clk [2];
+
+  assign integ_initial[0] = pass ? f1 : f0;
+  assign integ_initial[1] = pass ? f1_negated : -f0;
+  assign phase_initial[0] = theta0 + half_f0 - integ[0];
+  assign phase_initial[1] = theta0 - half_f0 - integ[1];
+
+  for (genvar d = 0; d < 2; d++) begin : g_direction
+    logic step;
+
+    assign step = step_valid && (step_dir == 1'(d));
+
+    clock_gate u_gate_phase (
+      .clk       (clk),
+      .enable    (!pass_start && (phase_start || step)),
+      .scan_en   (scan_en),
+      .gated_clk (phase_clk[d])
+    );
+
+    clock_gate u_gate_integ (
+      .clk       (clk),
+      .enable    (pass_start || (!phase_start && step)),
+      .scan_en   (scan_en),
+      .gated_clk (integ_clk[d])
+    );
+
+    always_ff @(posedge phase_clk[d]) begin
+      phase[d] <= phase_start ? phase_initial[d] : phase_next;
+    end
+
+    always_ff @(posedge integ_clk[d]) begin
+      integ[d] <= pass_start ? integ_initial[d] : integ_next;
     end
   end
 

@@ -3,6 +3,7 @@
 module soft_demapper (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pass_start,
   input  logic               pass,
   input  logic               mod,
@@ -153,15 +154,23 @@ module soft_demapper (
 
   // Phase errors by direction and symbol parity. Symbol j+2 reads e of symbol j,
   // so e of symbol j+1 must not overwrite it when the issue has a gap.
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int p = 0; p < 2; p++) begin
-          phase_error[d][p] <= '0;
-        end
+  logic signed [11:0] error_saturated;
+  logic               error_clk [2][2];
+
+  assign error_saturated = saturate_12(error_raw);
+
+  for (genvar d = 0; d < 2; d++) begin : g_direction
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      clock_gate u_gate_phase_error (
+        .clk       (clk),
+        .enable    (pass_start || (slice_valid && (slice_dir == 1'(d)) && (slice_parity == 1'(p)))),
+        .scan_en   (scan_en),
+        .gated_clk (error_clk[d][p])
+      );
+
+      always_ff @(posedge error_clk[d][p]) begin
+        phase_error[d][p] <= pass_start ? 12'sd0 : error_saturated;
       end
-    end else if (slice_valid) begin
-      phase_error[slice_dir][slice_parity] <= saturate_12(error_raw);
     end
   end
 

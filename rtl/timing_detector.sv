@@ -2,6 +2,7 @@
 
 module timing_detector (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               pass_start,
   input  logic               pass,
   input  logic signed [8:0]  tau0,
@@ -93,17 +94,46 @@ module timing_detector (
   // Form -t1 in one sum, as in the carrier loop.
   assign t1_negated = 21'((22'(last_tint[1]) - 22'(last_tint[0]) + 22'sd1) >>> 1);
 
-  // Hold tacc of the next symbol, and tint of the last one for t1
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      tacc[0] <= 17'(tau0) <<< 8;
-      tacc[1] <= 17'(tau0) <<< 8;
-      tint[0] <= pass ? t1 : '0;
-      tint[1] <= pass ? t1_negated : '0;
-    end else if (update_valid) begin
-      tacc[update_dir] <= tacc_next;
-      tint[update_dir] <= tint_next;
-      last_tint[update_dir] <= tint[update_dir];
+  // Hold tacc of the next symbol, and tint of the last one for t1, each
+  // direction on its own updates
+  logic signed [20:0] tint_initial [2];
+  logic               loop_clk [2];
+  logic               last_tint_clk [2];
+
+  assign tint_initial[0] = pass ? t1 : '0;
+  assign tint_initial[1] = pass ? t1_negated : '0;
+
+  for (genvar d = 0; d < 2; d++) begin : g_loop
+    logic update;
+
+    assign update = update_valid && (update_dir == 1'(d));
+
+    clock_gate u_gate_timing_loop (
+      .clk       (clk),
+      .enable    (pass_start || update),
+      .scan_en   (scan_en),
+      .gated_clk (loop_clk[d])
+    );
+
+    clock_gate u_gate_last_tint (
+      .clk       (clk),
+      .enable    (!pass_start && update),
+      .scan_en   (scan_en),
+      .gated_clk (last_tint_clk[d])
+    );
+
+    always_ff @(posedge loop_clk[d]) begin
+      if (pass_start) begin
+        tacc[d] <= 17'(tau0) <<< 8;
+        tint[d] <= tint_initial[d];
+      end else begin
+        tacc[d] <= tacc_next;
+        tint[d] <= tint_next;
+      end
+    end
+
+    always_ff @(posedge last_tint_clk[d]) begin
+      last_tint[d] <= tint[d];
     end
   end
 
@@ -155,10 +185,23 @@ module timing_detector (
       diagonal_sum <= diagonal_total;
       axis_sum <= axis_total;
     end
-    if (detect_valid) begin
-      previous_z[detect_dir][0] <= detect_z_i;
-      previous_z[detect_dir][1] <= detect_z_q;
-      previous_point[detect_dir] <= detect_point;
+  end
+
+  // Keep each direction's previous symbol
+  logic previous_clk [2];
+
+  for (genvar d = 0; d < 2; d++) begin : g_previous
+    clock_gate u_gate_previous (
+      .clk       (clk),
+      .enable    (detect_valid && (detect_dir == 1'(d))),
+      .scan_en   (scan_en),
+      .gated_clk (previous_clk[d])
+    );
+
+    always_ff @(posedge previous_clk[d]) begin
+      previous_z[d][0] <= detect_z_i;
+      previous_z[d][1] <= detect_z_q;
+      previous_point[d] <= detect_point;
     end
   end
 
@@ -173,15 +216,20 @@ module timing_detector (
   assign error_saturated = (error_shifted > 17'sd2047) ? 12'sd2047 : (error_shifted < -17'sd2048) ? -12'sd2048 : 12'(error_shifted);
   assign store_slot = symbol_slot(store_dir, store_c);
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      for (int d = 0; d < 2; d++) begin
-        for (int n = 0; n < 8; n++) begin
-          timing_error[d][n] <= '0;
-        end
+  logic error_clk [2][8];
+
+  for (genvar d = 0; d < 2; d++) begin : g_error_direction
+    for (genvar n = 0; n < 8; n++) begin : g_error_slot
+      clock_gate u_gate_timing_error (
+        .clk       (clk),
+        .enable    (pass_start || (store_valid && (store_dir == 1'(d)) && (store_slot == 3'(n)))),
+        .scan_en   (scan_en),
+        .gated_clk (error_clk[d][n])
+      );
+
+      always_ff @(posedge error_clk[d][n]) begin
+        timing_error[d][n] <= pass_start ? 12'sd0 : error_saturated;
       end
-    end else if (store_valid) begin
-      timing_error[store_dir][store_slot] <= error_saturated;
     end
   end
 
