@@ -245,6 +245,7 @@ module bdm_channel #(
   preamble_estimator u_preamble_estimator (
     .clk        (estimator_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (est_start),
     .word_valid (est_word_valid),
     .word_c     (est_word_c),

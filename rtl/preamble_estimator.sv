@@ -3,6 +3,7 @@
 module preamble_estimator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic        word_valid,
     input  logic [9:0]  word_c,
@@ -171,40 +172,74 @@ module preamble_estimator (
     logic signed [18:0] early_acc_re;
     logic signed [18:0] early_acc_im;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clear the correlators at the start and add on their own words
+    logic on_time_clk;
+    logic after_centre_clk;
+    logic early_clk;
+
+    clock_gate u_gate_on_time_correlators (
+        .clk       (clk),
+        .enable    (start | take_on_time),
+        .scan_en   (scan_en),
+        .gated_clk (on_time_clk)
+    );
+
+    clock_gate u_gate_after_centre_correlator (
+        .clk       (clk),
+        .enable    (start | take_after_centre),
+        .scan_en   (scan_en),
+        .gated_clk (after_centre_clk)
+    );
+
+    clock_gate u_gate_early_correlator (
+        .clk       (clk),
+        .enable    (start | take_early),
+        .scan_en   (scan_en),
+        .gated_clk (early_clk)
+    );
+
+    always_ff @(posedge on_time_clk or negedge rst_n) begin
         if (!rst_n) begin
             c0_re <= '0;
             c0_im <= '0;
-            cb0_re <= '0;
-            cb0_im <= '0;
             late_acc_re <= '0;
             late_acc_im <= '0;
-            early_acc_re <= '0;
-            early_acc_im <= '0;
         end else if (start) begin
             c0_re <= '0;
             c0_im <= '0;
-            cb0_re <= '0;
-            cb0_im <= '0;
             late_acc_re <= '0;
             late_acc_im <= '0;
+        end else begin
+            c0_re <= negate_re_q ? c0_re - 19'(on_time_re_q) : c0_re + 19'(on_time_re_q);
+            c0_im <= negate_im_q ? c0_im - 19'(on_time_im_q) : c0_im + 19'(on_time_im_q);
+            late_acc_re <= negate_re_q ? late_acc_re - 19'(late_re_q) : late_acc_re + 19'(late_re_q);
+            late_acc_im <= negate_im_q ? late_acc_im - 19'(late_im_q) : late_acc_im + 19'(late_im_q);
+        end
+    end
+
+    always_ff @(posedge after_centre_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cb0_re <= '0;
+            cb0_im <= '0;
+        end else if (start) begin
+            cb0_re <= '0;
+            cb0_im <= '0;
+        end else begin
+            cb0_re <= negate_re_q ? cb0_re - 18'(on_time_re_q) : cb0_re + 18'(on_time_re_q);
+            cb0_im <= negate_im_q ? cb0_im - 18'(on_time_im_q) : cb0_im + 18'(on_time_im_q);
+        end
+    end
+
+    always_ff @(posedge early_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early_acc_re <= '0;
+            early_acc_im <= '0;
+        end else if (start) begin
             early_acc_re <= '0;
             early_acc_im <= '0;
         end else begin
-            if (take_on_time) begin
-                c0_re <= negate_re_q ? c0_re - 19'(on_time_re_q) : c0_re + 19'(on_time_re_q);
-                c0_im <= negate_im_q ? c0_im - 19'(on_time_im_q) : c0_im + 19'(on_time_im_q);
-                late_acc_re <= negate_re_q ? late_acc_re - 19'(late_re_q) : late_acc_re + 19'(late_re_q);
-                late_acc_im <= negate_im_q ? late_acc_im - 19'(late_im_q) : late_acc_im + 19'(late_im_q);
-            end
-            if (take_after_centre) begin
-                cb0_re <= negate_re_q ? cb0_re - 18'(on_time_re_q) : cb0_re + 18'(on_time_re_q);
-                cb0_im <= negate_im_q ? cb0_im - 18'(on_time_im_q) : cb0_im + 18'(on_time_im_q);
-            end
-            if (take_early) begin
-                early_acc_re <= negate_early_re_q ? early_acc_re - 19'(early_re_q) : early_acc_re + 19'(early_re_q);
-                early_acc_im <= negate_early_im_q ? early_acc_im - 19'(early_im_q) : early_acc_im + 19'(early_im_q);
-            end
+            early_acc_re <= negate_early_re_q ? early_acc_re - 19'(early_re_q) : early_acc_re + 19'(early_re_q);
+            early_acc_im <= negate_early_im_q ? early_acc_im - 19'(early_im_q) : early_acc_im + 19'(early_im_q);
         end
     end
 
@@ -277,7 +312,6 @@ module preamble_estimator (
             seq_state <= SEQ_CENTRE;
             done_seen <= 1'b0;
             est_valid <= 1'b0;
-            f0_q <= '0;
         end else if (start) begin
             seq_state <= SEQ_CENTRE;
             done_seen <= 1'b0;
@@ -294,7 +328,6 @@ module preamble_estimator (
                 end
                 SEQ_ANGLE_A: begin
                     if (cordic_idle) begin
-                        f0_q <= cordic_angle;
                         seq_state <= SEQ_WAIT_DONE;
                     end
                 end
@@ -306,7 +339,6 @@ module preamble_estimator (
                 end
                 SEQ_ANGLE_B: begin
                     if (cordic_idle) begin
-                        f0_q <= angle_diff >>> 4;
                         seq_state <= SEQ_ANGLE_C;
                     end
                 end
@@ -321,6 +353,26 @@ module preamble_estimator (
         end
     end
 
+    // Take angle(CA_0), then f0, when the CORDIC ends
+    logic f0_clk;
+
+    clock_gate u_gate_f0 (
+        .clk       (clk),
+        .enable    (!start && cordic_idle && (seq_state == SEQ_ANGLE_A || seq_state == SEQ_ANGLE_B)),
+        .scan_en   (scan_en),
+        .gated_clk (f0_clk)
+    );
+
+    always_ff @(posedge f0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            f0_q <= '0;
+        end else if (seq_state == SEQ_ANGLE_A) begin
+            f0_q <= cordic_angle;
+        end else begin
+            f0_q <= angle_diff >>> 4;
+        end
+    end
+
     // Run one CORDIC step a cycle
     logic signed [19:0] shifted_x;
     logic signed [19:0] shifted_y;
@@ -332,37 +384,17 @@ module preamble_estimator (
         if (!rst_n) begin
             cordic_state <= CORDIC_IDLE;
             cordic_step <= '0;
-            cordic_x <= '0;
-            cordic_y <= '0;
-            cordic_angle <= '0;
         end else if (start) begin
             cordic_state <= CORDIC_IDLE;
         end else if (cordic_load) begin
             cordic_state <= CORDIC_FOLD;
             cordic_step <= '0;
-            cordic_x <= cordic_load_x;
-            cordic_y <= cordic_load_y;
-            cordic_angle <= '0;
         end else begin
             case (cordic_state)
                 CORDIC_FOLD: begin
-                    if (cordic_x[19]) begin
-                        cordic_x <= -cordic_x;
-                        cordic_y <= -cordic_y;
-                        cordic_angle <= 20'h80000;
-                    end
                     cordic_state <= CORDIC_ITERATE;
                 end
                 CORDIC_ITERATE: begin
-                    if (!cordic_y[19]) begin
-                        cordic_x <= cordic_x + shifted_y;
-                        cordic_y <= cordic_y - shifted_x;
-                        cordic_angle <= cordic_angle + 20'(atan_step);
-                    end else begin
-                        cordic_x <= cordic_x - shifted_y;
-                        cordic_y <= cordic_y + shifted_x;
-                        cordic_angle <= cordic_angle - 20'(atan_step);
-                    end
                     cordic_step <= cordic_step + 4'd1;
                     if (cordic_step == 4'd15) begin
                         cordic_state <= CORDIC_IDLE;
@@ -370,6 +402,40 @@ module preamble_estimator (
                 end
                 default: cordic_state <= CORDIC_IDLE;
             endcase
+        end
+    end
+
+    // Load, fold and rotate the vector
+    logic cordic_clk;
+
+    clock_gate u_gate_cordic (
+        .clk       (clk),
+        .enable    (!start && (cordic_load || cordic_state == CORDIC_ITERATE || (cordic_state == CORDIC_FOLD && cordic_x[19]))),
+        .scan_en   (scan_en),
+        .gated_clk (cordic_clk)
+    );
+
+    always_ff @(posedge cordic_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_x <= '0;
+            cordic_y <= '0;
+            cordic_angle <= '0;
+        end else if (cordic_load) begin
+            cordic_x <= cordic_load_x;
+            cordic_y <= cordic_load_y;
+            cordic_angle <= '0;
+        end else if (cordic_state == CORDIC_FOLD) begin
+            cordic_x <= -cordic_x;
+            cordic_y <= -cordic_y;
+            cordic_angle <= 20'h80000;
+        end else if (!cordic_y[19]) begin
+            cordic_x <= cordic_x + shifted_y;
+            cordic_y <= cordic_y - shifted_x;
+            cordic_angle <= cordic_angle + 20'(atan_step);
+        end else begin
+            cordic_x <= cordic_x - shifted_y;
+            cordic_y <= cordic_y + shifted_x;
+            cordic_angle <= cordic_angle - 20'(atan_step);
         end
     end
 
@@ -425,12 +491,21 @@ module preamble_estimator (
     assign magnitude_re_major = abs_re + (abs_im >> 1);
     assign magnitude_im_major = abs_im + (abs_re >> 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic magnitude_clk;
+
+    clock_gate u_gate_magnitude (
+        .clk       (clk),
+        .enable    (post_busy && post_step < 4'd4),
+        .scan_en   (scan_en),
+        .gated_clk (magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
             abs_re <= '0;
             abs_im <= '0;
             magnitude <= '0;
-        end else if (post_busy && post_step < 4'd4) begin
+        end else begin
             abs_re <= mag_in_re[18] ? 18'(-mag_in_re) : 18'(mag_in_re);
             abs_im <= mag_in_im[18] ? 18'(-mag_in_im) : 18'(mag_in_im);
             magnitude <= (abs_re >= abs_im) ? magnitude_re_major : magnitude_im_major;
@@ -457,32 +532,80 @@ module preamble_estimator (
     // Divide 128 |num| by den, one quotient bit a step from bit 8 down, with
     // the partial remainder kept in numerator. Bit 8 set means a quotient of
     // 256 or more, which clamps to 255.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic numerator_clk;
+    logic denominator_clk;
+    logic low_bits_clk;
+    logic quotient_clk;
+
+    clock_gate u_gate_numerator (
+        .clk       (clk),
+        .enable    (post_busy && post_step >= 4'd2 && post_step != 4'd14),
+        .scan_en   (scan_en),
+        .gated_clk (numerator_clk)
+    );
+
+    clock_gate u_gate_denominator (
+        .clk       (clk),
+        .enable    (post_busy && post_step >= 4'd2 && post_step <= 4'd4),
+        .scan_en   (scan_en),
+        .gated_clk (denominator_clk)
+    );
+
+    clock_gate u_gate_low_bits (
+        .clk       (clk),
+        .enable    (post_busy && post_step >= 4'd4 && post_step != 4'd14),
+        .scan_en   (scan_en),
+        .gated_clk (low_bits_clk)
+    );
+
+    clock_gate u_gate_quotient (
+        .clk       (clk),
+        .enable    (post_busy && post_step >= 4'd4),
+        .scan_en   (scan_en),
+        .gated_clk (quotient_clk)
+    );
+
+    always_ff @(posedge numerator_clk or negedge rst_n) begin
         if (!rst_n) begin
             numerator <= '0;
-            denominator <= '0;
-            low_bits <= '0;
-            quotient <= '0;
-            num_negative <= 1'b0;
-            den_positive <= 1'b0;
-        end else if (post_busy && post_step >= 4'd2) begin
+        end else begin
             case (post_step)
-                4'd2: begin
-                    numerator <= 20'(magnitude);
-                    denominator <= -20'(magnitude);
-                end
-                4'd3: begin
-                    numerator <= numerator - 20'(magnitude);
-                    denominator <= denominator - 20'(magnitude);
-                end
-                4'd4: begin
-                    numerator <= signed'(num_abs >> 1);
-                    low_bits <= {num_abs[0], 7'b0000000};
-                    num_negative <= numerator[19];
-                    denominator <= den_final;
-                    den_positive <= !den_final[19] && (den_final != '0);
-                    quotient <= '0;
-                end
+                4'd2: numerator <= 20'(magnitude);
+                4'd3: numerator <= numerator - 20'(magnitude);
+                4'd4: numerator <= signed'(num_abs >> 1);
+                default: numerator <= trial[20] ? {numerator[18:0], low_bits[7]} : {trial[18:0], low_bits[7]};
+            endcase
+        end
+    end
+
+    always_ff @(posedge denominator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            denominator <= '0;
+        end else begin
+            case (post_step)
+                4'd2: denominator <= -20'(magnitude);
+                4'd3: denominator <= denominator - 20'(magnitude);
+                default: denominator <= den_final;
+            endcase
+        end
+    end
+
+    always_ff @(posedge low_bits_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_bits <= '0;
+        end else if (post_step == 4'd4) begin
+            low_bits <= {num_abs[0], 7'b0000000};
+        end else begin
+            low_bits <= low_bits << 1;
+        end
+    end
+
+    always_ff @(posedge quotient_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quotient <= '0;
+        end else begin
+            case (post_step)
+                4'd4: quotient <= '0;
                 4'd14: begin
                     if (!den_positive) begin
                         quotient <= '0;
@@ -492,17 +615,18 @@ module preamble_estimator (
                         quotient <= {1'b0, quotient_clamped};
                     end
                 end
-                default: begin
-                    if (!trial[20]) begin
-                        numerator <= {trial[18:0], low_bits[7]};
-                        quotient <= {quotient[7:0], 1'b1};
-                    end else begin
-                        numerator <= {numerator[18:0], low_bits[7]};
-                        quotient <= {quotient[7:0], 1'b0};
-                    end
-                    low_bits <= low_bits << 1;
-                end
+                default: quotient <= {quotient[7:0], !trial[20]};
             endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            num_negative <= 1'b0;
+            den_positive <= 1'b0;
+        end else if (post_busy && post_step == 4'd4) begin
+            num_negative <= numerator[19];
+            den_positive <= !den_final[19] && (den_final != '0);
         end
     end
 
