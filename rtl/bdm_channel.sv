@@ -208,6 +208,7 @@ module bdm_channel #(
   burst_loader u_burst_loader (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .channel_busy   (sequencer_busy),
     .busy           (loader_busy),
     .desc_valid     (desc_buffer_valid),
@@ -296,6 +297,7 @@ module bdm_channel #(
   ) u_pass_sequencer (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .words_done       (words_done),
     .est_valid        (est_valid),
     .drain_busy       (drain_busy),
@@ -383,6 +385,7 @@ module bdm_channel #(
   llr_drain u_llr_drain (
     .clk           (drain_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (drain_start),
     .length        (length),
     .abort_pending (abort_pending),

@@ -3,6 +3,7 @@
 module burst_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        channel_busy,
   output logic        busy,
@@ -69,13 +70,22 @@ module burst_loader (
   assign est_word_data = word_data;
 
   // Hold the descriptor
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic descriptor_clk;
+
+  clock_gate u_gate_descriptor (
+    .clk       (clk),
+    .enable    (desc_fire),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= '0;
       modulation <= 1'b0;
       gains <= '0;
       final_c <= '0;
-    end else if (desc_fire) begin
+    end else begin
       length <= desc_data[9:0];
       modulation <= desc_data[10];
       gains <= desc_data[29:11];
@@ -83,12 +93,31 @@ module burst_loader (
     end
   end
 
-  // Count words and check the burst end. A burst whose smp_last comes
-  // early or late is aborted, and a late one drops its words up to smp_last.
+  // Count the words of the burst
+  logic word_c_clk;
+
+  clock_gate u_gate_word_c (
+    .clk       (clk),
+    .enable    (desc_fire | load_fire),
+    .scan_en   (scan_en),
+    .gated_clk (word_c_clk)
+  );
+
+  always_ff @(posedge word_c_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_c <= '0;
+    end else if (desc_fire) begin
+      word_c <= -{1'b0, desc_data[9:1]};
+    end else begin
+      word_c <= word_c + 10'd1;
+    end
+  end
+
+  // Check the burst end. A burst whose smp_last comes early or late is
+  // aborted, and a late one drops its words up to smp_last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      word_c <= '0;
       est_start <= 1'b0;
       words_done <= 1'b0;
       abort_pending <= 1'b0;
@@ -103,14 +132,12 @@ module burst_loader (
       unique case (state)
         IDLE: begin
           if (desc_fire) begin
-            word_c <= -{1'b0, desc_data[9:1]};
             state <= LOAD;
           end
         end
 
         LOAD: begin
           if (word_fire) begin
-            word_c <= word_c + 10'd1;
             if (word_last) begin
               abort_pending <= ~at_final;
               state <= IDLE;

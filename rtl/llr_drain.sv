@@ -3,6 +3,7 @@
 module llr_drain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [9:0]  length,
@@ -96,9 +97,61 @@ module llr_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid_2 && !read_odd_2) begin
-      even_word <= read_word;
+  // Keep the even symbol of a pair
+  logic even_clk;
+
+  clock_gate u_gate_even_word (
+    .clk       (clk),
+    .enable    (read_valid_2 & ~read_odd_2),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_word <= read_word;
+  end
+
+  // Take the burst's bounds at the start
+  logic start_taken;
+  logic bounds_clk;
+  logic commit_clk;
+
+  assign start_taken = (state == IDLE) & start;
+
+  clock_gate u_gate_bounds (
+    .clk       (clk),
+    .enable    (start_taken),
+    .scan_en   (scan_en),
+    .gated_clk (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_c <= '0;
+      last_c <= '0;
+      odd_start <= 1'b0;
+    end else begin
+      end_c <= {1'b0, length[9:1]};
+      last_c <= {1'b0, length[9:1]} - 10'd2;
+      odd_start <= length[1];
+    end
+  end
+
+  // Count the pairs sent
+  clock_gate u_gate_commit_c (
+    .clk       (clk),
+    .enable    (start_taken | ((state == DRAIN) & pair_sent)),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_c <= '0;
+    end else if (start_taken) begin
+      commit_c <= -{1'b0, length[9:1]};
+    end else begin
+      commit_c <= commit_c + 10'd2;
     end
   end
 
@@ -107,19 +160,11 @@ module llr_drain (
     if (!rst_n) begin
       state <= IDLE;
       issue_c <= '0;
-      commit_c <= '0;
-      end_c <= '0;
-      last_c <= '0;
-      odd_start <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
           if (start) begin
             issue_c <= -{1'b0, length[9:1]};
-            commit_c <= -{1'b0, length[9:1]};
-            end_c <= {1'b0, length[9:1]};
-            last_c <= {1'b0, length[9:1]} - 10'd2;
-            odd_start <= length[1];
             state <= DRAIN;
           end else if (abort_pending) begin
             state <= ABORT;
@@ -132,11 +177,8 @@ module llr_drain (
           end else if (read_issue) begin
             issue_c <= issue_c + 10'd1;
           end
-          if (pair_sent) begin
-            commit_c <= commit_c + 10'd2;
-            if (pair_last) begin
-              state <= IDLE;
-            end
+          if (pair_sent && pair_last) begin
+            state <= IDLE;
           end
         end
 

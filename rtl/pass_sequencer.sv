@@ -5,6 +5,7 @@ module pass_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        words_done,
   input  logic        est_valid,
@@ -193,10 +194,6 @@ module pass_sequencer #(
       state <= IDLE;
       pass <= 1'b0;
       turn <= FORWARD;
-      forward_push_c <= '0;
-      backward_push_c <= '0;
-      forward_sym_c <= '0;
-      backward_sym_c <= '0;
       results_left <= '0;
       drain_start <= 1'b0;
     end else begin
@@ -221,24 +218,18 @@ module pass_sequencer #(
         end
 
         START: begin
-          forward_push_c <= WINDOW_BOTTOM;
-          backward_push_c <= WINDOW_TOP - 10'd1;
-          forward_sym_c <= '0;
-          backward_sym_c <= -10'd1;
           turn <= FORWARD;
           results_left <= length;
           state <= FILL_FORWARD;
         end
 
         FILL_FORWARD: begin
-          forward_push_c <= forward_push_c + 10'd1;
           if (forward_push_c == WINDOW_TOP) begin
             state <= FILL_BACKWARD;
           end
         end
 
         FILL_BACKWARD: begin
-          backward_push_c <= backward_push_c - 10'd1;
           if (backward_push_c == WINDOW_BOTTOM) begin
             state <= RUN;
           end
@@ -246,15 +237,8 @@ module pass_sequencer #(
 
         RUN: begin
           turn <= ~turn;
-          if (turn == FORWARD) begin
-            backward_push_c <= backward_push_c - 10'd1;
-            forward_sym_c <= forward_sym_c + 10'd1;
-            if (forward_sym_c == half) begin
-              state <= RESULTS;
-            end
-          end else begin
-            forward_push_c <= forward_push_c + 10'd1;
-            backward_sym_c <= backward_sym_c - 10'd1;
+          if (turn == FORWARD && forward_sym_c == half) begin
+            state <= RESULTS;
           end
         end
 
@@ -270,6 +254,85 @@ module pass_sequencer #(
         end
 
       endcase
+    end
+  end
+
+  // Count each direction's pushes and symbols in its own slots
+  logic forward_turn;
+  logic backward_turn;
+  logic forward_push_clk;
+  logic backward_push_clk;
+  logic forward_sym_clk;
+  logic backward_sym_clk;
+
+  assign forward_turn = (state == RUN) && (turn == FORWARD);
+  assign backward_turn = (state == RUN) && (turn == BACKWARD);
+
+  clock_gate u_gate_forward_push_c (
+    .clk       (clk),
+    .enable    ((state == START) || (state == FILL_FORWARD) || backward_turn),
+    .scan_en   (scan_en),
+    .gated_clk (forward_push_clk)
+  );
+
+  clock_gate u_gate_backward_push_c (
+    .clk       (clk),
+    .enable    ((state == START) || (state == FILL_BACKWARD) || forward_turn),
+    .scan_en   (scan_en),
+    .gated_clk (backward_push_clk)
+  );
+
+  clock_gate u_gate_forward_sym_c (
+    .clk       (clk),
+    .enable    ((state == START) || forward_turn),
+    .scan_en   (scan_en),
+    .gated_clk (forward_sym_clk)
+  );
+
+  clock_gate u_gate_backward_sym_c (
+    .clk       (clk),
+    .enable    ((state == START) || backward_turn),
+    .scan_en   (scan_en),
+    .gated_clk (backward_sym_clk)
+  );
+
+  always_ff @(posedge forward_push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_push_c <= '0;
+    end else if (state == START) begin
+      forward_push_c <= WINDOW_BOTTOM;
+    end else begin
+      forward_push_c <= forward_push_c + 10'd1;
+    end
+  end
+
+  always_ff @(posedge backward_push_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backward_push_c <= '0;
+    end else if (state == START) begin
+      backward_push_c <= WINDOW_TOP - 10'd1;
+    end else begin
+      backward_push_c <= backward_push_c - 10'd1;
+    end
+  end
+
+  always_ff @(posedge forward_sym_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_sym_c <= '0;
+    end else if (state == START) begin
+      forward_sym_c <= '0;
+    end else begin
+      forward_sym_c <= forward_sym_c + 10'd1;
+    end
+  end
+
+  always_ff @(posedge backward_sym_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backward_sym_c <= '0;
+    end else if (state == START) begin
+      backward_sym_c <= -10'd1;
+    end else begin
+      backward_sym_c <= backward_sym_c - 10'd1;
     end
   end
 
