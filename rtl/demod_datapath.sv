@@ -94,7 +94,7 @@ module demod_datapath #(
   );
 
   // Carrier loop
-  logic signed [11:0] phase_error [2][2];
+  logic [1:0][1:0][11:0] phase_error;
   logic [9:0]         phase_index;
   logic signed [13:0] z_i;
   logic signed [13:0] z_q;

@@ -65,7 +65,7 @@ module farrow_interpolator #(
   endfunction
 
   // Sample windows, newest word last, each shifted on its own pushes
-  logic [47:0] window [2][WORDS];
+  logic [1:0][WORDS-1:0][47:0] window;
   logic        window_clk [2];
 
   for (genvar d = 0; d < 2; d++) begin : g_direction

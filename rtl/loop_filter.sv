@@ -13,13 +13,15 @@ module loop_filter (
   input  logic               step_valid,
   input  logic               step_dir,
   input  logic               step_parity,
-  input  logic signed [11:0] phase_error [2][2],
+  input  logic [1:0][1:0][11:0] phase_error,
   output logic [9:0]         phase_index
 );
 
   // Phase and integrator of each direction
-  logic [19:0]        phase [2];
-  logic signed [19:0] integ [2];
+  typedef logic signed [19:0] integ_t;
+
+  logic [1:0][19:0] phase;
+  integ_t [1:0]     integ;
 
   // Scale e of symbol j-2 by the gains
   logic signed [11:0] error;

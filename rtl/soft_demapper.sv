@@ -21,7 +21,7 @@ module soft_demapper (
   input  logic               slice_parity,
   input  logic signed [13:0] z_i,
   input  logic signed [13:0] z_q,
-  output logic signed [11:0] phase_error [2][2],
+  output logic [1:0][1:0][11:0] phase_error,
   output logic [2:0]         point,
   output logic signed [13:0] point_z_i,
   output logic signed [13:0] point_z_q,

@@ -56,7 +56,9 @@ module timing_detector (
 
   // Timing errors by direction and symbol index modulo 8. Up to five can wait
   // for their symbol when the issue has gaps, so a single register would not do.
-  logic signed [11:0] timing_error [2][8];
+  typedef logic signed [11:0] error_t;
+
+  error_t [1:0][7:0]  timing_error;
   logic signed [11:0] late_error;
   logic [2:0]         issue_slot;
 
@@ -68,9 +70,12 @@ module timing_detector (
   end
 
   // Loop state by direction
-  logic signed [16:0] tacc [2];
-  logic signed [20:0] tint [2];
-  logic signed [20:0] last_tint [2];
+  typedef logic signed [16:0] tacc_t;
+  typedef logic signed [20:0] tint_t;
+
+  tacc_t [1:0]        tacc;
+  tint_t [1:0]        tint;
+  tint_t [1:0]        last_tint;
   logic signed [21:0] tacc_sum;
   logic signed [16:0] tacc_next;
   logic signed [20:0] tint_next;
@@ -141,8 +146,10 @@ module timing_detector (
   assign tau_backward = tacc[1][16:8];
 
   // Mueller and Muller sum against the previous symbol
-  logic signed [13:0] previous_z [2][2];
-  logic [2:0]         previous_point [2];
+  typedef logic signed [13:0] z_t;
+
+  z_t [1:0][1:0]      previous_z;
+  logic [1:0][2:0]    previous_point;
   logic signed [2:0]  weight [4];
   logic signed [13:0] value [4];
   logic signed [16:0] diagonal_total;
