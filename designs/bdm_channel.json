@@ -63,7 +63,8 @@
    "+test=reset_ahb +seed=7",
    "+test=bist +seed=8",
    "+test=idle_abort +seed=9",
-   "+test=stress +seed=10"
+   "+test=stress +seed=10",
+   "+test=short +seed=11 +cases=tests/cases/division"
   ]
  },
  "spec": "doc/specification.rst",

@@ -91,6 +91,16 @@ def short_bursts():
     return bursts
 
 
+def division_bursts():
+    bursts = short_bursts()[:17]
+
+    # The last burst's dividend 128 |num| lies 56 below a multiple of den, so
+    # a dividend that gains its low bits wrongly passes the multiple and moves
+    # tau0 by one.
+    bursts.append(Burst(PSK8, 64, 20.0, Offsets(0.00131, 351.7, -0.195, -21.3)))
+    return bursts
+
+
 def single_bursts():
     return [
         Burst(QPSK, 512, 20.0, Offsets(0.0015, 45.0, 0.3, 20.0)),
@@ -116,12 +126,15 @@ def stress_bursts():
     ]
 
 
+# Name, seed, bursts and folder. The division case runs as the short test
+# from a folder of its own.
 CASES = (
-    ("single", 1, single_bursts),
-    ("short", 2, short_bursts),
-    ("mixed", 3, mixed_bursts),
-    ("workload", 4, workload_bursts),
-    ("stress", 5, stress_bursts),
+    ("single", 1, single_bursts, ""),
+    ("short", 2, short_bursts, ""),
+    ("mixed", 3, mixed_bursts, ""),
+    ("workload", 4, workload_bursts, ""),
+    ("stress", 5, stress_bursts, ""),
+    ("short", 6, division_bursts, "division"),
 )
 
 
@@ -190,11 +203,12 @@ def main():
                         help="print the largest magnitude of each intermediate")
     args = parser.parse_args()
 
-    os.makedirs(args.out, exist_ok=True)
     model.peaks.clear()
-    for name, seed, make in CASES:
+    for name, seed, make, folder in CASES:
+        out_dir = os.path.join(args.out, folder)
+        os.makedirs(out_dir, exist_ok=True)
         trace_dir = args.trace if name == "single" else None
-        write_case(name, seed, make(), args.out, args.taps, trace_dir)
+        write_case(name, seed, make(), out_dir, args.taps, trace_dir)
 
     if args.peaks:
         for key in sorted(model.peaks.values):
