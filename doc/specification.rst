@@ -604,6 +604,177 @@ is gated on its busy state. Pin registers, handshake state and the gate
 enables stay on the free-running clock, and a gate opens on busy or on an
 incoming valid, so that an idle unit still sees its start.
 
+Clock gates
+-----------
+
+Inside the units, every register group that loads in few of its clock's
+cycles has a clock gate of its own in place of a hold multiplexer. The
+gate's enable is exactly the group's load condition, so the group's
+flip-flops take their D input at every edge that reaches them, and a stuck
+enable changes the function. Where a group loads from more than one source,
+the choice stays in logic. Each gate is a ``clock_gate`` on its unit's own
+clock (``datapath_clk``, ``estimator_clk`` or ``drain_clk`` behind the unit
+gates, ``clk_core`` elsewhere), with its test enable on ``scan_en``, so that
+every gate is open while the chains shift. The gate's clock pin is reached
+ahead of the flip-flops it drives, so its enable must arrive earlier than a
+data input. Every enable is therefore formed from registers through a few
+gates. The carrier loop keeps its four stages, and C0 and C3 lose the hold
+multiplexer in front of their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - register group
+     - bits
+     - enable
+   * - ``burst_loader``
+     - ``u_gate_descriptor``
+     - ``length``, ``modulation``, ``gains``, ``final_c``
+     - 40
+     - descriptor taken
+   * - ``burst_loader``
+     - ``u_gate_word_c``
+     - ``word_c``
+     - 10
+     - descriptor taken, or a word loaded
+   * - ``preamble_estimator``
+     - ``u_gate_on_time_correlators``
+     - ``c0``, ``late_acc``
+     - 76
+     - ``start`` or ``take_on_time``
+   * - ``preamble_estimator``
+     - ``u_gate_after_centre_correlator``
+     - ``cb0``
+     - 36
+     - ``start`` or ``take_after_centre``
+   * - ``preamble_estimator``
+     - ``u_gate_early_correlator``
+     - ``early_acc``
+     - 38
+     - ``start`` or ``take_early``
+   * - ``preamble_estimator``
+     - ``u_gate_f0``
+     - ``f0_q``
+     - 20
+     - CORDIC idle in ``SEQ_ANGLE_A`` or ``SEQ_ANGLE_B``, without ``start``
+   * - ``preamble_estimator``
+     - ``u_gate_cordic``
+     - ``cordic_x``, ``cordic_y``, ``cordic_angle``
+     - 60
+     - CORDIC load, step, or fold of a negative x, without ``start``
+   * - ``preamble_estimator``
+     - ``u_gate_magnitude``
+     - ``abs_re``, ``abs_im``, ``magnitude``
+     - 54
+     - ``post_step`` 0 to 3
+   * - ``preamble_estimator``
+     - ``u_gate_numerator``
+     - ``numerator``
+     - 20
+     - ``post_step`` 2 to 13 and 15
+   * - ``preamble_estimator``
+     - ``u_gate_denominator``
+     - ``denominator``
+     - 20
+     - ``post_step`` 2 to 4
+   * - ``preamble_estimator``
+     - ``u_gate_low_bits``
+     - ``low_bits``
+     - 8
+     - ``post_step`` 4 to 13 and 15
+   * - ``preamble_estimator``
+     - ``u_gate_quotient``
+     - ``quotient``
+     - 9
+     - ``post_step`` 4 and above
+   * - ``pass_sequencer``
+     - ``u_gate_forward_push_c``
+     - ``forward_push_c``
+     - 10
+     - ``START``, ``FILL_FORWARD`` and the backward slots of ``RUN``
+   * - ``pass_sequencer``
+     - ``u_gate_backward_push_c``
+     - ``backward_push_c``
+     - 10
+     - ``START``, ``FILL_BACKWARD`` and the forward slots of ``RUN``
+   * - ``pass_sequencer``
+     - ``u_gate_forward_sym_c``
+     - ``forward_sym_c``
+     - 10
+     - ``START`` and the forward slots of ``RUN``
+   * - ``pass_sequencer``
+     - ``u_gate_backward_sym_c``
+     - ``backward_sym_c``
+     - 10
+     - ``START`` and the backward slots of ``RUN``
+   * - ``farrow_interpolator``
+     - ``g_direction[d].u_gate_window``
+     - ``window[d]``
+     - 144 each
+     - a push of direction d
+   * - ``loop_filter``
+     - ``g_direction[d].u_gate_phase``
+     - ``phase[d]``
+     - 20 each
+     - ``phase_start`` (the cycle after ``pass_start``) or a step of
+       direction d, without ``pass_start``
+   * - ``loop_filter``
+     - ``g_direction[d].u_gate_integ``
+     - ``integ[d]``
+     - 20 each
+     - ``pass_start``, or a step of direction d without ``phase_start``
+   * - ``soft_demapper``
+     - ``g_direction[d].g_parity[p].u_gate_phase_error``
+     - ``phase_error[d][p]``
+     - 12 each
+     - ``pass_start``, or a slice of direction d and symbol parity p
+   * - ``timing_detector``
+     - ``g_loop[d].u_gate_timing_loop``
+     - ``tacc[d]``, ``tint[d]``
+     - 38 each
+     - ``pass_start``, or an update of direction d
+   * - ``timing_detector``
+     - ``g_loop[d].u_gate_last_tint``
+     - ``last_tint[d]``
+     - 21 each
+     - an update of direction d, without ``pass_start``
+   * - ``timing_detector``
+     - ``g_previous[d].u_gate_previous``
+     - ``previous_z[d]``, ``previous_point[d]``
+     - 31 each
+     - a detection of direction d
+   * - ``timing_detector``
+     - ``g_error_direction[d].g_error_slot[n].u_gate_timing_error``
+     - ``timing_error[d][n]``
+     - 12 each
+     - ``pass_start``, or a store of direction d in slot n
+   * - ``llr_drain``
+     - ``u_gate_even_word``
+     - ``even_word``
+     - 16
+     - an even read word arrives
+   * - ``llr_drain``
+     - ``u_gate_bounds``
+     - ``end_c``, ``last_c``, ``odd_start``
+     - 21
+     - ``start`` in ``IDLE``
+   * - ``llr_drain``
+     - ``u_gate_commit_c``
+     - ``commit_c``
+     - 10
+     - ``start`` in ``IDLE``, or a pair sent
+
+Every gate in the estimator's division and magnitude steps also needs
+``post_busy``. The 51 gates cover 1,266 flip-flops of the RTL. A few groups
+keep their multiplexer. The registers of the three skid buffers are pin
+registers, which must see an incoming valid and whose clock arrival the
+port budgets are taken against. The drain's ``issue_c`` loads in almost
+every cycle of a drain, and the sequencer's ``results_left`` in half the
+cycles. State registers and single bits are too small for a gate of their
+own.
+
 Memory BIST
 -----------
 
