@@ -101,6 +101,8 @@ Case files
 
 Each case ``NAME`` has five files in ``tests/cases/``. The hex files hold
 one value a line, in lower case and without comments.
+The division case lies in ``tests/cases/division`` under the name
+``short``, so that the testbench's short run takes it with ``+cases``.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +179,19 @@ The cases were written with 4 taps:
      - 20 and 25, -6 with no signal, none
      - timing of +-0.95 sample, amplitude 2, no signal, all-zero
      - default, 0x00000000 and 0x0007FFFF
+   * - ``division/short``
+     - 18
+     - QPSK and 8PSK alternating
+     - 64
+     - 14 (QPSK), 20 (8PSK)
+     - those of ``short``, and fixed on the last burst, whose ``tau0``
+       dividend lies 56 below a multiple of ``den``
+     - default
 
 Random and corner offsets lie within a frequency of +-0.002 cycles a
 symbol, any phase, a timing of +-0.5 sample and a clock offset of
-+-50 ppm. Every burst of ``single``, ``short``, ``mixed`` and ``workload``
-is decoded with no symbol error in either pass. The ``stress`` case drives
++-50 ppm. Every burst of ``single``, ``short``, ``mixed``, ``workload`` and
+the division case is decoded with no symbol error in either pass. The ``stress`` case drives
 the saturations of ``e``, ``et`` and the soft decisions, the clamps of
 ``tau0`` and ``tacc``, the wrap of ``integ`` and the estimator with
 ``den <= 0``. Its bursts without a signal and with extreme gains are

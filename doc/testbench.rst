@@ -182,6 +182,14 @@ Runs
      - The model's saturation and clamp cases, with 10% gaps on
        ``smp_valid`` and ``llr_ready`` random at 85%.
      - 
+   * - ``+test=short +seed=11 +cases=tests/cases/division``
+     - ``division/short``
+     - The short run on a case of its own, which the partition's sign-off
+       runs alone. The last burst's ``tau0`` division has a dividend
+       ``128 |num|`` 56 below a multiple of ``den``, so a fault in the
+       dividend's low bits moves ``tau0`` by one and 6 of the burst's 32
+       LLR transfers.
+     - 
 
 Checks in every run
 -------------------
@@ -368,6 +376,24 @@ The numbers are those of the check's draw at each level.
        place of -17, and 5 of the burst's 32 LLR transfers change. The
        ``short`` run sends it to ``u_ch1`` and fails on it.
 
+
+The partition's mutants were drawn again on the first RTL with register
+clock gates (commit 88f01ce), where 27 of 30 and 16 of 20 were caught.
+Several gates then wrote elements of one unpacked array, and the check's
+reading made memories of them that its prover could not take. No survivor
+could be proved equal, and the SRAM mutants that the check otherwise sets
+aside (the soft SRAMs' enables held at 1) stayed alive. With those arrays
+packed (commit 85e10e0) it proved two survivors equal: the integrator's
+gate enable without its ``phase_start`` term, because no step is issued in
+the cycle after ``pass_start``, and ``read_odd_1`` without reset. It set
+the two SRAM mutants aside, leaving 29 of 30 and 18 of 20. The new
+survivor 100 inverts the division's test of step 4 for ``low_bits``, which
+moves the dividend by ``85 d[1] - 128 d[0]`` for ``d = |num|``. No burst
+of the locked cases crosses a multiple of ``den`` by so little, and the
+division case above was written for it. With that run the partition
+catches 29 of 30 and 19 of 20. The two survivors left are those of release
+1.0 in the new draw: survivor 24 is channel 23 and survivor 99 is channel
+100 of the table above, for the same reasons.
 
 Own checks
 ----------
