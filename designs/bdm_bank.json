@@ -18,7 +18,6 @@
   "rtl/llr_drain.sv",
   "rtl/bdm_channel.sv",
   "rtl/sync_2ff.sv",
-  "rtl/gated_skid_buffer.sv",
   "rtl/sram_256x32.sv",
   "rtl/descriptor_queue.sv",
   "rtl/burst_steering.sv",

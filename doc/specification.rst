@@ -768,9 +768,10 @@ multiplexer in front of their registers.
 
 Every gate in the estimator's division and magnitude steps also needs
 ``post_busy``. The 51 gates cover 1,266 flip-flops of the RTL. A few groups
-keep their multiplexer. The registers of the three skid buffers are pin
-registers, which must see an incoming valid and whose clock arrival the
-port budgets are taken against. The drain's ``issue_c`` loads in almost
+keep their multiplexer. The three port skid buffers keep their valid and
+ready flags on ``clk_core`` and gate their data words on the load
+conditions (``skid_buffer`` with ``GATE_OUTPUT`` 1), so an incoming valid
+always reaches its flag. The drain's ``issue_c`` loads in almost
 every cycle of a drain, and the sequencer's ``results_left`` in half the
 cycles. State registers and single bits are too small for a gate of their
 own.
@@ -862,10 +863,12 @@ on ``scan_en``, so shift clocks every chain as before.
      - ``clk_core``
      - ``!hresetn_core || burst_abort``
 
-The top's skid buffers are ``gated_skid_buffer``. Its parameter
-``GATE_OUTPUT`` is 0 for the sample and LLR port buffers, whose output
-registers keep the free-running clock, and 1 for the lanes. The partition
-keeps ``skid_buffer``. ``result_q`` has its gate on ``clk_core`` and not
+Every skid buffer of both levels gates its spare word, and its output
+word where ``GATE_OUTPUT`` is 1. The parameter is 0 for the top's sample
+and LLR port buffers, whose output registers load in most cycles and keep
+the free-running clock, and 1 for the lanes and the partition's three port
+buffers. The valid and ready flags stay on the free-running clock.
+``result_q`` has its gate on ``clk_core`` and not
 behind the march gate, because ``busy_q`` is 1 in ``STATE_LEAVE``.
 
 The 31 gates clock 1,015 of the top's 1,747 flip-flops. Most enables come

@@ -118,10 +118,12 @@ module bdm_channel #(
   end
 
   skid_buffer #(
-    .WIDTH (30)
+    .WIDTH       (30),
+    .GATE_OUTPUT (1'b1)
   ) u_desc_buffer (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (desc_in_valid),
     .in_ready  (),
     .in_data   (desc_data),
@@ -137,10 +139,12 @@ module bdm_channel #(
   logic        word_last;
 
   skid_buffer #(
-    .WIDTH (49)
+    .WIDTH       (49),
+    .GATE_OUTPUT (1'b1)
   ) u_smp_buffer (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (smp_valid),
     .in_ready  (smp_ready),
     .in_data   ({smp_last, smp_data}),
@@ -402,10 +406,12 @@ module bdm_channel #(
   );
 
   skid_buffer #(
-    .WIDTH (34)
+    .WIDTH       (34),
+    .GATE_OUTPUT (1'b1)
   ) u_llr_buffer (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (drain_out_valid),
     .in_ready  (drain_out_ready),
     .in_data   (drain_out_data),

@@ -94,7 +94,7 @@ module burst_steering (
   assign in_burst_next = (in_burst_q || accept) && !(accept && smp_last);
   assign word_channel = in_burst_q ? burst_channel_q : next_channel_q;
 
-  gated_skid_buffer #(
+  skid_buffer #(
     .WIDTH       (51),
     .GATE_OUTPUT (1'b0)
   ) u_sample_skid (
@@ -233,7 +233,7 @@ module burst_steering (
   // Each lane's skid buffer drives its partition's pins and is the only logic
   // that sees that partition's smp_ready.
   for (genvar channel = 0; channel < 4; channel++) begin : gen_lane
-    gated_skid_buffer #(
+    skid_buffer #(
       .WIDTH       (49),
       .GATE_OUTPUT (1'b1)
     ) u_lane_skid (

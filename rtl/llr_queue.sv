@@ -202,7 +202,7 @@ module llr_queue (
   end
 
   // The port skid buffer clears at once on a core reset, so llr_valid falls with it
-  gated_skid_buffer #(
+  skid_buffer #(
     .WIDTH       (32),
     .GATE_OUTPUT (1'b0)
   ) u_llr_skid (
