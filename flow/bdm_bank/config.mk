@@ -34,7 +34,8 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
 export DIE_AREA = 0 0 3373.44 2249.10
 export CORE_AREA = 4.8 3.78 3368.64 2245.32
 export KEEPOUT_AREA = 2760.48 1011.36 3373.44 2249.10
-export STACK_ORIGIN = 160.32 44.10
+# The partitions' east edges stay at 2,720.64 um, so a narrower partition widens the west column
+export STACK_ORIGIN = 223.68 44.10
 export STACK_CHANNEL = 39.9
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl

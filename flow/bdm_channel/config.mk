@@ -26,8 +26,8 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Floorplan
-export DIE_AREA = 0 0 2560.32 510.30
-export CORE_AREA = 4.8 3.78 2555.52 506.52
+export DIE_AREA = 0 0 2496.96 510.30
+export CORE_AREA = 4.8 3.78 2492.16 506.52
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
