@@ -1304,6 +1304,18 @@ def main():
                                          list(codes) + list(chain_codes))
             else:
                 enables[("rtl", key)] = (group["clock"], function, codes)
+    # Join the gates of a variable whose bits sit behind several of them, such as one gate an entry
+    shared = collections.defaultdict(list)
+    for entry in levels:
+        for key in entry["groups"]:
+            shared[key[:3]].append(key)
+    for variable_key, keys in shared.items():
+        if len(keys) > 1 and all(("chain", key) in enables for key in keys):
+            clock = enables[("chain", keys[0])][0]
+            functions = [enables[("chain", key)][1] for key in keys]
+            codes = sorted({code for key in keys for code in enables[("chain", key)][2]})
+            enables[("union",) + variable_key] = (clock, lambda values, functions=functions: any(function(values) for function in functions),
+                                                  codes)
     progress(f"counting {len(counted)} register groups and {len(enables)} enables in {args.vcd}")
     edges, changes, toggles, high = count_activity(args.vcd, offset, unit_ns, window, clocks, counted, enables)
     for name in clock_names:
@@ -1326,7 +1338,14 @@ def main():
             mean_change = sum(duty * sum(bits for _, bits in group["elements"][element]) / width
                               for element, duty in group["element_duties"].items()) if group["elements"] else group["change_duty"]
             group["element_recoverable"] = group["bits"] * (group["clock_duty"] - mean_change)
-            if group["change_duty"] > group["clock_duty"] + 1e-9:
+            # A variable split over several gates changes whenever one of its parts loads
+            group["shared"] = len(shared[key[:3]]) > 1
+            bound = group["clock_duty"]
+            if group["shared"]:
+                union = ("union",) + key[:3]
+                bound = high[union] / cycles if union in enables else 1.0
+                group["name"] += "*"
+            if group["change_duty"] > bound + 1e-9:
                 fail(f"{group['name']} of {entry['level']} changes in more cycles than its clock runs")
 
     lines = write_tables(args, levels, window, figures, edges, high, gate_scopes)
@@ -1476,7 +1495,8 @@ LEGEND = [
     "  change: share of cycles in which a bit of the group changes; toggle: toggles per bit and cycle",
     "  enable: share of cycles in which the RTL's enable of the variable is high and its clock runs, where if and",
     "  case statements give that enable; figure: bits x (clock - change); element: bits x (clock - the mean change",
-    "  share of the elements of an unpacked array, weighted by their RTL width); mW: the group's flip-flops"]
+    "  share of the elements of an unpacked array, weighted by their RTL width); mW: the group's flip-flops;",
+    "  *: the variable's bits sit behind several gates, one group each, and change counts the whole variable"]
 
 
 def shorten(text, length):

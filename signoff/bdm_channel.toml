@@ -2,6 +2,10 @@
 include = "signoff/bdm_channel.limits.toml"
 design = "designs/bdm_channel.json"
 
+# The kit's extra DRC rules run their latch-up decks on one core each, and at this
+# size those took over 95 minutes on layout 11c, so every time-out is doubled
+patience = 2
+
 [files]
 synth = "build/bdm_channel/synth/bdm_channel.v"
 def = "build/bdm_channel/final/bdm_channel.def"
