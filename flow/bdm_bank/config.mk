@@ -37,6 +37,7 @@ export KEEPOUT_AREA = 2760.48 1011.36 3373.44 2249.10
 # The partitions' east edges stay at 2,720.64 um, so a narrower partition widens the west column
 export STACK_ORIGIN = 223.68 44.10
 export STACK_CHANNEL = 39.9
+export WEST_COLUMN_EDGE = 160.32
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -26,6 +26,17 @@ if {[info exists ::env(KEEPOUT_AREA)]} {
 # Swap the flops before the grid is built, so that its global_connect also ties the new cells
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Keep the west column's cells at their own width in global placement, west of the strip that the
+# narrower stack frees. Placement otherwise fills the strip with the descriptor queue's storage,
+# drawn toward its reader, and the hclk tree then spans the die.
+if {[info exists ::env(WEST_COLUMN_EDGE)]} {
+  lassign [lmap value $::env(STACK_ORIGIN) {ord::microns_to_dbu $value}] stack_x stack_y
+  set core [$block getCoreArea]
+  set edge [ord::microns_to_dbu $::env(WEST_COLUMN_EDGE)]
+  odb::dbBlockage_create $block $edge [$core yMin] $stack_x [$core yMax]
+  puts "west column: cells held west of $::env(WEST_COLUMN_EDGE) um in global placement"
+}
+
 # Report outline utilization
 set cell_area 0
 set macro_area 0
