@@ -222,6 +222,15 @@ that the run did not measure the figure.
      - 0
      - partition 52.41%
      - ``make signoff`` from a clean checkout of 47a91af; both levels SIGNOFF PASS, ``--release`` SIGNOFF PASS on both levels
+   * - 15
+     - top of 11c with links from the middle north taps to the straps over ``u_ch3``, routed
+     - top +1.022 (sign-off)
+     - 0
+     - top +0.088 (sign-off)
+     - -
+     - 0 router markers
+     - -
+     - ``make final-bdm_bank`` with the partition held, and the checks of ``15_north_taps.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -243,3 +252,5 @@ Records:
 * ``12_handoff_views.rst``, the hand-off views and their read-back
 * ``13_bist_run.rst``, the memory BIST run on both final netlists
 * ``14_power_baseline.rst``, release 1.0's power by unit, clock and register group in the four-interval window
+* ``15_north_taps.rst``, run 15, the links from the middle north supply taps to the straps over ``u_ch3``
+* ``16_clock_gates.rst``, layout 16, the register clock gates, the narrower partition and the top's placement with the wider west column
