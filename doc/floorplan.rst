@@ -285,6 +285,12 @@ widened to 16 um. They cover 29% of TopMetal2.
      - 16.0
      - 110.04, VSS 22 north of VDD
      - VDD centre at y 13.15
+   * - bank
+     - TopMetal2
+     - links from the middle north taps to the straps over ``u_ch3``, upright
+     - 16.0
+     -
+     - VDD x 1,457 to 1,473, VSS x 1,504 to 1,520
 
 Each rail enters the bank only through five TopMetal2 taps from the chip
 ring, three on the north edge and two on the south edge. A tap is 10 um
@@ -301,7 +307,9 @@ therefore stand over those straps. Two north pairs and one south pair lie
 over the west column, each tap over a 16 um strap of its own rail. The
 other south pair lies under the east column, which has no north tap
 because the keep-out lies above it. The third north pair, in the middle of
-the north edge, feeds the TopMetal2 straps along the north margin.
+the north edge, feeds the TopMetal2 straps along the north margin, which
+lie north of ``u_ch3`` and cross none of its pins, so each of these two
+taps has a link down to the straps over ``u_ch3`` (see below).
 
 Where a tap crosses a strap of the other rail, the gap cuts that strap in
 two, and a piece that no via joins to the grid is removed. The north VSS
@@ -346,40 +354,71 @@ north edge and 2.0 um on the south edge). These ten points are the
 ``[power]`` sources of ``signoff/bdm_bank.toml``. If you move a tap in
 ``SUPPLY_TAPS``, you must move its source point with it.
 
+A link is a 16 um TopMetal2 strip from the margin strap of a middle north
+tap down to the nearest strap of the same rail over ``u_ch3``, which is
+the pair at y 2,103.91 um (VDD) and 2,125.91 um (VSS). The tap hook finds
+the northern partition by its position and links every north tap that
+stands over it. Where a link crosses a strap of the other rail, that strap
+gets a gap as it does at a tap. The VDD link (x 1,457 to 1,473 um, under
+its tap) cuts the VSS strap over ``u_ch3``, whose two pieces both keep
+their vias to the partition's pins. The VSS link must cross the VDD margin
+strap. Centred on its tap, its gap would take away the via of the margin's
+VDD TopMetal1 strap at x 1,497.06 um, so the hook moves the link east in
+1 um steps until the gap clears every via, which puts it at x 1,504 to
+1,520 um. The part of the VDD margin strap east of the gap is then fed
+only from the east channel's VDD strap, and the Metal1 rails of the margin
+rows carry some current across the gap (0.10 mA each, 23.07% of the LEF
+limit, in the flat run of ``runs/15_north_taps.rst``).
+
 The taps do not share the current evenly. The table gives each tap's
 current in the flat run of the bank with all four partitions' grids
-(``make flat-ir-em`` in the ``make signoff`` run of layout 11c, 132.21 mW
-at 1.2 V, the peak power), fed at the taps' pins. ``make handoff-taps``
-prints it. The middle north pair feeds only the
-TopMetal2 straps along the north margin, which stop short of ``u_ch3``'s
-pins, so it carries the least.
+(``make flat-ir-em``), fed at the taps' pins, at the peak power of the
+four-interval window (122.38 mW at 1.2 V, 101.98 mA a rail). The first
+column of each rail is layout 11c without the links and the second is the
+layout with them, both from ``runs/15_north_taps.rst``. Without the links
+the middle north pair fed only the north margin and carried the least.
+With them it carries more than either north pair over the west column,
+and every other tap carries less than before.
 
 .. list-table::
    :header-rows: 1
 
    * - tap (x of its middle, edge)
-     - VDD (mA)
-     - VSS (mA)
+     - VDD, 11c (mA)
+     - VDD, links (mA)
+     - VSS, 11c (mA)
+     - VSS, links (mA)
    * - 42.42 south (VDD), 17.34 south (VSS)
-     - 36.41
-     - 33.47
+     - 33.66
+     - 31.63
+     - 30.95
+     - 28.93
    * - 42.42 north (VDD), 67.5 north (VSS)
-     - 17.59
-     - 20.07
+     - 16.20
+     - 11.40
+     - 18.49
+     - 13.03
    * - 92.58 north (VDD), 117.66 north (VSS)
-     - 22.06
-     - 20.73
+     - 20.32
+     - 14.35
+     - 19.09
+     - 13.27
    * - 1,465 north (VDD), 1,505 north (VSS)
-     - 5.86
-     - 5.28
+     - 5.40
+     - 19.34
+     - 4.87
+     - 19.48
    * - 3,155 south (VDD), 3,175 south (VSS)
-     - 28.27
-     - 30.63
+     - 26.40
+     - 25.29
+     - 28.59
+     - 27.28
 
-TopMetal2 holds only the supply straps and the taps, about 29% of its
-area (a pair of 16 um straps every 110.04 um), between the kit's minimum
-and maximum TopMetal2 densities of 25% and 70%. The sign-off runs do not
-check density, and the bank adds no fill of its own.
+TopMetal2 holds only the supply straps, the taps and the two links, about
+29.9% of its area (a pair of 16 um straps every 110.04 um), between the
+kit's minimum and maximum global TopMetal2 densities of 25% and 70%. The
+links raise it by 0.03 points. The sign-off runs do not check density,
+and the bank adds no fill of its own.
 
 Clock trees
 -----------

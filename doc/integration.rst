@@ -10,7 +10,8 @@ only the top's.
 
 Every figure on this page comes from layout 11c of both levels, built
 and signed off by the ``make signoff`` run of commit 47a91af from a
-clean checkout. Each table says which command prints it, and you should
+clean checkout, except the supply taps' currents, which come from the
+runs of ``runs/15_north_taps.rst``. Each table says which command prints it, and you should
 take the values from the views in ``build/handoff`` whenever they disagree
 with this page.
 
@@ -88,10 +89,14 @@ tap, because the block's IR drop and EM were analysed with all ten taps
 fed and with nothing else.
 
 The currents below are those of the flat supply run of the bank with all
-four partitions' grids (``make flat-ir-em`` in the ``make signoff`` run),
-at the power of the workload's steady-state window, which is the peak
-power: 132.21 mW at 1.2 V, or 110.18 mA a rail. ``make handoff-taps``
-prints this table from the hand-off LEF and the flat run's currents.
+four partitions' grids (``make flat-ir-em``), at the power of the
+workload's steady-state window of four burst intervals, which is the peak
+power: 122.38 mW at 1.2 V, or 101.98 mA a rail. The last two columns are
+layout 11c as handed over at release 1.0 and the layout in which the
+middle north pair is linked to the TopMetal2 straps over ``u_ch3``. The
+taps themselves are the same in both. ``make power-reports`` gives these
+currents in its flat report, and ``make handoff-taps`` prints them from
+the hand-off LEF, once a whole sign-off run of both levels is in place.
 
 .. list-table::
    :header-rows: 1
@@ -100,62 +105,74 @@ prints this table from the hand-off LEF and the flat run's currents.
      - edge
      - x (um)
      - y (um)
-     - current (mA)
+     - 11c (mA)
+     - linked (mA)
    * - VDD
      - north
      - 37.42 to 47.42
      - 2,205.95 to 2,249.10
-     - 17.59
+     - 16.20
+     - 11.40
    * - VDD
      - north
      - 87.58 to 97.58
      - 2,205.95 to 2,249.10
-     - 22.06
+     - 20.32
+     - 14.35
    * - VDD
      - north
      - 1,460 to 1,470
      - 2,205.95 to 2,249.10
-     - 5.86
+     - 5.40
+     - 19.34
    * - VDD
      - south
      - 37.42 to 47.42
      - 0 to 21.15
-     - 36.41
+     - 33.66
+     - 31.63
    * - VDD
      - south
      - 3,150 to 3,160
      - 0 to 21.15
-     - 28.27
+     - 26.40
+     - 25.29
    * - VSS
      - north
      - 62.5 to 72.5
      - 2,227.95 to 2,249.10
-     - 20.07
+     - 18.49
+     - 13.03
    * - VSS
      - north
      - 112.66 to 122.66
      - 2,227.95 to 2,249.10
-     - 20.73
+     - 19.09
+     - 13.27
    * - VSS
      - north
      - 1,500 to 1,510
      - 2,227.95 to 2,249.10
-     - 5.28
+     - 4.87
+     - 19.48
    * - VSS
      - south
      - 12.34 to 22.34
      - 0 to 43.15
-     - 33.47
+     - 30.95
+     - 28.93
    * - VSS
      - south
      - 3,170 to 3,180
      - 0 to 43.15
-     - 30.63
+     - 28.59
+     - 27.28
 
-The flat run's worst drop at this power is 1.171% on VDD and 1.220% on
-VSS, against the 1.6% that the specification allows the block, and the
-worst supply wire carries 20.92% of its LEF DC limit, against 42%. The
-middle north pair carries little because it feeds only the straps along
+With the links, the flat run's worst drop at this power is 0.961% on VDD
+and 0.987% on VSS (1.080% and 1.125% on 11c), against the 1.6% that the
+specification allows the block, and the worst supply wire carries 23.07%
+of its LEF DC limit (19.34% on 11c), against 42%. Without the links the
+middle north pair carried little, because it fed only the straps along
 the north margin. Size your ring for the largest tap current, not for the
 mean.
 
