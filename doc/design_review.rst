@@ -365,3 +365,80 @@ found the cases U1 to U7. They were closed by the layouts of run 11 (see
        stands in ``tools/check_tools.sh``. The top's placement blockage
        reaches two sites west and one row south of the keep-out.
      - ``make handoff-check`` (keep-out in the GDS)
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (peak power, the middle north taps and the
+partition's extra DRC rules) was read against the requirements and release
+1.0 once more, across normal operation, mode changes and the budgets. The
+findings are V1 to V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - Moving taps over the stack for an even share brings back case T3.
+       The top's own analysis does not conduct through the partitions, so
+       a tap over the stack must reach the columns along TopMetal2, and the
+       drop was 2.36% against 1.1% when it was tried. The taps were also
+       handed to the chip at their 1.0 positions.
+     - The ten tap positions stay. The middle north pair (VDD at x 1,465
+       um, VSS at 1,505 um) also joins the TopMetal2 straps over ``u_ch3``
+       through a 16 um TopMetal2 link from its margin strap
+       (``flow/scripts/supply_taps.tcl``).
+     - sign-off ``ir`` of the top and ``make flat-ir-em`` before and after,
+       with each tap's current (``runs/15_north_taps.rst``)
+   * - V2
+     - high
+     - The partition's power run measures ``u_ch0`` over 7 burst
+       intervals, 1.75 of its 4-interval rotations, so its load and pass
+       phases count 2/7 and its idle phase 1/7. The bank counts four
+       partitions at that figure, so a saving in one phase is weighted
+       wrongly against the target.
+     - Peak power is measured over four burst intervals from
+       ``peak_from_ns`` (15,321 to 30,210 ns) at both levels, and release
+       1.0 was measured again on that window: partition 26.56 mW, the
+       top's own cells 16.16 mW, bank 122.38 mW.
+     - sign-off ``power`` of both levels on layout 11c and on the 1.1
+       layouts (``runs/14_power_baseline.rst``)
+   * - V3
+     - medium
+     - SRAM enables, the estimator's gate and the datapath's phase gating
+       were already in 1.0, so about 13.6 mW of SRAM power cannot move,
+       and 15% of the bank is about 17% of the rest.
+     - The SRAMs are left as they are. The measurement table (each unit's
+       power, the top's power by clock, each register group's clock,
+       change and enable duty) came before any change.
+     - ``make power-table`` and the tables in :doc:`power`
+   * - V4
+     - medium
+     - Removing about 1,263 enable multiplexers takes the routed partition
+       to about 50.6%, and deriving the outline and die again would move
+       the keep-out, pins and taps that the chip already has.
+     - The die, keep-out, pins and taps stay. The partition keeps its 133
+       rows and becomes 63.36 um narrower (2,496.96 um), and the stack
+       moves east by as much, so the east channel and the partitions' east
+       edges stay and the west column grows. The gated partition routes at
+       52.05%.
+     - ``make floorplan-final-bdm_channel``, the die-area goals of both
+       levels, and the top's hand-off LEF compared with release 1.0's
+   * - V5
+     - medium
+     - Both levels caught 27 of 30 mutants against a bar of 26, and the
+       bench is locked. Logic with no effect on the function, such as
+       operand isolation or a hold multiplexer kept beside a gate, gives
+       mutants that no test can catch.
+     - Every gate takes the place of its group's hold multiplexer, so a
+       stuck enable changes the function, and no logic was added for power
+       alone. The partition's new checks are a new bench run on a division
+       case (``tests/cases/division``). The locked files are unchanged.
+     - ``signoff run --only mutants`` on the first gated RTL of each level
+       and on the final RTL (``runs/16_clock_gates.rst``)

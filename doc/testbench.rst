@@ -383,12 +383,12 @@ With the top's clock gates in place of its hold multiplexers
 (:doc:`specification`, clock gates of the top), the top's mutant check
 passes with 26 of 30 and 17 of 20 (``signoff run signoff/bdm_bank.toml
 --only mutants`` on commit bfe06d1). Survivors 13, 18, 20, 94 and 95 are
-those of the table above. The new text of ``gated_skid_buffer.sv`` drew two
+those of the table above. The new text of the gated skid buffer drew two
 more, and both lie in a lane skid buffer. They change the buffer only where
 its channel's ``smp_ready`` is 0 while a word arrives or waits. The
 channel's loader takes a word in every cycle of a burst, and no input of
 the bank can make it stall, so no run reaches that case. A monitor bound
-into every ``gated_skid_buffer`` for all ten runs counted no such cycle in
+into every gated skid buffer for all ten runs counted no such cycle in
 any lane and no filled spare entry. No check on these runs can catch the
 two mutants.
 
@@ -401,14 +401,14 @@ two mutants.
      - at the ports
      - reason
    * - bank 21
-     - ``gated_skid_buffer.sv``, ``~out_valid`` inverted in ``out_free``
+     - ``skid_buffer.sv``, ``~out_valid`` inverted in ``out_free``
        of ``u_ch3``'s lane
      - no
      - ``out_free`` then differs only while the lane is empty and
        ``smp_ready`` is 0, and an arriving word would go to the spare
        entry for a cycle. No word arrives then.
    * - bank 103
-     - ``gated_skid_buffer.sv``, ``in_fire`` stuck at 0 in the spare
+     - ``skid_buffer.sv``, ``in_fire`` stuck at 0 in the spare
        gate's enable of ``u_ch3``'s lane
      - no
      - The spare entry of a lane is never filled, so its data are never
@@ -437,6 +437,67 @@ division case above was written for it. With that run the partition
 catches 29 of 30 and 19 of 20. The two survivors left are those of release
 1.0 in the new draw: survivor 24 is channel 23 and survivor 99 is channel
 100 of the table above, for the same reasons.
+
+Mutants of the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port skid buffers then got the same gates as the top's,
+and both levels share one ``skid_buffer`` module. The mutant check was run
+again on that RTL (``signoff run signoff/LEVEL.toml --only mutants`` on
+commit 0fda8f8). The partition catches 29 of 30 (two more proved equal)
+and 18 of 20 (two set aside by the SRAM rule), the top 27 of 30 (one set
+aside) and 18 of 20 (one set aside). Every run passed with each survivor
+in place. The reasons in the table were found by reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - survivor
+     - where
+     - at the ports
+     - reason
+   * - channel 24
+     - ``preamble_estimator.sv``, ``post_busy`` set instead of cleared at
+       the end of the division
+     - no
+     - The class of release 1.0's channel 23. The next ``start`` restarts
+       the steps, and the results are taken before it.
+   * - channel 98
+     - ``skid_buffer.sv``, ``!out_free`` stuck at 0 in the spare gate's
+       enable of ``u_desc_buffer``
+     - no
+     - The spare word then loads every incoming descriptor, but it is
+       read only when a descriptor arrives while the output waits, and
+       ``desc_ready`` admits no second descriptor before the first is
+       taken.
+   * - channel 100
+     - ``pass_sequencer.sv``, ``soft_rd_valid`` stuck at 1 in the read
+       enable of soft-decision SRAM 0
+     - no
+     - The class of release 1.0's channel 100. The extra reads return
+       words that nothing takes.
+   * - bank 15
+     - ``bdm_channel.sv``, ``bist_tail[0]`` inverted in ``u_ch2``
+     - no
+     - The tail only keeps the collar's clock running two cycles after
+       BIST. Inverted, it keeps the clock of an idle collar running, and
+       the collar's registers hold their values.
+   * - bank 19
+     - ``clock_gate.sv``, the clock of ``u_ch3``'s collar gate inverted
+     - no
+     - The collar then runs on the falling edge. Its pipeline takes the
+       same operations half a cycle later, and the BIST run still reads
+       every SRAM correctly in the simulation without delays.
+   * - bank 20, 94
+     - as in the table above
+     - no
+     - as in the table above
+   * - bank 103
+     - ``burst_loader.sv``, ``modulation`` of ``u_ch1`` never reset
+     - no
+     - The loader takes ``modulation`` with each descriptor before any
+       unit reads it, so its reset value is never used.
 
 Own checks
 ----------
