@@ -65,6 +65,14 @@ the sizing pass after the tree (layout 11c) it holds 474,088 um2 and uses
 layout 11c (29,751 cells), because that partition still lands inside
 51.5 to 52.5%.
 
+Release 1.1 replaces the hold multiplexers of the rarely loaded register
+groups by clock gates, and its routed partition holds 452,306 um2 of
+cells, 50.71% of that core. The partition therefore keeps its 133 rows and
+becomes 132 sites (63.36 um) narrower: a core of 2,487.36 um (5,182 sites)
+and an outline of 2,496.96 x 510.30 um, or 1,274,197 um2. The routed
+partition of layout 16 holds 452,972 um2 of cells and uses 52.05% of its
+core (``make floorplan-final-bdm_channel``).
+
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
 east end, 40 um in from the east edge so that the LLR pin registers fit
@@ -100,10 +108,19 @@ the bank's IR analysis. In layout 10a its TopMetal1 straps carried 15 to
 18 mA of VDD current across the channels, and the bank's worst VDD drop lay
 in the west column at mid-height. Three pairs of 16 um straps at a pitch of
 50.16 um take 4.8 + 3 x 50.16 = 155.28 um, and the column ends on the site
-grid at 160.32 um, where the partitions begin.
+grid at 160.32 um. In release 1.0 the partitions began there.
+
+The narrower partition of release 1.1 keeps its east edge at 2,720.64 um,
+so the stack begins at 223.68 um and a strip of 63.36 um lies between the
+column and the stack. Global placement keeps the top's cells west of
+160.32 um, as in release 1.0, because it otherwise filled the strip with
+the descriptor queue's storage, next to its reader, and the ``hclk`` tree
+then spanned the die. The strip is opened after global placement and keeps
+its rows, so that repair buffers, clock cells and the partitions' antenna
+diodes can use it (``runs/16_clock_gates.rst``).
 
 The east column takes the rest of the width: 3,373.44 - 160.32 - 2,560.32
-- 39.84 = 612.96 um. The keep-out is a tenth of the bank, 758,720 um2,
+- 39.84 = 612.96 um, in both releases. The keep-out is a tenth of the bank, 758,720 um2,
 which is 612.96 um wide and 1,237.80 um tall at the northeast corner. Its
 south edge is rounded to the track grid at y 1,011.36 um, which gives
 758,685 um2. Below it the east column is 1,011.36 um tall, or 620,000 um2.
@@ -121,17 +138,20 @@ room for the merge logic on both sides.
    * - west column (steering, clock root, reset pipeline)
      - 0 to 160.32
      - 0 to 2,249.10
+   * - strip to the stack, release 1.1 (cells only after global placement)
+     - 160.32 to 223.68
+     - 0 to 2,249.10
    * - ``u_ch0``
-     - 160.32 to 2,720.64
+     - 223.68 to 2,720.64 (1.0: 160.32)
      - 44.10 to 554.40
    * - ``u_ch1``
-     - 160.32 to 2,720.64
+     - 223.68 to 2,720.64
      - 594.30 to 1,104.60
    * - ``u_ch2``
-     - 160.32 to 2,720.64
+     - 223.68 to 2,720.64
      - 1,144.50 to 1,654.80
    * - ``u_ch3``
-     - 160.32 to 2,720.64
+     - 223.68 to 2,720.64
      - 1,694.70 to 2,205.00
    * - east channel (LLR buses of the partitions beside the keep-out)
      - 2,720.64 to 2,760.48

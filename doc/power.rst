@@ -402,6 +402,58 @@ element. Note that this is an upper bound: a gate's enable is high at least
 as often as its group changes, and the gates and their enable logic draw
 power of their own. The clock buffers behind new gates are not in it.
 
+Power of layout 16 (release 1.1)
+--------------------------------
+
+Layout 16 has the register clock gates of release 1.1 and the narrower
+partition. ``make power-table`` on its sign-off power runs (commit
+fc234d5, the partition's and the top's ``--only power`` runs) gives, in mW
+at typ_1p20V_25C over the same window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition unit
+     - release 1.0
+     - layout 16
+   * - ``u_datapath``
+     - 16.440
+     - 15.034
+   * - SRAMs (estimate)
+     - 3.152
+     - 3.154
+   * - port skid buffers
+     - 1.790
+     - 0.434
+   * - ``u_preamble_estimator``
+     - 1.226
+     - 0.769
+   * - clock tree before the unit gates
+     - 1.173
+     - 1.035
+   * - ``u_pass_sequencer``
+     - 1.142
+     - 1.026
+   * - channel registers
+     - 0.922
+     - 0.927
+   * - ``u_burst_loader``, ``u_llr_drain``, ``u_bist_collar``
+     - 0.692
+     - 0.388
+   * - partition
+     - 26.557
+     - 22.789
+
+By kind, the partition's flip-flops fall from 12.43 to 9.78 mW, its
+combinational logic from 7.45 to 6.69 mW and its clock buffers from 3.78
+to 3.28 mW. Its 61 clock gates draw 0.16 mW. The top's own cells
+fall from 16.16 to 13.33 mW: flip-flops from 9.13 to 6.63 mW, and clock
+buffers from 3.54 to 3.00 mW, of which 0.72 mW lies under the LLR merge's
+gates. The bank draws 13.33 + 4 x 22.79 = 104.49 mW, 14.62% below release
+1.0, against the 15% that release 1.1 must reach (104.02 mW). What is left
+is in groups that load in most cycles, such as the SRAM read captures and
+the datapath's pipeline, and in the clock trees (``runs/16_clock_gates.rst``).
+
 How the table is made
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1038,3 +1038,12 @@ needs a reason from a sign-off report, a review finding or a failing test,
 and is recorded with that reason in ``runs/`` or in :doc:`design_review`.
 The start fill was such a change: the model's performance check failed
 (design review U3, ``runs/11_outline_peak_power.rst``).
+
+Release 1.1 changes the RTL for peak power, with the function and every
+port's behaviour cycle for cycle as before: the register clock gates of
+the section on clock gates and one skid buffer module for both levels
+(design review V2 to V5, ``runs/16_clock_gates.rst``). The partition's
+synthesized netlist falls to 26,413 cells (372,142 um2 of standard cells)
+and the top's own to 4,511, with the same 3,008 and 1,747 flip-flops. The
+partition keeps its 133 rows and is 2,496.96 by 510.30 um, which it fills
+to 52.05% (layout 16). The die stays 3,373.44 by 2,249.10 um.

@@ -231,6 +231,15 @@ that the run did not measure the figure.
      - 0 router markers
      - -
      - ``make final-bdm_bank`` with the partition held, and the checks of ``15_north_taps.rst``
+   * - 16
+     - register clock gates, partition 63.36 um narrower, stack moved east, top cells west of 160.32 um in global placement, routed
+     - partition +0.642, top +0.552 (sign-off ``--only``)
+     - 0
+     - partition +0.080, top +0.001 (sign-off ``--only``)
+     - -
+     - 0 router markers
+     - partition 52.05%
+     - ``make final-bdm_bank``, the checks of ``16_clock_gates.rst``; bank 104.49 mW in the four-interval window
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
