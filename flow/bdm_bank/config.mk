@@ -71,6 +71,7 @@ export CLOCK_PORT = clk_core
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/bdm_bank.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_CLOCK_SLEW = 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram_off.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
