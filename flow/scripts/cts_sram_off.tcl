@@ -19,8 +19,8 @@ puts "sram clocks: [llength $::sram_clock_pins] pins taken off $::env(CLOCK_PORT
 # Limit the clock slew for the tree builder
 # Without a limit the leaves aim at 92.5 ps, and the tree takes larger buffers than the sign-off
 # clock slew limit (150 ps at typical) and the data paths need. A limit of 0.18 ns gives leaves
-# aimed at about 139 ps at slow and 130 ps at typical, and a partition clock network about a
-# sixth lower. The limit holds in this session only, not in the sign-off constraints.
+# aimed at about 139 ps at slow and 130 ps at typical, and a partition clock network about an
+# eighth lower. The limit holds in this session only, not in the sign-off constraints.
 if {[info exists ::env(CTS_CLOCK_SLEW)]} {
   set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
   puts "clock slew: at most $::env(CTS_CLOCK_SLEW) ns on the clock paths while the tree is built"
