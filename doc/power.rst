@@ -402,8 +402,8 @@ element. Note that this is an upper bound: a gate's enable is high at least
 as often as its group changes, and the gates and their enable logic draw
 power of their own. The clock buffers behind new gates are not in it.
 
-Power of layout 16 (release 1.1)
---------------------------------
+Power of layouts 16 and 17 (release 1.1)
+----------------------------------------
 
 Layout 16 has the register clock gates of release 1.1 and the narrower
 partition. ``make power-table`` on its sign-off power runs (commit
@@ -453,6 +453,15 @@ gates. The bank draws 13.33 + 4 x 22.79 = 104.49 mW, 14.62% below release
 1.0, against the 15% that release 1.1 must reach (104.02 mW). What is left
 is in groups that load in most cycles, such as the SRAM read captures and
 the datapath's pipeline, and in the clock trees (``runs/16_clock_gates.rst``).
+
+Layout 17 limits the clock slew to 0.18 ns while the trees are built, so
+that their leaves aim at about 139 ps at slow instead of 92.5 ps and take
+smaller buffers. The partition's clock network falls from 3.44 to 3.01 mW
+and the partition to 22.35 mW, the top's clock network from 3.08 to 2.45
+mW and its own cells to 12.59 mW. The bank draws 12.59 + 4 x 22.35 =
+101.99 mW, 16.7% below release 1.0 (``runs/17_clock_slew.rst``). The
+largest clock slew at typical is 129.5 ps, under the sign-off limit of 150
+ps.
 
 How the table is made
 ~~~~~~~~~~~~~~~~~~~~~

@@ -69,10 +69,10 @@ registers and the sequencer's symbol pipeline load in every cycle and have
 no multiplexer to replace, so gating them would add logic whose only
 effect is power.
 
-Two tries on the partition's clock tree did not lower the buffer count:
-a leaf cluster of 20 sinks gave 709 buffers (layout 11c: 673), and a slew
-aim doubled by ``-load_ratio 1.2`` gave 772. The leaves are set by the
-slew aim of 92.5 ps at the registers.
+Two tries on the release 1.0 partition's clock tree did not lower the
+buffer count: a leaf cluster of 20 sinks gave 709 buffers (layout 11c:
+673), and a slew aim of twice the default gave 772. Their power was not
+measured then. Layout 17 takes up the slew aim (``17_clock_slew.rst``).
 
 Narrower partition
 ------------------

@@ -240,6 +240,15 @@ that the run did not measure the figure.
      - 0 router markers
      - partition 52.05%
      - ``make final-bdm_bank``, the checks of ``16_clock_gates.rst``; bank 104.49 mW in the four-interval window
+   * - 17
+     - layout 16 with the clock slew limited to 0.18 ns while the trees are built, routed
+     - partition +0.479, top +0.227 (sign-off ``--only``)
+     - 0
+     - partition +0.090, top +0.062 (sign-off ``--only``)
+     - -
+     - 0 router markers
+     - partition (see ``17_clock_slew.rst``)
+     - ``make final-bdm_bank`` of 92220b1, the checks of ``17_clock_slew.rst``; bank 101.99 mW in the four-interval window
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -263,3 +272,4 @@ Records:
 * ``14_power_baseline.rst``, release 1.0's power by unit, clock and register group in the four-interval window
 * ``15_north_taps.rst``, run 15, the links from the middle north supply taps to the straps over ``u_ch3``
 * ``16_clock_gates.rst``, layout 16, the register clock gates, the narrower partition and the top's placement with the wider west column
+* ``17_clock_slew.rst``, layout 17, the clock slew limit for the tree builder
