@@ -71,7 +71,8 @@ cells, 50.71% of that core. The partition therefore keeps its 133 rows and
 becomes 132 sites (63.36 um) narrower: a core of 2,487.36 um (5,182 sites)
 and an outline of 2,496.96 x 510.30 um, or 1,274,197 um2. The routed
 partition of layout 16 holds 452,972 um2 of cells and uses 52.05% of its
-core (``make floorplan-final-bdm_channel``).
+core, and that of layout 17, with smaller clock buffers, 452,170 um2 and
+51.99% (``make floorplan-final-bdm_channel``).
 
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the

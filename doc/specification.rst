@@ -1046,4 +1046,5 @@ the section on clock gates and one skid buffer module for both levels
 synthesized netlist falls to 26,413 cells (372,142 um2 of standard cells)
 and the top's own to 4,511, with the same 3,008 and 1,747 flip-flops. The
 partition keeps its 133 rows and is 2,496.96 by 510.30 um, which it fills
-to 52.05% (layout 16). The die stays 3,373.44 by 2,249.10 um.
+to 52.05% in layout 16 and 51.99% in layout 17. The die stays 3,373.44 by
+2,249.10 um.

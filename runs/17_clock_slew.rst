@@ -91,6 +91,22 @@ Global placement again put 56 of the descriptor queue's 331 cells west of
 the strip's edge, and its ``hclk`` tree has 228 buffers (layout 16: 103);
 the ``hclk`` port skew is 0.259 ns of 0.6.
 
+The project's own checks that ran on layout 17, with make told not to
+build the layouts again:
+
+.. code-block:: text
+
+   floorplan-final-bdm_channel  PASS, utilization 51.99% (452,170 um2 cells)
+   floorplan-final-bdm_bank     PASS, channels 39.9 um, keep-out clear
+   clock-rule-bdm_channel, clock-rule-bdm_bank  PASS
+   scan-bdm_channel, scan-bdm_bank  SCAN PASS 11 chains, 13779 flops, longest 1504
+   flat-timing  PASS, func slow setup +0.298 ns, func fast hold +0.053 ns,
+                clk_core skew over 13,347 registers 0.699 ns at slow, 0.296 ns at fast
+
+The skew over both levels is larger than in release 1.0 (0.370 and 0.092
+ns), because the gated branches of both levels are built as trees of their
+own, and every flat path still meets setup and hold.
+
 Not run on layout 17: the whole sign-off runs of both levels, the top's
 IR and EM with the partitions' power, the flat supply run and ``make
 signoff``.
