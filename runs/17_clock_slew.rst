@@ -104,8 +104,8 @@ build the layouts again:
                 clk_core skew over 13,347 registers 0.699 ns at slow, 0.296 ns at fast
 
 The skew over both levels is larger than in release 1.0 (0.370 and 0.092
-ns), because the gated branches of both levels are built as trees of their
-own, and every flat path still meets setup and hold.
+ns). Every flat path still meets setup and hold, and the cause of the
+larger skew was not analysed.
 
 Not run on layout 17: the whole sign-off runs of both levels, the top's
 IR and EM with the partitions' power, the flat supply run and ``make
