@@ -44,6 +44,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_bank.tcl
+export BANK_PINS = $(FLOW_DIR)/bdm_bank/pins_release_1_0.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_bank.tcl

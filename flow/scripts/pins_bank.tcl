@@ -34,3 +34,10 @@ set_io_pin_constraint -region right:0-[expr {int($keepout_y) - 20}] -pin_names [
 set ahb_region bottom:[expr {int($keepout_x) + 20}]-[expr {int($width) - 20}]
 set_io_pin_constraint -region $ahb_region -pin_names [port_names {ahb_* hclk hresetn}]
 set_io_pin_constraint -region bottom:20-600 -pin_names [port_names {scan_* test_mode}]
+
+# Hold the signal pins where release 1.0 handed them to the chip
+# The regions above only bound them. The file is written from release 1.0's LEF view.
+if {[info exists ::env(BANK_PINS)]} {
+  source $::env(BANK_PINS)
+  puts "bank pins: held at the places of $::env(BANK_PINS)"
+}
