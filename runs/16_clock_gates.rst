@@ -133,9 +133,22 @@ balance the trunk. The LLR merge's gated registers spread from the east
 column toward the west column, and the clock buffers under its gates draw
 0.72 mW against 0.27 mW in the first top on the narrow partition.
 
+The partition's whole sign-off run on layout 16, made from commit 0fda8f8
+in a build folder of its own, with the kit's extra DRC rules (``signoff
+run signoff/bdm_channel.toml --record``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7838 s
+   SIGNOFF PASS bdm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.642 ns, hold +0.080 ns, power 22.79 mW, IR drop
+0.024%, 26,409 synthesized cells. ``lock`` was not applicable because that
+build folder had no locked limits beside it, and its ``record`` was not
+kept, because layout 17 replaced the partition. The same DRC, run alone
+on release 1.0's partition (layout 11c), also passed the extra rules, in
+8,244 s. No extra rule found a marker on either layout.
+
 Not run on layout 16: the whole sign-off run of the top, ``make
-flat-timing``, ``make flat-ir-em``, the EM and IR split checks, the scan
-and BIST runs on the final netlists, the hand-off views and ``make
-signoff``. The partition's whole run had passed every check but DRC when
-this record was written; its DRC with the kit's extra rules was still
-running.
+flat-ir-em``, the EM and IR split checks, the BIST runs on the final
+netlists, the hand-off views and ``make signoff``.
