@@ -150,5 +150,6 @@ on release 1.0's partition (layout 11c), also passed the extra rules, in
 8,244 s. No extra rule found a marker on either layout.
 
 Not run on layout 16: the whole sign-off run of the top, ``make
-flat-ir-em``, the EM and IR split checks, the BIST runs on the final
-netlists, the hand-off views and ``make signoff``.
+flat-timing``, ``make flat-ir-em``, the EM and IR split checks, the scan
+and BIST runs on the final netlists, the hand-off views and ``make
+signoff``.
