@@ -43,9 +43,8 @@ limit in standard constraint terms gives the same aim and keeps the
 layout scripts to the common commands. The limit of 0.14 ns gave no
 saving.
 
-Both levels were then built to GDS again from commit 92220b1 (layout 17)
-and checked with the sign-off command's groups, each in an output folder of
-its own:
+Both levels were then built to GDS again from commit 92220b1 and checked
+with the sign-off command's groups, each in an output folder of its own:
 
 .. code-block:: text
 
@@ -91,8 +90,8 @@ Global placement again put 56 of the descriptor queue's 331 cells west of
 the strip's edge, and its ``hclk`` tree has 228 buffers (layout 16: 103);
 the ``hclk`` port skew is 0.259 ns of 0.6.
 
-The project's own checks that ran on layout 17, with make told not to
-build the layouts again:
+The project's own checks that ran on layout 17 before its pins were held
+(commit 92220b1), with make told not to build the layouts again:
 
 .. code-block:: text
 
@@ -106,6 +105,59 @@ build the layouts again:
 The skew over both levels is larger than in release 1.0 (0.370 and 0.092
 ns). Every flat path still meets setup and hold, and the cause of the
 larger skew was not analysed.
+
+Pins held at release 1.0's places
+----------------------------------
+
+The top's LEF view of this layout (``make views-bdm_bank``) was compared
+with release 1.0's, rebuilt from commit 1ee97c7 in a build folder of its
+own: size and obstructions matched, but 196 of the 208 signal pins had
+moved along their edges, because the pin placer places them by the cells
+that they reach. The chip has release 1.0's pins, so
+``scripts/bank_pins.py`` writes release 1.0's signal pins from its LEF view
+into ``flow/bdm_bank/pins_release_1_0.tcl`` as ``place_pin`` commands, and
+the pin script sources that file after its edge regions (commit 2747e6f).
+The pin placer then finds no pin left to place. After the rebuild the two
+LEF views have the same size, the same 210 pins with the same direction,
+use, layers and shapes, and the same obstructions. Only the pins' antenna
+figures differ. The script was seen to fail on an empty LEF (``bank pins:
+FAIL /dev/null holds no signal pin``).
+
+With the pins at release 1.0's places, global placement split the
+descriptor queue between the columns (122 of its cells west of x 700 um
+and 198 in the east column), although the strip next to the stack stayed
+empty. Without its hold multiplexers the storage has nothing on the AHB
+side but the gates' enables, so it is drawn toward its reader, steering,
+in the west column. The top then missed setup by 0.300 ns on
+``u_descriptor_queue.read_pointer_q`` to ``u_burst_steering.desc_data_q``.
+Cutting the strip's rows for global placement (commit 04b9db8) did not
+keep the storage east. A placement region that guides the descriptor
+queue into the east column kept it there, but pushed the AHB registers,
+the crossings, BIST and part of the LLR merge out of the column, and
+global routing overflowed beside the keep-out's south-west corner (325%
+of capacity at 2,678 to 2,707 um, 1,066 to 1,094 um); guiding all six
+east-column units overflowed at the stack's south-east corner. Neither
+region form is kept.
+
+The top of commit 04b9db8 (layout 17 as committed) passes antenna,
+corners, grid, clocks, power and routing, and fails two groups:
+
+.. code-block:: text
+
+   FAIL  electrical   8 of 19 items passed
+         slew/func/slow_1p08V_125C 8 pins over; worst max_cap3974/A 4.928 ns (at most 2.507),
+         u_burst_steering.gen_lane[0].u_lane_skid.u_gate_spare.u_cell/SCE 4.928 ns (at most 2.507)
+         capacitance/func/slow_1p08V_125C 8 pins over; worst rebuffer3608/Y 337 fF (at most 300)
+   FAIL  slack        46 of 48 items passed
+         hold/func/fast_1p32V_m40C -0.004676 ns (at least 0), llr_ready to u_llr_queue.ready_seen_q
+   figures: setup_slack_ns=0.079543 power_mw=12.701
+
+Both stand in ``signoff/pending``. The top's own cells draw 12.70 mW, so
+the bank draws 12.70 + 4 x 22.35 = 102.10 mW, 16.6% below release 1.0.
+The descriptor queue's place is the open item: its storage needs either a
+placement that holds it beside the AHB registers without pushing the
+other east-column units out, or a register stage on its read side, which
+the RTL does not have.
 
 Not run on layout 17: the whole sign-off runs of both levels, the top's
 IR and EM with the partitions' power, the flat supply run and ``make
