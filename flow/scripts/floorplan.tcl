@@ -38,6 +38,30 @@ if {[info exists ::env(WEST_COLUMN_EDGE)]} {
   puts "west column: cells held west of $::env(WEST_COLUMN_EDGE) um in global placement"
 }
 
+# Guide the AHB-side units toward their pins
+# Without its hold multiplexers the descriptor queue's storage, whose words are the first
+# registers behind ahb_hwdata, has nothing on the AHB side but the gates' enables, and global
+# placement draws it toward its reader in the west column. The guide covers the east column's
+# south end, below the LLR queue SRAMs, so that the column's other units keep their room.
+if {[info exists ::env(AHB_UNITS)]} {
+  lassign [lmap value $::env(AHB_UNITS_AREA) {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block ahb_units]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region ahb_units]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach unit $::env(AHB_UNITS) {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "ahb units: $count cells of $::env(AHB_UNITS) guided to $::env(AHB_UNITS_AREA) um"
+}
+
 # Report outline utilization
 set cell_area 0
 set macro_area 0
