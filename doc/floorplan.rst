@@ -116,9 +116,20 @@ so the stack begins at 223.68 um and a strip of 63.36 um lies between the
 column and the stack. Global placement keeps the top's cells west of
 160.32 um, as in release 1.0, because it otherwise filled the strip with
 the descriptor queue's storage, next to its reader, and the ``hclk`` tree
-then spanned the die. The strip is opened after global placement and keeps
-its rows, so that repair buffers, clock cells and the partitions' antenna
-diodes can use it (``runs/16_clock_gates.rst``).
+then spanned the die. The strip's rows are cut for global placement and
+given back before legalization, so that repair buffers, clock cells and
+the partitions' antenna diodes can use it (``runs/16_clock_gates.rst``).
+The descriptor queue's storage words are the first registers behind
+``ahb_hwdata``, and without their hold multiplexers global placement drew
+them toward steering. The descriptor queue and the AHB registers are
+therefore guided to the east column's south end (2,760.48 to 3,368.64 um,
+3.78 to 600 um), below the LLR queue SRAMs and beside the AHB pins
+(``runs/17_clock_slew.rst``).
+
+The bank's signal pins stay where release 1.0 handed them to the chip.
+``flow/bdm_bank/pins_release_1_0.tcl``, written by ``scripts/bank_pins.py``
+from release 1.0's LEF view, places each of them, and the pin placer has
+none left to place.
 
 The east column takes the rest of the width: 3,373.44 - 160.32 - 2,560.32
 - 39.84 = 612.96 um, in both releases. The keep-out is a tenth of the bank, 758,720 um2,

@@ -139,8 +139,8 @@ of capacity at 2,678 to 2,707 um, 1,066 to 1,094 um); guiding all six
 east-column units overflowed at the stack's south-east corner. Neither
 region form is kept.
 
-The top of commit 04b9db8 (layout 17 as committed) passes antenna,
-corners, grid, clocks, power and routing, and fails two groups:
+The top of commit 04b9db8 passed antenna, corners, grid, clocks, power
+and routing, and failed two groups:
 
 .. code-block:: text
 
@@ -150,14 +150,24 @@ corners, grid, clocks, power and routing, and fails two groups:
          capacitance/func/slow_1p08V_125C 8 pins over; worst rebuffer3608/Y 337 fF (at most 300)
    FAIL  slack        46 of 48 items passed
          hold/func/fast_1p32V_m40C -0.004676 ns (at least 0), llr_ready to u_llr_queue.ready_seen_q
-   figures: setup_slack_ns=0.079543 power_mw=12.701
 
-Both stand in ``signoff/pending``. The top's own cells draw 12.70 mW, so
-the bank draws 12.70 + 4 x 22.35 = 102.10 mW, 16.6% below release 1.0.
-The descriptor queue's place is the open item: its storage needs either a
-placement that holds it beside the AHB registers without pushing the
-other east-column units out, or a register stage on its read side, which
-the RTL does not have.
+The descriptor queue's storage words are the first registers behind
+``ahb_hwdata``, so they belong beside the AHB pins. Commit e1a3564 guides
+the descriptor queue and the AHB registers, and only those, into the east
+column's south end (2,760.48 to 3,368.64 um, 3.78 to 600 um), below the
+LLR queue SRAMs, so that the column's other units keep their room. The
+whole descriptor queue then stays in the east column (326 cells), the
+``hclk`` tree needs 101 buffers (1.02 to 1.08 ns), and global routing
+stays under capacity everywhere (114% at most in one tile at the die's
+south-east corner of the stack). This is layout 17 as committed:
+
+.. code-block:: text
+
+   bdm_bank  PASS antenna, electrical, slack, corners, grid, clocks, power, routing
+             setup +0.544 ns (slow), hold +0.093 ns (fast), power_mw=12.411
+
+The top's own cells draw 12.41 mW, so the bank draws 12.41 + 4 x 22.35 =
+101.82 mW, 16.8% below release 1.0.
 
 Not run on layout 17: the whole sign-off runs of both levels, the top's
 IR and EM with the partitions' power, the flat supply run and ``make
