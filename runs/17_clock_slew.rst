@@ -169,6 +169,23 @@ south-east corner of the stack). This is layout 17 as committed:
 The top's own cells draw 12.41 mW, so the bank draws 12.41 + 4 x 22.35 =
 101.82 mW, 16.8% below release 1.0.
 
+The project's own checks on layout 17 as committed (make told not to
+build the layouts again):
+
+.. code-block:: text
+
+   floorplan-final-bdm_bank     all floorplan checks passed
+   clock-rule-bdm_bank          clock rule: PASS
+   scan-bdm_bank                SCAN PASS 11 chains, 13779 flops, longest 1504
+   flat-timing                  flat timing: PASS, func slow setup +0.298 ns, func fast hold +0.053 ns,
+                                clk_core skew over 13,347 registers 0.459 ns at slow, 0.183 ns at fast
+   bist-netlist-bdm_bank        BIST PASS, all 18 SRAMs (BIST_STATUS 00000002, BIST_FAIL 00000000)
+   xcheck-bdm_bank              XCHECK PASS
+
+The top's LEF view (``make views-bdm_bank``) has the same size, 210 pins
+with the same direction, use, layers and shapes, and the same obstructions
+as release 1.0's. Only the pins' antenna figures differ.
+
 Not run on layout 17: the whole sign-off runs of both levels, the top's
 IR and EM with the partitions' power, the flat supply run and ``make
 signoff``.
