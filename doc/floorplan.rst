@@ -605,7 +605,9 @@ from its routed views.
      - 0
      - ``make floorplan-final-bdm_bank``
 
-The routed bank shows the four partitions as their abstracts, the
+The pictures are those of layout 17 (release 1.1 work), whose figures are
+in ``runs/17_clock_slew.rst``; the tables of this section stay those of
+layout 11c. The routed bank shows the four partitions as their abstracts, the
 TopMetal2 strap pairs with one pair in each channel and margin, the west
 column, the east column with the LLR queue SRAMs below the keep-out, and
 the empty keep-out in the northeast corner:
