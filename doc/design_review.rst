@@ -427,9 +427,11 @@ findings are V1 to V5.
        rows and becomes 63.36 um narrower (2,496.96 um), and the stack
        moves east by as much, so the east channel and the partitions' east
        edges stay and the west column grows. The gated partition routes at
-       52.05%.
+       52.05% (layout 16) and 51.99% (layout 17). The bank's signal pins
+       are placed from release 1.0's LEF view.
      - ``make floorplan-final-bdm_channel``, the die-area goals of both
-       levels, and the top's hand-off LEF compared with release 1.0's
+       levels, and the top's LEF view compared with release 1.0's (same
+       size, pins and obstructions, ``runs/17_clock_slew.rst``)
    * - V5
      - medium
      - Both levels caught 27 of 30 mutants against a bar of 26, and the
