@@ -182,10 +182,20 @@ build the layouts again):
    bist-netlist-bdm_bank        BIST PASS, all 18 SRAMs (BIST_STATUS 00000002, BIST_FAIL 00000000)
    xcheck-bdm_bank              XCHECK PASS
 
+The partition's supply at peak power, from ``signoff run
+signoff/bdm_channel.toml --only power,ir`` on layout 17 and the EM check
+of ``make em-bdm_channel`` run on that folder's supply run:
+
+.. code-block:: text
+
+   drop/VDD 0.024917 % (at most 0.5), 0.299 mV
+   drop/VSS 0.019583 % (at most 0.5), 0.235 mV
+   EM PASS bdm_channel: worst 8.38% of the LEF limit in 338745 segments (allowed 42%)
+
 The top's LEF view (``make views-bdm_bank``) has the same size, 210 pins
 with the same direction, use, layers and shapes, and the same obstructions
 as release 1.0's. Only the pins' antenna figures differ.
 
 Not run on layout 17: the whole sign-off runs of both levels, the top's
-IR and EM with the partitions' power, the flat supply run and ``make
-signoff``.
+IR and EM with the partitions' power, the flat supply run, the hand-off
+views and their read-back, and ``make signoff``.
