@@ -28,8 +28,7 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Keep the west column's cells at their own width in global placement, west of the strip that the
 # narrower stack frees. Placement otherwise fills the strip with the descriptor queue's storage,
-# drawn toward its reader, and the hclk tree then spans the die. The rows under the strip are cut
-# with those of the other blockages and given back after global placement.
+# drawn toward its reader, and the hclk tree then spans the die.
 if {[info exists ::env(WEST_COLUMN_EDGE)]} {
   lassign [lmap value $::env(STACK_ORIGIN) {ord::microns_to_dbu $value}] stack_x stack_y
   set core [$block getCoreArea]

@@ -6,10 +6,13 @@ cut_rows -halo_width_x 4 -halo_width_y 4
 # Cut rows under hard placement blockages
 # Global placement sees a blockage over rows only as a dense area and leaves cells in it. It leaves
 # fewer where there are no rows, so the rows under the keep-out and the channels are removed.
+# The strip between the west column and the stack keeps its rows for the cells placed after global
+# placement, which opens it.
 set block [ord::get_db_block]
+set strip_x [expr {[info exists ::env(WEST_COLUMN_EDGE)] ? [ord::microns_to_dbu $::env(WEST_COLUMN_EDGE)] : -1}]
 set removed 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] || [$blockage getInstance] != "NULL"} {
+  if {[$blockage isSoft] || [$blockage getInstance] != "NULL" || [[$blockage getBBox] xMin] == $strip_x} {
     continue
   }
   set box [$blockage getBBox]
