@@ -116,9 +116,9 @@ so the stack begins at 223.68 um and a strip of 63.36 um lies between the
 column and the stack. Global placement keeps the top's cells west of
 160.32 um, as in release 1.0, because it otherwise filled the strip with
 the descriptor queue's storage, next to its reader, and the ``hclk`` tree
-then spanned the die. The strip's rows are cut for global placement and
-given back before legalization, so that repair buffers, clock cells and
-the partitions' antenna diodes can use it (``runs/16_clock_gates.rst``).
+then spanned the die. The strip keeps its rows and rails and is opened
+after global placement, so that repair buffers, clock cells and the
+partitions' antenna diodes can use it (``runs/16_clock_gates.rst``).
 The descriptor queue's storage words are the first registers behind
 ``ahb_hwdata``, and without their hold multiplexers global placement drew
 them toward steering. The descriptor queue and the AHB registers are

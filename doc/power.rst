@@ -458,10 +458,12 @@ Layout 17 limits the clock slew to 0.18 ns while the trees are built, so
 that their leaves aim at about 139 ps at slow instead of 92.5 ps and take
 smaller buffers. The partition's clock network falls from 3.44 to 3.01 mW
 and the partition to 22.35 mW, the top's clock network from 3.08 to 2.45
-mW and its own cells to 12.59 mW. The bank draws 12.59 + 4 x 22.35 =
-101.99 mW, 16.7% below release 1.0 (``runs/17_clock_slew.rst``). The
-largest clock slew at typical is 129.5 ps, under the sign-off limit of 150
-ps.
+mW and its own cells to 12.59 mW. The largest clock slew at typical is
+129.5 ps, under the sign-off limit of 150 ps. With the bank's pins held at
+release 1.0's places and the descriptor queue guided beside the AHB pins,
+the top's own cells of layout 17 as committed draw 12.53 mW, and the bank
+12.53 + 4 x 22.35 = 101.94 mW, 16.7% below release 1.0
+(``runs/17_clock_slew.rst``).
 
 How the table is made
 ~~~~~~~~~~~~~~~~~~~~~

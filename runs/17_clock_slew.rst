@@ -60,7 +60,7 @@ with the sign-off command's groups, each in an output folder of its own:
    * - mW, typ_1p20V_25C, four-interval window
      - release 1.0
      - layout 16
-     - layout 17
+     - clock slew limit (92220b1)
    * - partition
      - 26.557
      - 22.789
@@ -157,17 +157,25 @@ the descriptor queue and the AHB registers, and only those, into the east
 column's south end (2,760.48 to 3,368.64 um, 3.78 to 600 um), below the
 LLR queue SRAMs, so that the column's other units keep their room. The
 whole descriptor queue then stays in the east column (326 cells), the
-``hclk`` tree needs 101 buffers (1.02 to 1.08 ns), and global routing
-stays under capacity everywhere (114% at most in one tile at the die's
-south-east corner of the stack). This is layout 17 as committed:
+``hclk`` tree needs about 100 buffers (1.0 to 1.1 ns), and global routing
+stays under capacity everywhere (114% at most in one tile beside the
+stack's south-east corner).
+
+The flat supply run of that top (``make flat-ir-em``) stopped on 623 cell
+pins in the strip that were cut off from VDD: the strip's rows, given back
+after global placement, had no Metal1 rails, because the grid had been
+built without them. The sign-off ``grid`` check of that top had passed.
+Commit 185be91 keeps the strip's rows through the grid again, so the strip
+is blocked only during global placement, and the guide holds the
+descriptor queue east. This is layout 17 as committed:
 
 .. code-block:: text
 
    bdm_bank  PASS antenna, electrical, slack, corners, grid, clocks, power, routing
-             setup +0.544 ns (slow), hold +0.093 ns (fast), power_mw=12.411
+             setup +0.529 ns (slow), hold +0.067 ns (fast), power_mw=12.532
 
-The top's own cells draw 12.41 mW, so the bank draws 12.41 + 4 x 22.35 =
-101.82 mW, 16.8% below release 1.0.
+The top's own cells draw 12.53 mW, so the bank draws 12.53 + 4 x 22.35 =
+101.94 mW, 16.7% below release 1.0.
 
 The project's own checks on layout 17 as committed (make told not to
 build the layouts again):

@@ -242,13 +242,13 @@ that the run did not measure the figure.
      - ``make final-bdm_bank``, the checks of ``16_clock_gates.rst``; bank 104.49 mW in the four-interval window
    * - 17
      - layout 16 with the clock slew limited to 0.18 ns while the trees are built, the bank's pins held at release 1.0's places, descriptor queue and AHB registers guided beside the AHB pins, routed
-     - partition +0.479, top +0.544 (sign-off ``--only``)
+     - partition +0.479, top +0.529 (sign-off ``--only``)
      - 0
-     - partition +0.090, top +0.093 (sign-off ``--only``)
+     - partition +0.090, top +0.067 (sign-off ``--only``)
      - -
      - 0 router markers
      - partition 51.99%
-     - ``make final-bdm_bank`` of e1a3564, the checks of ``17_clock_slew.rst``; bank 101.82 mW in the four-interval window
+     - ``make final-bdm_bank`` of 185be91, the checks of ``17_clock_slew.rst``; bank 101.94 mW in the four-interval window
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
