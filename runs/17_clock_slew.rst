@@ -102,9 +102,9 @@ The project's own checks that ran on layout 17 before its pins were held
    flat-timing  PASS, func slow setup +0.298 ns, func fast hold +0.053 ns,
                 clk_core skew over 13,347 registers 0.699 ns at slow, 0.296 ns at fast
 
-The skew over both levels is larger than in release 1.0 (0.370 and 0.092
-ns). Every flat path still meets setup and hold, and the cause of the
-larger skew was not analysed.
+The skew over both levels of that top was larger than in release 1.0
+(0.370 and 0.092 ns). Every flat path still met setup and hold, and the
+cause of the larger skew was not analysed.
 
 Pins held at release 1.0's places
 ----------------------------------
@@ -186,9 +186,15 @@ build the layouts again):
    clock-rule-bdm_bank          clock rule: PASS
    scan-bdm_bank                SCAN PASS 11 chains, 13779 flops, longest 1504
    flat-timing                  flat timing: PASS, func slow setup +0.298 ns, func fast hold +0.053 ns,
-                                clk_core skew over 13,347 registers 0.459 ns at slow, 0.183 ns at fast
+                                clk_core skew over 13,347 registers 0.399 ns at slow, 0.173 ns at fast
    bist-netlist-bdm_bank        BIST PASS, all 18 SRAMs (BIST_STATUS 00000002, BIST_FAIL 00000000)
    xcheck-bdm_bank              XCHECK PASS
+   flat-ir-em                   flat ir: VDD worst drop 9.27 mV (0.773%), VSS 9.19 mV (0.766%), limit 1.60%: PASS
+                                EM PASS bdm_bank-flat: worst 19.02% of the LEF limit (allowed 42%)
+
+The flat supply run took each level's cell powers from the ``--only
+power`` runs above. Its tap currents were not worked out by ``make
+power-reports``, which needs whole sign-off runs.
 
 The partition's supply at peak power, from ``signoff run
 signoff/bdm_channel.toml --only power,ir`` on layout 17 and the EM check
@@ -205,5 +211,5 @@ with the same direction, use, layers and shapes, and the same obstructions
 as release 1.0's. Only the pins' antenna figures differ.
 
 Not run on layout 17: the whole sign-off runs of both levels, the top's
-IR and EM with the partitions' power, the flat supply run, the hand-off
+own IR and EM with the partitions' power, the tap currents, the hand-off
 views and their read-back, and ``make signoff``.
