@@ -115,6 +115,16 @@ clock-rule-bdm_channel: build/bdm_channel/final/bdm_channel.def
 clock-rule-bdm_bank: build/bdm_bank/final/bdm_bank.def
 	python3 scripts/check_clock_ndr.py $< $(TECH_LEF) clk_core clock_trunk_input_net clock_trunk_root_net clock_trunk_south_net clock_trunk_north_net
 
+# Clock latency of the routed partition's registers by clock branch, at slow
+# An analysis, not a check: it prints each clock gate's registers and the free ones.
+.PHONY: clock-branches-bdm_channel
+clock-branches-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	BRANCH_DB=build/bdm_channel/final/6_final.odb BRANCH_SPEF=build/bdm_channel/final/6_final.spef \
+	  BRANCH_SDC=constraints/bdm_channel.sdc BRANCH_CLOCK=clk_core BRANCH_LIBS="$(call slow_libs,bdm_channel)" \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/clock_branches.tcl > build/bdm_channel/clock_branches.log 2>&1 \
+	  || { grep '^clock branches' build/bdm_channel/clock_branches.log; exit 1; }
+	grep -E '^clock branches: (gated|free|all)' build/bdm_channel/clock_branches.log
+
 # Unknown control outputs after reset, in the four-state simulator
 .PHONY: xcheck-bdm_bank
 xcheck-bdm_bank:

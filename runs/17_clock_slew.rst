@@ -104,7 +104,7 @@ The project's own checks that ran on layout 17 before its pins were held
 
 The skew over both levels of that top was larger than in release 1.0
 (0.370 and 0.092 ns). Every flat path still met setup and hold, and the
-cause of the larger skew was not analysed.
+cause of the larger skew is analysed in ``18_clock_skew.rst``.
 
 Pins held at release 1.0's places
 ----------------------------------

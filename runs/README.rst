@@ -273,3 +273,4 @@ Records:
 * ``15_north_taps.rst``, run 15, the links from the middle north supply taps to the straps over ``u_ch3``
 * ``16_clock_gates.rst``, layout 16, the register clock gates, the narrower partition and the top's placement with the wider west column
 * ``17_clock_slew.rst``, layout 17, the clock slew limit for the tree builder
+* ``18_clock_skew.rst``, the clock skew of layout 17 against release 1.0, by level and clock branch
