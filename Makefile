@@ -125,6 +125,13 @@ clock-branches-bdm_channel: build/bdm_channel/final/bdm_channel.def
 	  || { grep '^clock branches' build/bdm_channel/clock_branches.log; exit 1; }
 	grep -E '^clock branches: (gated|free|all)' build/bdm_channel/clock_branches.log
 
+# The top's LEF view against another release's: REFERENCE_LEF names that release's view
+# Size, pins and obstructions must be equal; antenna figures are left out.
+.PHONY: lef-compare-bdm_bank
+lef-compare-bdm_bank:
+	@if [ -z "$(REFERENCE_LEF)" ]; then echo "lef compare: FAIL REFERENCE_LEF is not set"; exit 1; fi
+	python3 scripts/compare_lef.py bdm_bank $(REFERENCE_LEF) build/bdm_bank/views/bdm_bank.lef
+
 # Unknown control outputs after reset, in the four-state simulator
 .PHONY: xcheck-bdm_bank
 xcheck-bdm_bank:
