@@ -106,6 +106,21 @@ the cycles in which that enable is high, to within one point of the window.
 The others are mostly one-bit flags and synchronizers whose enable is high
 in every cycle.
 
+Partition supply in the window
+------------------------------
+
+For the release 1.1 comparison, the partition of layout 11c was also
+judged for drop and EM at this window, in the same build folder:
+``signoff run signoff/bdm_channel.toml --only power,ir -j 4`` and then
+``make em-bdm_channel``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 470 s
+   drop/VDD 0.020083 % (at most 0.5), 0.241 mV at ANTENNA_1 (5.52, 189)
+   drop/VSS 0.02275 % (at most 0.5), 0.273 mV at _37658_ (1610.41, 200.054)
+   EM PASS bdm_channel: worst 7.49% of the LEF limit in 357187 segments (allowed 42%)
+
 Failures of the script
 ----------------------
 
