@@ -201,7 +201,8 @@ def window_text(run):
 
 
 def strap_distance(box, net, wires, layer, die):
-    """Return the tap's length from its fed square to the centre of its own rail's nearest strap."""
+    """Return the tap's length from its fed square to the centre of its own rail's nearest strap,
+    and whether that strap reaches into the square."""
     x = (box[0] + box[2]) / 2
     north = abs(box[3] - die[3]) < abs(box[1] - die[1])
     best = None
@@ -211,8 +212,8 @@ def strap_distance(box, net, wires, layer, die):
             continue
         centre = (rect[1] + rect[3]) / 2
         distance = box[1] - centre if north else centre - box[3]
-        if distance >= 0 and (best is None or distance < best):
-            best = distance
+        if distance >= 0 and (best is None or distance < best[0]):
+            best = (distance, rect[1] < box[3] and rect[3] > box[1])
     return best
 
 
@@ -311,14 +312,17 @@ def main():
             width = box[2] - box[0]
             north = abs(box[3] - die[3]) < abs(box[1] - die[1])
             fed = (box[0], die[3] - width, box[2], die[3]) if north else (box[0], die[1], box[2], die[1] + width)
-            length = strap_distance(fed, net, wires, layer, die)
-            if length is None:
+            strap = strap_distance(fed, net, wires, layer, die)
+            if strap is None:
                 fail(f"feed {net} ({x}, {y}): no strap of {net} on {layer} beyond its tap")
+            length, overlaps = strap
             # Count a feed point's current where it leaves the fed square. A run fed at its pins
-            # holds every node of a strap that reaches into the square at the supply, so its tap's
-            # current is counted where it leaves the tap, up to the strap's centre line.
+            # holds every node of a strap that reaches into the square at the supply, so that tap's
+            # current is counted where it leaves the tap, up to the strap's centre line. Where the
+            # strap stays clear of the square, the tap between them is below the supply, and current
+            # from another tap can run along the strap through that part, so the square is taken.
             reach = fed
-            if not sources:
+            if not sources and overlaps:
                 reach = (fed[0], fed[1] - length, fed[2], fed[3]) if north else (fed[0], fed[1], fed[2], fed[3] + length)
             feeds.append({"net": net, "layer": layer, "x": x, "y": y, "edge": "north" if north else "south",
                           "square": fed, "reach": reach, "length": length / 1000, "width": width / 1000})
@@ -424,8 +428,9 @@ def main():
         lines.append(f"Each tap is held at the supply over a {feeds[0]['width']:g} um square at the die edge, and over "
                      "the part of a strap that reaches into that square, so the voltage at each feed point is the "
                      "supply's. The drop along a tap is its current times the resistance from that square to the "
-                     "centre of its strap (LEF sheet resistance). Where the run is fed at its pins, the tap's "
-                     "current is taken where it leaves the tap, up to that centre line.")
+                     "centre of its strap (LEF sheet resistance). Where the run is fed at its pins and the strap "
+                     "reaches into the square, the tap's current is taken where it leaves the tap, up to that "
+                     "centre line; elsewhere it is taken where it leaves the square.")
         lines.append("")
         lines.append(f"  {'rail':5s} {'edge':6s} {'x (um)':>9s} {'mA':>8s} {'um':>7s} {'mohm':>7s} {'drop mV':>8s} "
                      f"{'V at strap':>10s}")
