@@ -59,7 +59,7 @@ The partition draws 8.5% less. One channel's schedule repeats every four
 intervals, and the longer window held 1.75 of its rotations, so it weighted
 the phases unevenly. The release 1.1 target is therefore 104.02 mW.
 
-The first lines of each table of ``runs/power/power_table.txt``:
+The first lines of each table of ``runs/power/power_table_1_0.txt`` (``runs/power/power_table.txt`` holds release 1.1's):
 
 .. code-block:: text
 

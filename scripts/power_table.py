@@ -1125,7 +1125,10 @@ def read_run(level, run_dir, layout, window):
         digest = hashlib.sha256(file.read()).hexdigest()
     if list(inputs.values()) != [digest]:
         fail(f"{report_path} was not run on {layout}")
-    return report_path, float(power_mw)
+    # A top's run counts each hardened partition at its own run's power, when that run is there
+    partitions = [match.group(1) for match in
+                  (re.search(r"each (\S+) counts with the [\d.]+ mW of its own run", note) for note in notes) if match]
+    return report_path, float(power_mw), partitions
 
 
 # Register groups
@@ -1233,9 +1236,21 @@ def main():
         instance = descriptions[level]["bench"].get("instance", "dut") if level != top_level else "dut"
         scope = f"{bench_top}.{instance}"
         layout = os.path.join(os.path.dirname(netlist), f"{level}.def")
-        report, power_mw = read_run(level, run_dir, layout, window)
+        report, power_mw, partitions = read_run(level, run_dir, layout, window)
         progress(f"{level}: {power_mw:.2f} mW in {report}")
         design = Design(level, netlist, liberty)
+        # Take the partitions that the run counted at their own runs' power off the level's figure
+        for partition in partitions:
+            given = [entry for entry in args.level if entry[0] == partition]
+            if len(given) != 1:
+                fail(f"{report} counts {partition} at its own run, and no --level names that run")
+            layout_of = os.path.join(os.path.dirname(given[0][2]), f"{partition}.def")
+            _, partition_mw, _ = read_run(partition, given[0][1], layout_of, window)
+            inside = sum(1 for item in design.instances.values() if item["cell"] == partition)
+            if not inside:
+                fail(f"{report} counts {partition}, which {level} does not hold")
+            progress(f"{level}: {inside} x {partition_mw:.3f} mW of {partition} taken off the run's figure")
+            power_mw -= inside * partition_mw
         copies = 1
         if levels:
             copies = sum(1 for item in levels[0]["design"].instances.values() if item["cell"] == level)
