@@ -395,7 +395,9 @@ findings are V1 to V5.
        through a 16 um TopMetal2 link from its margin strap
        (``flow/scripts/supply_taps.tcl``).
      - sign-off ``ir`` of the top and ``make flat-ir-em`` before and after,
-       with each tap's current (``runs/15_north_taps.rst``)
+       with each tap's current (``runs/15_north_taps.rst``); release 1.1's
+       ``make signoff`` run, where the pair carries 15.94 and 14.95 mA
+       (``runs/19_release_1_1.rst``)
    * - V2
      - high
      - The partition's power run measures ``u_ch0`` over 7 burst
@@ -408,7 +410,9 @@ findings are V1 to V5.
        1.0 was measured again on that window: partition 26.56 mW, the
        top's own cells 16.16 mW, bank 122.38 mW.
      - sign-off ``power`` of both levels on layout 11c and on the 1.1
-       layouts (``runs/14_power_baseline.rst``)
+       layouts (``runs/14_power_baseline.rst``), and the whole runs of
+       release 1.1's ``make signoff`` (bank 101.93 mW,
+       ``runs/19_release_1_1.rst``)
    * - V3
      - medium
      - SRAM enables, the estimator's gate and the datapath's phase gating
@@ -430,8 +434,9 @@ findings are V1 to V5.
        52.05% (layout 16) and 51.99% (layout 17). The bank's signal pins
        are placed from release 1.0's LEF view.
      - ``make floorplan-final-bdm_channel``, the die-area goals of both
-       levels, and the top's LEF view compared with release 1.0's (same
-       size, pins and obstructions, ``runs/17_clock_slew.rst``)
+       levels, and the top's LEF view and hand-off LEF compared with
+       release 1.0's (same size, pins and obstructions,
+       ``runs/17_clock_slew.rst``, ``runs/19_release_1_1.rst``)
    * - V5
      - medium
      - Both levels caught 27 of 30 mutants against a bar of 26, and the

@@ -405,12 +405,15 @@ limit, in the flat run of ``runs/15_north_taps.rst``).
 The taps do not share the current evenly. The table gives each tap's
 current in the flat run of the bank with all four partitions' grids
 (``make flat-ir-em``), fed at the taps' pins, at the peak power of the
-four-interval window (122.38 mW at 1.2 V, 101.98 mA a rail). The first
-column of each rail is layout 11c without the links and the second is the
-layout with them, both from ``runs/15_north_taps.rst``. Without the links
-the middle north pair fed only the north margin and carried the least.
-With them it carries more than either north pair over the west column,
-and every other tap carries less than before.
+four-interval window. The first column of each rail is layout 11c
+without the links and the second is the layout with them, both at release
+1.0's power (122.38 mW at 1.2 V, 101.98 mA a rail, from
+``runs/15_north_taps.rst``). The third is release 1.1 (layout 17, with
+the links) at its own power (101.93 mW, 84.94 mA a rail, from its ``make
+signoff`` run, ``runs/19_release_1_1.rst``). Without the links the middle
+north pair fed only the north margin and carried the least. With them it
+carries more than either north pair over the west column, and every other
+tap carries less than before.
 
 .. list-table::
    :header-rows: 1
@@ -418,33 +421,45 @@ and every other tap carries less than before.
    * - tap (x of its middle, edge)
      - VDD, 11c (mA)
      - VDD, links (mA)
+     - VDD, 1.1 (mA)
      - VSS, 11c (mA)
      - VSS, links (mA)
+     - VSS, 1.1 (mA)
    * - 42.42 south (VDD), 17.34 south (VSS)
      - 33.66
      - 31.63
+     - 26.88
      - 30.95
      - 28.93
+     - 23.96
    * - 42.42 north (VDD), 67.5 north (VSS)
      - 16.20
      - 11.40
+     - 9.51
      - 18.49
      - 13.03
+     - 8.22
    * - 92.58 north (VDD), 117.66 north (VSS)
      - 20.32
      - 14.35
+     - 12.88
      - 19.09
      - 13.27
+     - 16.78
    * - 1,465 north (VDD), 1,505 north (VSS)
      - 5.40
      - 19.34
+     - 15.94
      - 4.87
      - 19.48
+     - 14.95
    * - 3,155 south (VDD), 3,175 south (VSS)
      - 26.40
      - 25.29
+     - 19.74
      - 28.59
      - 27.28
+     - 21.03
 
 TopMetal2 holds only the supply straps, the taps and the two links, about
 29.9% of its area (a pair of 16 um straps every 110.04 um), between the
@@ -579,8 +594,10 @@ The flow's timing repair builds the buffer tree of ``scan_en``.
 Layout results
 --------------
 
-The figures come from the layouts of run 11c, which ``make signoff``
-built from a clean checkout (``runs/11_outline_peak_power.rst``). Slacks
+The figures come from layout 17 (release 1.1), which ``make signoff``
+built from a clean checkout of commit 3ef59ef
+(``runs/19_release_1_1.rst``); release 1.0's (layout 11c) are given
+beside them. Slacks
 are at the slow corner (slow_1p08V_125C) for setup and at the fast corner
 for hold, with parasitics extracted by the sign-off command. The SRAM
 figures come from the kit's views, and the partition's figures at the top
@@ -593,21 +610,19 @@ from its routed views.
      - value
      - made by
    * - routed partition utilization, SRAMs included, fill left out
-     - 52.41%
+     - 51.99% (1.0: 52.41%)
      - ``make floorplan-final-bdm_channel``
    * - partition setup and hold slack
-     - +0.329 ns, +0.082 ns
+     - +0.479 ns, +0.090 ns (1.0: +0.329 ns, +0.082 ns)
      - ``signoff run signoff/bdm_channel.toml``
    * - bank setup and hold slack
-     - +1.020 ns, +0.087 ns
+     - +0.529 ns, +0.067 ns (1.0: +1.020 ns, +0.087 ns)
      - ``signoff run signoff/bdm_bank.toml``
    * - bank cells in the channels and the keep-out
      - 0
      - ``make floorplan-final-bdm_bank``
 
-The pictures are those of layout 17 (release 1.1 work), whose figures are
-in ``runs/17_clock_slew.rst``; the tables of this section stay those of
-layout 11c. The routed bank shows the four partitions as their abstracts, the
+The pictures are those of layout 17 (release 1.1). The routed bank shows the four partitions as their abstracts, the
 TopMetal2 strap pairs with one pair in each channel and margin, the west
 column, the east column with the LLR queue SRAMs below the keep-out, and
 the empty keep-out in the northeast corner:

@@ -8,10 +8,10 @@ taps, and time it from its own Liberty views. The partition's views are
 handed over as well, for flat timing and for reviews, but the chip needs
 only the top's.
 
-Every figure on this page comes from layout 11c of both levels, built
-and signed off by the ``make signoff`` run of commit 47a91af from a
-clean checkout, except the supply taps' currents, which come from the
-runs of ``runs/15_north_taps.rst``. Each table says which command prints it, and you should
+Every figure on this page comes from layout 17 of both levels (release
+1.1), built and signed off by the ``make signoff`` run of commit 3ef59ef
+from a clean checkout (``runs/19_release_1_1.rst``), unless it names
+another run. Each table says which command prints it, and you should
 take the values from the views in ``build/handoff`` whenever they disagree
 with this page.
 
@@ -91,12 +91,15 @@ fed and with nothing else.
 The currents below are those of the flat supply run of the bank with all
 four partitions' grids (``make flat-ir-em``), at the power of the
 workload's steady-state window of four burst intervals, which is the peak
-power: 122.38 mW at 1.2 V, or 101.98 mA a rail. The last two columns are
-layout 11c as handed over at release 1.0 and the layout in which the
-middle north pair is linked to the TopMetal2 straps over ``u_ch3``. The
-taps themselves are the same in both. ``make power-reports`` gives these
-currents in its flat report, and ``make handoff-taps`` prints them from
-the hand-off LEF, once a whole sign-off run of both levels is in place.
+power. The column of release 1.1 is its ``make signoff`` run, at 101.93
+mW, or 84.94 mA a rail. The columns 11c and linked are layout 11c as
+handed over at release 1.0 and that layout with the middle north pair
+linked to the TopMetal2 straps over ``u_ch3``, both at release 1.0's
+122.38 mW, or 101.98 mA a rail (``runs/15_north_taps.rst``, read with a
+tap count that could count current passing through a tap twice, which
+added at most 0.03 mA a rail there). The taps themselves are the same in
+all three. ``make power-reports`` gives these currents in its flat
+report.
 
 .. list-table::
    :header-rows: 1
@@ -107,71 +110,83 @@ the hand-off LEF, once a whole sign-off run of both levels is in place.
      - y (um)
      - 11c (mA)
      - linked (mA)
+     - release 1.1 (mA)
    * - VDD
      - north
      - 37.42 to 47.42
      - 2,205.95 to 2,249.10
      - 16.20
      - 11.40
+     - 9.51
    * - VDD
      - north
      - 87.58 to 97.58
      - 2,205.95 to 2,249.10
      - 20.32
      - 14.35
+     - 12.88
    * - VDD
      - north
      - 1,460 to 1,470
      - 2,205.95 to 2,249.10
      - 5.40
      - 19.34
+     - 15.94
    * - VDD
      - south
      - 37.42 to 47.42
      - 0 to 21.15
      - 33.66
      - 31.63
+     - 26.88
    * - VDD
      - south
      - 3,150 to 3,160
      - 0 to 21.15
      - 26.40
      - 25.29
+     - 19.74
    * - VSS
      - north
      - 62.5 to 72.5
      - 2,227.95 to 2,249.10
      - 18.49
      - 13.03
+     - 8.22
    * - VSS
      - north
      - 112.66 to 122.66
      - 2,227.95 to 2,249.10
      - 19.09
      - 13.27
+     - 16.78
    * - VSS
      - north
      - 1,500 to 1,510
      - 2,227.95 to 2,249.10
      - 4.87
      - 19.48
+     - 14.95
    * - VSS
      - south
      - 12.34 to 22.34
      - 0 to 43.15
      - 30.95
      - 28.93
+     - 23.96
    * - VSS
      - south
      - 3,170 to 3,180
      - 0 to 43.15
      - 28.59
      - 27.28
+     - 21.03
 
-With the links, the flat run's worst drop at this power is 0.961% on VDD
-and 0.987% on VSS (1.080% and 1.125% on 11c), against the 1.6% that the
-specification allows the block, and the worst supply wire carries 23.07%
-of its LEF DC limit (19.34% on 11c), against 42%. Without the links the
+In release 1.1 the flat run's worst drop is 0.773% on VDD and 0.766% on
+VSS, against the 1.6% that the specification allows the block, and the
+worst supply wire carries 19.02% of its LEF DC limit, against 42%. At
+release 1.0's power, the links had taken the drop from 1.080% and 1.125%
+(11c) to 0.961% and 0.987%, and the worst wire from 19.34% to 23.07%. Without the links the
 middle north pair carried little, because it fed only the straps along
 the north margin. Size your ring for the largest tap current, not for the
 mean.
@@ -190,7 +205,12 @@ as the range of the four instances' means and, in brackets, the range over
 all their registers. The figures come from ``make flat-timing`` in mode
 ``func``, with the sign-off runs' extraction, in the ``make signoff``
 run. The SRAM clock pins are fed about 0.5 ns ahead of the registers on
-purpose and are left out of the skew.
+purpose and are left out of the skew. In release 1.1 the ``hclk``
+registers of the descriptor storage and the AHB read data sit behind
+clock gates and the trees are built to a clock slew of 0.18 ns; the
+``hclk`` insertion delay at slow is 1.428 ns, against 0.634 ns in release
+1.0, and the cause of that growth was not analysed. The ``clk_core``
+skew is analysed in ``runs/18_clock_skew.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -203,28 +223,28 @@ purpose and are left out of the skew.
      - skew (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.905 (2.854 to 3.120)
-     - 2.810 to 2.819 (2.750 to 3.048)
-     - 2.284 to 2.482
-     - 0.370
+     - 3.241 (3.106 to 3.430)
+     - 3.091 to 3.104 (3.011 to 3.427)
+     - 2.395 to 2.754
+     - 0.419
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.237 (1.207 to 1.280)
-     - 1.209 to 1.215 (1.188 to 1.276)
-     - 0.983 to 1.043
-     - 0.092
+     - 1.371 (1.297 to 1.457)
+     - 1.310 to 1.312 (1.279 to 1.379)
+     - 1.000 to 1.196
+     - 0.178
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.634 (0.619 to 0.649)
+     - 1.428 (1.374 to 1.457)
      -
      -
-     - 0.030
+     - 0.083
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.275 (0.267 to 0.283)
+     - 0.563 (0.541 to 0.581)
      -
      -
-     - 0.016
+     - 0.040
 
 The bank's Liberty views fold this latency into their arcs, so you balance
 the chip's tree to the ``clk_core`` and ``hclk`` pins and time the bank
@@ -339,7 +359,8 @@ be 0.
      - 432
 
 The lengths are those of ``make scan-bdm_bank`` on the final netlists of
-layout 11c (13,779 flip-flops, longest chain 1,504). A full load takes
+layout 17 (13,779 flip-flops, longest chain 1,504), the same as in
+release 1.0. A full load takes
 1,504 shift cycles, or 60.2 us at 25 MHz. The SRAMs are not in the chains
 and are tested by the memory BIST.
 
@@ -364,7 +385,7 @@ with both resets released:
 The intake reopens afterwards if ``CTRL.INTAKE_EN`` is 1. The BIST
 overwrites every SRAM, and a core reset abandons it. The registers are
 specified in :doc:`interface`. The BIST passes on the final netlists of
-both levels of layout 11c in 2,560 ``clk_core`` cycles (``make
+both levels of layout 17 in 2,560 ``clk_core`` cycles (``make
 bist-netlist-bdm_channel bist-netlist-bdm_bank``,
 ``runs/13_bist_run.rst``).
 
@@ -422,15 +443,18 @@ Liberty with the same paths timed flat.
 Open items
 ----------
 
-No item is open at the hand-off of layout 11c. ``signoff/pending`` is
-empty and the repository has no ``tb/pending``. Note these limits of what
-was checked:
+No sign-off item is open at the hand-off of layout 17 (release 1.1).
+``signoff/pending`` is empty and the repository has no ``tb/pending``.
+Note these limits of what was checked:
 
 * The read-back in the timing tool uses the kit's standard-cell Liberty,
   as synthesis, the layout flow and ``make flat-timing`` do, so its slacks
-  differ from the sign-off runs' figures.
+  differ from the sign-off runs' figures. ``make handoff-ports`` was not
+  run on release 1.1.
 * Power, IR drop and EM take the SRAMs' power from the kit's typical SRAM
-  views, so those figures are estimates for the SRAMs' share (11.5% of
+  views, so those figures are estimates for the SRAMs' share (13.3% of
   the bank's peak power).
-* The partition's DRC ran the kit's main rules only. The top's DRC ran
-  the main and the extra rules, with the partitions as black boxes.
+* The partition's whole sign-off run ran the kit's main and extra DRC
+  rules. The top's DRC ran the main and the extra rules, with the
+  partitions as black boxes.
+* The top's release run was not made for release 1.1 (see the README).

@@ -465,6 +465,14 @@ the top's own cells of layout 17 as committed draw 12.53 mW, and the bank
 12.53 + 4 x 22.35 = 101.94 mW, 16.7% below release 1.0
 (``runs/17_clock_slew.rst``).
 
+Release 1.1 is layout 17. Its ``make signoff`` run (commit 3ef59ef,
+``runs/19_release_1_1.rst``) built the same layouts again, with the same
+DEFs, and its whole sign-off runs gave the same figures: the partition
+22.351 mW, the top's own cells 12.532 mW and the bank 101.93 mW in the
+top's own run, which counts each partition at its run's power. ``make
+power-table`` on that run wrote ``runs/power/power_table.txt``; release
+1.0's table is kept as ``runs/power/power_table_1_0.txt``.
+
 How the table is made
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -483,6 +491,9 @@ it, and a bank run kept apart, on the command line:
 
 The full table goes to ``build/power_table/power_table.txt``, with every
 register group by unit, and its summary to ``runs/power/power_table.txt``.
+A top's whole sign-off run counts each partition at its own run's power,
+and the script takes the partitions off that figure before it adds up the
+top's own cells.
 
 ``instances.tsv`` lists the leaf cells of one level by flat name.
 Synthesis names flip-flops after their RTL variable and bit, with the
@@ -688,9 +699,11 @@ cells, and the black marks are the taps.
    :width: 700
    :alt: VSS drop in the flat run of the bank
 
-The worst drop lies in ``u_ch2`` on both rails, in the middle of the
-stack and far from the taps of both edges. ``u_ch0`` and ``u_ch3``, next
-to the edges, drop less.
+The maps are those of release 1.1. The worst drop lies in the east half
+of ``u_ch2`` and in the east column beside it, at ``u_llr_merge``, in the
+middle of the stack and far from the taps of both edges. ``u_ch0`` and
+``u_ch3``, next to the edges, drop less. In release 1.0 it lay in
+``u_ch2`` itself.
 
 Results
 -------
@@ -704,52 +717,55 @@ Results
      - flat run
      - limit
    * - power in the peak window
-     - 29.04 mW
-     - 132.21 mW
-     - 132.21 mW
+     - 22.35 mW
+     - 101.93 mW
+     - 101.93 mW
      -
    * - VDD drop, at peak and at 1.25 x
-     - 0.020%, 0.026%
-     - 0.850%, 1.062%
-     - 1.171%, 1.464%
+     - 0.025%, 0.031%
+     - 0.585%, 0.731%
+     - 0.773%, 0.966%
      - 0.625%, 1.375% and 2% at 1.25 x
    * - VSS drop, at peak and at 1.25 x
-     - 0.025%, 0.031%
-     - 0.933%, 1.167%
-     - 1.220%, 1.525%
+     - 0.020%, 0.024%
+     - 0.597%, 0.746%
+     - 0.766%, 0.957%
      - as VDD
    * - both levels summed, VDD and VSS at 1.25 x
      -
-     - 1.087%, 1.198%
+     - 0.762%, 0.771%
      -
      - 2%
    * - tap currents
-     - 53 VDD and 51 VSS pins, at most 0.76 mA
-     - 3.62 to 39.84 mA
-     - 5.28 to 36.41 mA
+     - 53 VDD and 50 VSS pins, at most 0.57 mA
+     - 9.01 to 29.79 mA
+     - 8.22 to 26.88 mA
      -
    * - largest drop along a tap
      -
-     - 1.27 mV
-     - 1.22 mV
+     - 0.95 mV
+     - 0.87 mV
      -
    * - worst supply segment, share of 0.42 x LEF
-     - 18.9% (Metal1)
-     - 55.5% (TopMetal2)
-     - 49.8% (TopMetal2)
+     - 20.0% (Metal1)
+     - 41.7% (TopMetal2)
+     - 45.3% (Metal1)
      - 100%
    * - headroom, drop and EM
-     - 20 x, 5.3 x
-     - 1.18 x, 1.80 x
-     - 1.31 x, 2.01 x
+     - 20 x, 5.0 x
+     - 1.84 x, 2.40 x
+     - 2.07 x, 2.21 x
      - 1 x
 
-The figures are those of layout 11c of both levels, from the whole
-sign-off runs and ``make flat-ir-em`` of the ``make signoff`` run of
-commit 47a91af, read by ``make power-reports``. Every drop and every
-segment is within its limit at peak power and at 1.25 times it. The
-bank's own drop is the tightest figure: its power may grow 1.18 times
-before VSS reaches the top's share of 1.1%.
+The figures are those of release 1.1 (layout 17 of both levels), from the
+whole sign-off runs and ``make flat-ir-em`` of the ``make signoff`` run of
+commit 3ef59ef, read by ``make power-reports`` (``runs/19_release_1_1.rst``).
+Every drop and every segment is within its limit at peak power and at
+1.25 times it. The bank's own drop is the tightest figure: its power may
+grow 1.84 times before VSS reaches the top's share of 1.1%. Release 1.0
+(layout 11c) read 0.850% and 0.933% at the bank and 1.171% and 1.220%
+flat at its seven-interval peak of 132.21 mW; its figures on the
+four-interval window are in the README's release table.
 
 On layouts 09a and 10a, with 10 um TopMetal2 straps, the flat run's VDD
 drop had been 1.667% at peak power and its worst segment 90.7% of the
@@ -758,7 +774,8 @@ layout 11c brought them to 1.171% and 49.8%. The whole workload run's mean
 was 98.67 mW for the bank on layout 10a, and the window draws 1.33 times
 that.
 
-The SRAMs draw 15.17 mW of the 132.21 mW (11.5%). Their power comes from
+In release 1.1 the SRAMs draw 13.58 mW of the 101.93 mW (13.3%), and in
+release 1.0 15.17 mW of 132.21 mW. Their power comes from
 the kit's typ_1p20V_25C Liberty views, which give one fixed energy for
 each kind of access, whatever the slew, load or data. Every figure of the
 table rests on that model in part, so all of them are estimates.

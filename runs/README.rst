@@ -249,6 +249,15 @@ that the run did not measure the figure.
      - 0 router markers
      - partition 51.99%
      - ``make final-bdm_bank`` of 185be91, the checks of ``17_clock_slew.rst``; bank 101.94 mW in the four-interval window
+   * - 1.1
+     - layout 17 built again by ``make signoff`` from a clean checkout, both levels to GDS and signed off (release 1.1)
+     - partition +0.479, top +0.529, flat +0.238 (sign-off extraction)
+     - 0
+     - partition +0.090, top +0.067, flat +0.052 (fast)
+     - -
+     - 0 (sign-off DRC with the extra rules, both levels)
+     - partition 51.99%
+     - ``make signoff SIGNOFF_FLAGS=--record`` on commit 3ef59ef (``19_release_1_1.rst``); both levels SIGNOFF PASS, bank 101.93 mW
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -274,3 +283,4 @@ Records:
 * ``16_clock_gates.rst``, layout 16, the register clock gates, the narrower partition and the top's placement with the wider west column
 * ``17_clock_slew.rst``, layout 17, the clock slew limit for the tree builder
 * ``18_clock_skew.rst``, the clock skew of layout 17 against release 1.0, by level and clock branch
+* ``19_release_1_1.rst``, the ``make signoff`` run of release 1.1, its power report's tap count, the release comparison and the release runs

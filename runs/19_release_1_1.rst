@@ -1,0 +1,220 @@
+Release 1.1: make signoff from a clean checkout
+===============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was run once on a clean clone of
+commit 3ef59ef, with an empty build folder and the locked limits beside
+it, at 4 threads for the layout steps. It built both levels from
+synthesis to GDS (layout 17), ran the whole sign-off of the partition and
+then of the top, wrote the top's views, ran the clock rule checks, every
+own check, the power reports and the hand-off views with their read-back,
+and took 4 h 1 min (14,455 s). The partition's and the top's DEF carry
+the same SHA-256 (``5731d4f7``, ``75384854``) as layout 17 of
+``17_clock_slew.rst``, built in another folder.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6828 s
+   SIGNOFF PASS bdm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 6974 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS bdm_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+   all floorplan checks passed                                   (both levels)
+   clock rule: PASS                                              (both levels)
+   EM PASS bdm_channel: worst 8.38% of the LEF limit in 338745 segments (allowed 42%)
+   EM PASS bdm_bank: worst 17.51% of the LEF limit in 254671 segments (allowed 42%)
+   IR SPLIT PASS: partition 0.025%, top 0.597%, sum 0.622%
+   SCAN PASS 11 chains, 13779 flops, longest 1504
+   BIST_STATUS read 00000002 (BUSY 0, DONE 1, FAIL 0)            (both final netlists)
+   flat bdm_bank func slow: PASS setup 0.238 ns, hold 0.159 ns
+   flat bdm_bank func fast: PASS setup 4.236 ns, hold 0.052 ns
+   flat bdm_bank func slow: skew clk_core over 13347 registers of all levels 0.419 ns
+   flat bdm_bank func fast: skew clk_core over 13347 registers of all levels 0.178 ns
+   flat ir: VDD worst drop 9.27 mV (0.773%) ... limit 1.60%, over 131497 pins: pass
+   flat ir: VSS worst drop 9.19 mV (0.766%) ... limit 1.60%, over 131479 pins: pass
+   EM PASS bdm_bank-flat: worst 19.02% of the LEF limit in 430945 segments (allowed 42%)
+   XCHECK PASS
+   power report: FAIL the VDD taps carry 86.88 mA, where 101.93 mW at 1.2 V needs 84.94 mA
+   handoff-check bdm_channel: PASS timing tool read-back
+   handoff-check bdm_bank: PASS timing tool read-back
+
+Both levels' whole runs gave SIGNOFF PASS, the partition's with the kit's
+extra DRC rules (6,828 s), and every own check passed. The target itself
+exited 2, because the flat run's power report stopped on its check that
+the taps carry the run's whole current.
+
+The power report
+----------------
+
+The report takes each tap's current as the current in every segment that
+leaves a box around the tap. In a run fed at the taps' pins, the solver
+holds the 10 um square at the die edge at the supply, and with it every
+node of a strap that reaches into that square. Since the report of run 11c
+the box went from the square up to the centre line of the tap's strap for
+every tap. That is right for the south VDD and north VSS taps, whose
+straps reach into their squares, but not for the north VDD and south VSS
+taps, whose straps lie 25.15 um away: there the tap between square and
+strap is below the supply, and current can run along the strap through
+the box. In layout 17, 0.965 mA from the VDD tap at x 42.42 um ran along
+the north margin strap into the box of the tap at x 92.58 um and left it
+again through its vias, so it was counted twice (1.93 mA):
+
+.. code-block:: text
+
+   TopMetal2 (86.70, 2213.95) to TopMetal2 (91.60, 2213.95)   0.965 mA   into the box of the tap at 92.58
+   TopMetal2 (97.48, 2213.95) to TopMetal2 (136.86, 2213.95)  9.186 mA   out of it
+
+The report now takes the box up to the strap's centre line only where the
+strap reaches into the square, and the square elsewhere (commit 69ab570).
+``make power-reports`` was then run again on the same build and passed:
+the VDD taps carry 84.95 mA and the VSS taps 84.94 mA, where 101.93 mW at
+1.2 V needs 84.94 mA. On layout 15 the old count had read 102.01 mA for
+101.98 mA, so the figures of ``15_north_taps.rst`` were off by at most
+0.03 mA in all.
+
+``make power-table`` then stopped on the top's whole run, which counts
+each partition at its own run's power (101.935 mW), where the table had
+been written for a ``--only power`` run that counts them at nothing
+(12.532 mW). The table now takes the partitions off that figure (commit
+7a66163) and was run on the same build.
+
+The clock skew over both levels is 0.419 ns at slow with the sign-off
+extraction, against 0.370 ns in release 1.0's ``make signoff`` run; its
+cause is analysed in ``18_clock_skew.rst``.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+Release 1.0 is layout 11c. Its power by component, the partition's drop
+and EM and the top's IR and EM in the four-interval window come from
+layout 11c built again from commit 1ee97c7 (``14_power_baseline.rst``,
+``15_north_taps.rst``); its timing, skew, cells and utilization from the
+``make signoff`` run of commit 47a91af (``11_outline_peak_power.rst``).
+Release 1.1's figures are those of the run above. Power is at
+typ_1p20V_25C in the window of four burst intervals (15,321 to 30,210 ns),
+as the sign-off command's power check breaks it down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - change
+   * - partition: flip-flops, clock network, other logic, SRAMs, leakage
+     - 12.427, 3.796, 7.447, 2.887, 0.006 mW
+     - 9.749, 3.012, 6.708, 2.882, 0.006 mW
+     - -21.6%, -20.6%, -9.9%, -0.2%, -4%
+   * - partition, each of four
+     - 26.557 mW
+     - 22.351 mW
+     - -15.8%
+   * - top's own cells: flip-flops, clock network, other logic, SRAMs, leakage
+     - 9.126, 3.552, 1.419, 2.060, 0.002 mW
+     - 6.619, 2.396, 1.459, 2.058, 0.002 mW
+     - -27.5%, -32.5%, +2.8%, -0.1%, -2%
+   * - top's own cells
+     - 16.156 mW
+     - 12.532 mW
+     - -22.4%
+   * - bank
+     - 122.38 mW
+     - 101.93 mW
+     - -16.7% (target -15%, at most 104.02 mW)
+   * - partition drop, VDD and VSS (sign-off ``ir``)
+     - 0.020%, 0.023%
+     - 0.025%, 0.020%
+     - limit 0.5%
+   * - top drop with the partitions drawn at their pins, VDD and VSS
+     - 0.792%, 0.871%
+     - 0.585%, 0.597%
+     - limit 1.1%
+   * - flat drop, VDD and VSS (``make flat-ir-em``)
+     - 1.080%, 1.125%
+     - 0.773%, 0.766%
+     - limit 1.6%
+   * - worst supply segment: partition, top, flat
+     - 7.49%, 21.61%, 19.34%
+     - 8.38%, 17.51%, 19.02%
+     - limit 42% of the LEF's
+   * - tap currents, flat run
+     - 4.87 to 33.66 mA, middle north pair 5.40 and 4.87 mA
+     - 8.22 to 26.88 mA, middle north pair 15.94 and 14.95 mA
+     -
+   * - partition setup and hold (slow, fast)
+     - +0.329 ns, +0.082 ns
+     - +0.479 ns, +0.090 ns
+     -
+   * - top setup and hold (slow, fast)
+     - +1.020 ns, +0.087 ns
+     - +0.529 ns, +0.067 ns
+     -
+   * - flat timing, setup and hold (slow, fast)
+     - +0.270 ns, +0.062 ns
+     - +0.238 ns, +0.052 ns
+     -
+   * - clock skew over every register of both levels (slow, fast)
+     - 0.370 ns, 0.092 ns
+     - 0.419 ns, 0.178 ns
+     -
+   * - synthesized cells: partition, top, all levels
+     - 29,747, 6,409, 125,397
+     - 26,409, 4,513, 107,784
+     - -11.2%, -29.6%, -14.0%
+   * - partition utilization, routed
+     - 52.41%
+     - 51.99%
+     - range 51.5 to 52.5%
+   * - partition outline
+     - 2,560.32 x 510.30 um
+     - 2,496.96 x 510.30 um
+     - 63.36 um narrower
+   * - die
+     - 3,373.44 x 2,249.10 um
+     - 3,373.44 x 2,249.10 um
+     - the same
+
+The bank's power falls by 20.45 mW: 13.22 mW in the flip-flops (58.84 to
+45.62 mW), 4.28 mW in the clock networks (18.73 to 14.45 mW) and 2.92 mW
+in other logic (31.21 to 28.29 mW). The SRAMs' 13.58 mW did not move. The
+drops and segment currents fall with the power, and the links of the
+middle north taps take their pair from the least loaded to the middle of
+the ten. The top's worst segment moved from the TopMetal2 of the
+south-west VDD tap (21.61%) to 17.51%. Setup slack at the top is smaller
+than in 1.0 (+0.529 against +1.020 ns). Its worst path runs from the
+steering descriptor register ``u_burst_steering.desc_data_q[7]`` to the
+pin ``u_ch1/desc_data[7]``; why it lost 0.49 ns against 1.0 was not
+analysed.
+
+The hand-off LEF
+----------------
+
+The hand-off LEF of the top from this run (``build/handoff/bdm_bank``)
+was compared with release 1.0's, written by ``scripts/handoff.py lef``
+from the top's LEF view of layout 11c (commit 1ee97c7) with that commit's
+configuration, by ``scripts/compare_lef.py``:
+
+.. code-block:: text
+
+   lef compare: PASS bdm_bank size 3373.44 BY 2249.1, 210 pins (208 signal), 13 obstruction shapes, equal in size, pins and obstructions
+
+The top's LEF views (``make lef-compare-bdm_bank``) also match, with 7
+obstruction shapes, before the keep-out is opened below TopMetal2.
+
+Release runs
+------------
+
+``signoff run signoff/bdm_channel.toml --release --out
+build/signoff_release/bdm_channel`` judged the partition of this build in
+678 s, and held its figures to the record that the run above wrote:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 672 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bdm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run was not made. Its DRC runs the kit's extra rules
+over the top's own cells, as in the run above (6,974 s), and the results
+had to be committed before it could end. It stays open.
