@@ -413,4 +413,5 @@ handoff-ports:
 # Supply taps of the top's LEF with their currents in the flat supply run
 .PHONY: handoff-taps
 handoff-taps:
-	$(HANDOFF_PYTHON) scripts/handoff.py taps bdm_bank $(HANDOFF_DIR)/bdm_bank/bdm_bank.lef $(flat_ir_dir)
+	$(HANDOFF_PYTHON) scripts/handoff.py taps bdm_bank $(HANDOFF_DIR)/bdm_bank/bdm_bank.lef $(flat_ir_dir) \
+	  --layout $(flat_layout) --tech-lef $(TECH_LEF)

@@ -554,9 +554,22 @@ def tap_currents(args):
     if not taps:
         raise HandoffError(f"{args.lef} has no supply pin on {args.layer}")
 
-    # Take each tap's current where it leaves the tap's shape, into its strap or through vias.
-    # The solver holds every node of a strap that overlaps the feed, so the current along the
-    # tap alone can be zero.
+    # Take each tap's current where it leaves the part that the solver holds at the supply. That
+    # is the square of the tap's width at the die edge, and every node of a strap that reaches
+    # into that square, so where the layout's strap does, the whole tap shape is taken. Where the
+    # strap stays clear of the square, the tap between them is below the supply and current from
+    # another tap can run along the strap through the tap's shape, so only the square is taken.
+    import power_report
+    _, _, wires = power_report.read_layout(args.layout, args.tech_lef)
+    fed = []
+    for rail, edge, box in taps:
+        width = box[2] - box[0]
+        square = (box[0], height - width, box[2], height) if edge == "north" else (box[0], 0, box[2], width)
+        middle = (box[0] + box[2]) / 2
+        reaches = any(rect[2] - rect[0] > rect[3] - rect[1] and rect[0] <= middle <= rect[2]
+                      and rect[1] < square[3] and rect[3] > square[1]
+                      for rect in wires.get((rail, args.layer), []))
+        fed.append((rail, edge, box, box if reaches else square))
     runs = []
     for folder in args.runs:
         currents = {}
@@ -574,8 +587,8 @@ def tap_currents(args):
                         raise HandoffError(f"{path}: unparsed line '{line.strip()}'")
                     ends = [(fields[0], round(float(fields[1]) * DIGITS), round(float(fields[2]) * DIGITS)),
                             (fields[3], round(float(fields[4]) * DIGITS), round(float(fields[5]) * DIGITS))]
-                    for tap in taps:
-                        tap_rail, _, box = tap
+                    for tap_rail, tap_edge, tap_box, box in fed:
+                        tap = (tap_rail, tap_edge, tap_box)
                         if tap_rail != rail:
                             continue
                         inside = [layer == args.layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
@@ -650,6 +663,8 @@ def main():
     taps.add_argument("lef")
     taps.add_argument("runs", nargs="+", help="folders with VDD.current.csv and VSS.current.csv")
     taps.add_argument("--layer", default="TopMetal2")
+    taps.add_argument("--layout", required=True, help="the DEF of the runs, for the straps near each tap")
+    taps.add_argument("--tech-lef", required=True)
     taps.set_defaults(run=tap_currents)
 
     args = parser.parse_args()
