@@ -72,6 +72,12 @@ the VDD taps carry 84.95 mA and the VSS taps 84.94 mA, where 101.93 mW at
 101.98 mA, so the figures of ``15_north_taps.rst`` were off by at most
 0.03 mA in all.
 
+``make handoff-taps``, which is not part of ``make signoff``, stopped on
+the same flat run (86.88 mA on VDD against 84.94 mA on VSS), since it took
+the whole tap shape as its box. It now takes the box as the report does,
+reading the straps from the flat run's DEF (commit 10567ee), and lists
+the same currents as the report: 84.95 mA on VDD and 84.94 mA on VSS.
+
 ``make power-table`` then stopped on the top's whole run, which counts
 each partition at its own run's power (101.935 mW), where the table had
 been written for a ``--only power`` run that counts them at nothing
