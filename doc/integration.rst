@@ -209,7 +209,10 @@ purpose and are left out of the skew. In release 1.1 the ``hclk``
 registers of the descriptor storage and the AHB read data sit behind
 clock gates and the trees are built to a clock slew of 0.18 ns; the
 ``hclk`` insertion delay at slow is 1.428 ns, against 0.634 ns in release
-1.0, and the cause of that growth was not analysed. The ``clk_core``
+1.0: each of the ten ``hclk`` gates and the three buffer levels below it
+add about 0.56 ns, the tree's root stages are weaker by 0.2 ns, and the
+free registers are balanced to the gated ones
+(``runs/19_release_1_1.rst``). The ``clk_core``
 skew is analysed in ``runs/18_clock_skew.rst``.
 
 .. list-table::
@@ -449,8 +452,11 @@ Note these limits of what was checked:
 
 * The read-back in the timing tool uses the kit's standard-cell Liberty,
   as synthesis, the layout flow and ``make flat-timing`` do, so its slacks
-  differ from the sign-off runs' figures. ``make handoff-ports`` was not
-  run on release 1.1.
+  differ from the sign-off runs' figures. On release 1.1, ``make
+  handoff-ports`` found the partition's Liberty view at most 0.092 ns
+  more optimistic than flat timing on a data pin, for setup
+  (``smp_ready``) and for hold (``scan_in[0]``), and the scan outputs up
+  to 0.37 ns apart (``runs/19_release_1_1.rst``).
 * Power, IR drop and EM take the SRAMs' power from the kit's typical SRAM
   views, so those figures are estimates for the SRAMs' share (13.3% of
   the bank's peak power).

@@ -187,10 +187,170 @@ drops and segment currents fall with the power, and the links of the
 middle north taps take their pair from the least loaded to the middle of
 the ten. The top's worst segment moved from the TopMetal2 of the
 south-west VDD tap (21.61%) to 17.51%. Setup slack at the top is smaller
-than in 1.0 (+0.529 against +1.020 ns). Its worst path runs from the
-steering descriptor register ``u_burst_steering.desc_data_q[7]`` to the
-pin ``u_ch1/desc_data[7]``; why it lost 0.49 ns against 1.0 was not
-analysed.
+than in 1.0 (+0.529 against +1.020 ns); the section on the top's setup
+slack below reads its worst path.
+
+The top's setup slack
+---------------------
+
+Release 1.0's worst setup path at the top ran from the input
+``llr_ready`` into ``u_llr_queue.u_llr_skid.spare_data[4]`` (+1.020 ns);
+release 1.1's runs from the steering descriptor register
+``u_burst_steering.desc_data_q[7]`` to the pin ``u_ch1/desc_data[7]``
+(+0.529 ns). Both were read at slow in mode ``func``: 1.1's in the timing
+report of the ``make signoff`` run above, 1.0's in that of ``signoff run
+signoff/bdm_bank.toml --only timing --out build/signoff_timing10/bdm_bank``
+on layout 11c built from commit 1ee97c7 (SIGNOFF PARTIAL, 8 passed, setup
++1.0196 ns, hold +0.0874 ns, as its record). The path through
+``u_ch1/desc_data[7]`` was then reported in each layout by
+``report_checks -through`` in the timing tool, on the libraries,
+parasitics and constraints of that sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path through ``u_ch1/desc_data[7]``, slow
+     - 1.0 (ns)
+     - 1.1 (ns)
+   * - clock at ``u_burst_steering.desc_data_q[7]``
+     - 3.100
+     - 3.600
+   * - clock to output of the register
+     - 0.429 (21 fF)
+     - 0.811 (122 fF)
+   * - register output to the partition pin
+     - 1.669 (4 inverters of drive 4 and 8)
+     - 3.846 (4 inverters of drive 1 and 2, a buffer of drive 2; slews
+       up to 0.99 ns)
+   * - arrival at the pin
+     - 5.199
+     - 8.257
+   * - clock at ``u_ch1/clk_core``
+     - 8.000
+     - 7.984
+   * - setup time of the partition's view
+     - 0.942 (pin slew 0.41 ns)
+     - 1.008 (pin slew 0.89 ns)
+   * - slack
+     - 3.537
+     - 0.529
+
+In 1.1 the descriptor register sits behind the gate
+``u_burst_steering.u_gate_descriptor``. The gate takes 0.152 ns and seven
+buffer levels below it take 1.142 ns, so the register is clocked 0.50 ns
+later than in 1.0, while the free leaves of the same branch arrive at
+2.306 ns. The other 2.5 ns are the net from the register to the four
+partitions' pins: in 1.0 the register drove 21 fF into inverters of drive
+4 and 8; in 1.1 it drives 122 fF itself, into a chain of drive 1 and 2
+cells. Why the layout's repair sized the chain so was not traced. The
+path meets setup by 0.529 ns and flat timing by 0.439 ns (``make
+handoff-ports`` below), and nothing was changed.
+
+The ``hclk`` insertion delay
+----------------------------
+
+``doc/integration.rst`` gives the ``hclk`` insertion delay of the top's
+registers at slow as 1.428 ns in 1.1 against 0.634 ns in 1.0 (``make
+flat-timing``), as a mean over the registers. The first hold paths from
+``ahb_hwdata`` in the slow reports of the same two sign-off runs show
+these clock paths, with the arrival after each stage:
+
+.. code-block:: text
+
+   release 1.0, to u_descriptor_queue.storage_q[2][24] (free, 0.602 ns)
+      0.022 hclk (in)           9.4 fF
+      0.146 clkbuf_0_hclk       sg13g2_buf_8
+      0.288 clkbuf_1_0_0_hclk   sg13g2_buf_16
+      0.360 clkbuf_2_0_0_hclk   sg13g2_inv_8
+      0.508 clkbuf_3_0__f_hclk  sg13g2_buf_8
+      0.597 clkbuf_leaf_4_hclk  sg13g2_inv_4
+   release 1.1, to u_descriptor_queue.storage_q[75] (gated, 1.357 ns)
+      0.061 hclk (in)           26.4 fF
+      0.269 clkbuf_0_hclk       sg13g2_buf_2
+      0.493 clkbuf_1_0__f_hclk  sg13g2_buf_4
+      0.661 clkbuf_leaf_0_hclk  sg13g2_buf_8
+      0.790 clkbuf_leaf_1_hclk  sg13g2_buf_16
+      0.961 u_descriptor_queue.gen_storage[2].u_gate_storage  sg13g2_slgcp_1
+      1.091 clkbuf_0__00269_    sg13g2_buf_8
+      1.210 clkbuf_2_0__f__00269_  sg13g2_buf_8
+      1.347 clkbuf_leaf_2__00269_  sg13g2_buf_8
+   release 1.1, to u_ahb_regs.gains_q[10] (free, 1.491 ns): seven levels
+
+Of the 0.79 ns growth, the gate and the three levels below it take 0.56
+ns, and the tree's first two stages 0.20 ns more than in 1.0, since its
+root is a buffer of drive 2 and not 8. The free registers are balanced to
+the gated ones with seven levels. The ten ``hclk`` gates (eight of the
+descriptor storage, the AHB read data and the descriptor queue's write
+pointer, from the RTL) each have such a branch. The skew over the ``hclk``
+registers is 0.083 ns at slow, and the bank's Liberty views carry the
+insertion in their arcs; no check fails on it.
+
+Partition pins on the view and flat
+-----------------------------------
+
+``make handoff-ports THREADS=4`` was run on the build of the ``make
+signoff`` run in 24 s (see ``12_handoff_views.rst`` for the method). It
+timed 576 partition pins on the partition's Liberty view, worst setup
++0.470 ns at slow and worst hold +0.282 ns at fast, and compared 16 pins
+of each check with flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - pin
+     - direction
+     - view (ns)
+     - flat (ns)
+     - flat less view (ns)
+   * - setup, slow
+     - ``u_ch1/desc_data[7]``
+     - into
+     - 0.470
+     - 0.439
+     - -0.031
+   * - setup, slow
+     - ``u_ch3/rst_core_n``
+     - into
+     - 0.962
+     - 0.979
+     - +0.017
+   * - setup, slow
+     - ``u_ch2/smp_ready``
+     - out of
+     - 3.517
+     - 3.425
+     - -0.091
+   * - setup, slow
+     - ``u_ch1/scan_out[1]``
+     - out of
+     - 3.400
+     - 3.027
+     - -0.373
+   * - hold, fast
+     - ``u_ch0/scan_in[0]``
+     - into
+     - 0.335
+     - 0.243
+     - -0.092
+   * - hold, fast
+     - ``u_ch0/llr_data[6]``
+     - out of
+     - 0.282
+     - 0.290
+     - +0.009
+   * - hold, fast
+     - ``u_ch2/smp_data[20]``
+     - into
+     - 0.358
+     - 0.341
+     - -0.017
+
+As in 1.0, the view reads the data pins within 0.1 ns of flat timing, and
+the scan outputs, whose budgets count from different mean arrivals on
+the view and flat, up to 0.37 ns apart. The view is more optimistic than
+flat by at most 0.092 ns for setup on a data pin (``smp_ready``) and for
+hold (``scan_in[0]`` into ``u_ch0``, which the test mode times).
 
 The hand-off LEF
 ----------------
