@@ -125,6 +125,24 @@ clock-branches-bdm_channel: build/bdm_channel/final/bdm_channel.def
 	  || { grep '^clock branches' build/bdm_channel/clock_branches.log; exit 1; }
 	grep -E '^clock branches: (gated|free|all)' build/bdm_channel/clock_branches.log
 
+# Worst setup path through one of the top's pins at each stage of its layout, at slow
+# An analysis, not a check: the layout's repairs size cells on the wire estimates of their stage,
+# and this shows how one path's slack moves from the clock tree to the routed layout, on the
+# layout's own extraction. STAGE_PIN names the pin.
+STAGE_PIN := u_ch1/desc_data[7]
+stage_paths := 4_cts:placement 5_1_grt:global_routing 6_final:$(call flow_results,bdm_bank)/6_final.spef
+.PHONY: stage-path-bdm_bank
+stage-path-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	for stage in $(stage_paths); do \
+	  $(call flow_make,bdm_bank) RUN_SCRIPT=$(CURDIR)/scripts/stage_path.tcl \
+	    RUN_LOG_NAME_STEM=stage_path_$${stage%%:*} STAGE_DB=$${stage%%:*} \
+	    STAGE_PARASITICS=$${stage#*:} STAGE_PIN='$(STAGE_PIN)' run > /dev/null 2>&1 \
+	    || { echo "stage path: FAIL the run at $${stage%%:*} stopped"; exit 1; }; \
+	  grep '^stage path:' build/bdm_bank/flow/logs/stage_path_$${stage%%:*}.log \
+	    || { echo "stage path: FAIL no result at $${stage%%:*}"; exit 1; }; \
+	  if grep -q '^stage path: FAIL' build/bdm_bank/flow/logs/stage_path_$${stage%%:*}.log; then exit 1; fi; \
+	done
+
 # The top's LEF view against another release's: REFERENCE_LEF names that release's view
 # Size, pins and obstructions must be equal; antenna figures are left out.
 .PHONY: lef-compare-bdm_bank

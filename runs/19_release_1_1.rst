@@ -242,9 +242,57 @@ later than in 1.0, while the free leaves of the same branch arrive at
 2.306 ns. The other 2.5 ns are the net from the register to the four
 partitions' pins: in 1.0 the register drove 21 fF into inverters of drive
 4 and 8; in 1.1 it drives 122 fF itself, into a chain of drive 1 and 2
-cells. Why the layout's repair sized the chain so was not traced. The
-path meets setup by 0.529 ns and flat timing by 0.439 ns (``make
-handoff-ports`` below), and nothing was changed.
+cells. The path meets setup by 0.529 ns and flat timing by 0.439 ns
+(``make handoff-ports`` below), and nothing was changed.
+
+Why the chain is weak was traced afterwards, on two builds made again
+from clean clones: 1.1 from commit 0745430, whose partition and top DEF
+carry layout 17's SHA-256 (``5731d4f7``, ``75384854``), and 1.0 from
+commit 1ee97c7, whose DEF carry layout 11c's (``71faec20``,
+``ba2b7a22``). ``make stage-path-bdm_bank`` (``scripts/stage_path.tcl``)
+reports the worst setup path through ``u_ch1/desc_data[7]`` at slow on
+the clock tree stage (after its repair, wires estimated from placement),
+at global route (wires from the route guides) and on the routed layout
+with the layout's own extraction:
+
+.. code-block:: text
+
+   1.1  stage path: 4_cts (placement) through u_ch1/desc_data[7]: arrival 7.765 ns, required 8.870 ns, slack 1.104 ns
+   1.1  stage path: 5_1_grt (global_routing) through u_ch1/desc_data[7]: arrival 7.558 ns, required 8.883 ns, slack 1.325 ns
+   1.1  stage path: 6_final (6_final.spef) through u_ch1/desc_data[7]: arrival 7.850 ns, required 8.781 ns, slack 0.931 ns
+   1.0  stage path: 4_cts (placement) through u_ch1/desc_data[7]: arrival 5.930 ns, required 8.713 ns, slack 2.783 ns
+   1.0  stage path: 5_1_grt (global_routing) through u_ch1/desc_data[7]: arrival 5.087 ns, required 8.877 ns, slack 3.790 ns
+   1.0  stage path: 6_final (6_final.spef) through u_ch1/desc_data[7]: arrival 5.002 ns, required 8.739 ns, slack 3.737 ns
+
+The repair after the clock tree sizes all cells together, for slack and
+area, on the placement estimate, also on paths that meet. The cells of
+the chain, read from the databases before and after that stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - placed (``3_place``)
+     - after the clock tree's repair (``4_cts``, unchanged to the end)
+   * - 1.0, register at (2,793.12, 283.50) um
+     - register drive 1, ``buf_4``, ``inv_4``, ``inv_4``, ``inv_4``, ``inv_2``
+     - register drive 1, ``inv_4``, ``inv_4``, ``inv_8``, ``inv_8``
+   * - 1.1, register at (1,997.28, 34.02) um
+     - register drive 2, ``inv_2``, ``inv_8``, ``inv_1``, ``buf_1``, ``inv_1``
+     - register drive 1, ``inv_1``, ``inv_1``, ``inv_2``, ``buf_2``, ``inv_1``
+
+In 1.0 that repair started from no failing endpoint (worst +0.351 ns),
+ended at +1.337 ns and sized 601 cells up and 281 down, the chain among
+those sized up. In 1.1 it started from three failing endpoints (worst
+-0.578 ns at ``u_ch3/rst_core_n``), ended at +0.623 ns and sized 401 up
+and 605 down; the chain, at +1.1 ns on the estimate, lost its drive 8
+and drive 2 stages and the register's drive 2 for area. From there the
+slack falls by 0.17 ns to the layout's own extraction (+0.931 ns) and by
+0.40 ns more to the sign-off run's (+0.529 ns), whose slow corner takes
+the extraction's capacitance times 1.12 (its note). Why the repair sized
+this chain down in 1.1 and up in 1.0 beyond that was not traced further.
+The ``stage path`` lines were read on both builds with the target of
+this commit; a pin that does not exist stops the target.
 
 The ``hclk`` insertion delay
 ----------------------------
