@@ -463,4 +463,6 @@ Note these limits of what was checked:
 * The partition's whole sign-off run ran the kit's main and extra DRC
   rules. The top's DRC ran the main and the extra rules, with the
   partitions as black boxes.
-* The top's release run was not made for release 1.1 (see the README).
+* Both release runs of release 1.1 gave SIGNOFF PASS; the top's ran the
+  kit's extra DRC rules over its own cells in 6,877 s
+  (``runs/19_release_1_1.rst``).

@@ -429,6 +429,30 @@ build/signoff_release/bdm_channel`` judged the partition of this build in
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS bdm_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run was not made. Its DRC runs the kit's extra rules
-over the top's own cells, as in the run above (6,974 s), and the results
-had to be committed before it could end. It stays open.
+The top's release run was made later, on both levels built again from a
+clean clone of commit 0745430, whose RTL, constraints, layout scripts and
+sign-off configurations are those of 3ef59ef. ``make final-bdm_channel``
+(130 s) and ``make final-bdm_bank`` wrote partition and top DEF with the
+SHA-256 of the run above (``5731d4f7``, ``75384854``). The top's
+``levels`` check reads the partition's whole run under
+``build/signoff/bdm_channel``, so ``make signoff-bdm_channel`` was run
+first on that build: SIGNOFF PASS, 30 passed, ``record`` 19 of 19, its
+DRC with the kit's extra rules in 6,810 s, the whole run in 6,817 s.
+Then ``signoff run signoff/bdm_bank.toml --release --out
+build/signoff_release/bdm_bank`` took 6,882 s:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 722 s
+   PASS  drc          3 of 3 items passed, 6877 s
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=4513 ... power_mw=101.93 period_ns=7.27 setup_slack_ns=0.52904 hold_slack_ns=0.067067 timed_endpoints=9709 ...
+   SIGNOFF PASS bdm_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top places fewer than 10,000 cells of its own, so its release run
+ran the kit's extra DRC rules, with the partitions and SRAMs as black
+boxes. Its figures equal the record that the ``make signoff`` run wrote
+(``runs/signoff.csv``) to the digits that the line prints.

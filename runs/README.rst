@@ -257,7 +257,7 @@ that the run did not measure the figure.
      - -
      - 0 (sign-off DRC with the extra rules, both levels)
      - partition 51.99%
-     - ``make signoff SIGNOFF_FLAGS=--record`` on commit 3ef59ef (``19_release_1_1.rst``); both levels SIGNOFF PASS, bank 101.93 mW
+     - ``make signoff SIGNOFF_FLAGS=--record`` on commit 3ef59ef (``19_release_1_1.rst``); both levels SIGNOFF PASS, bank 101.93 mW; ``--release`` SIGNOFF PASS on both levels, the top's on the same layouts built again from commit 0745430
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
