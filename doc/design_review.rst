@@ -449,3 +449,82 @@ findings are V1 to V5.
        case (``tests/cases/division``). The locked files are unchanged.
      - ``signoff run --only mutants`` on the first gated RTL of each level
        and on the final RTL (``runs/16_clock_gates.rst``)
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (spare cells in the base layers of both levels,
+and a metal-only ECO on them that refuses narrow and unaligned AHB writes)
+was read against the requirements, release 1.1 and the sign-off command's
+notes on ECOs, across normal operation, limits and mode changes, and the
+budgets. The findings are W1 to W4. The same reading worked the new ERROR
+through the existing address-phase decision and found it sound in the
+cases that :doc:`interface` lists among the back-to-back accesses, and in
+the first transfer after either reset. The locked bench and the
+four-state bench drive word transfers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - high
+     - Release 1.1 reads neither ``ahb_haddr[1:0]`` nor ``ahb_hsize``, so
+       the port buffering steps give those five pins no buffer. The pins
+       (Metal2, x 2,780.64 to 2,791.20 um) lie about 165 um from the AHB
+       registers. After the ECO each pin would drive a spare gate
+       directly. The electrical check wants a buffer behind every
+       switching port, the cluster beside the registers has two buffers
+       for five ports, and about 39 um2 of pin wire on an OR2 input gives
+       an antenna ratio of about 216 against 200.
+     - In the base, every input port that the logic does not read gets
+       an input buffer beside its pin, with its output open. The ECO
+       connects only the outputs of those buffers.
+     - sign-off ``electrical`` and the DRC deck's antenna rules on the ECO
+       top (``signoff run signoff/bdm_bank_eco.toml``)
+   * - W2
+     - high
+     - A spare flip-flop marked dont-touch stops the clock tree builder
+       (ODB-0370). A spare flip-flop on no chain, with its scan enable
+       tied, fails the scan enable and chain count checks at both routed
+       levels. With a flip-flop in each, 30 clusters take 1.46% of the
+       partition's cell area and raise layout 17's 51.99% to 52.52%.
+     - The spare flip-flop is left unmarked, as an ordinary sink of the
+       ungated tree and a link of a chain, with its data input tied.
+       Clusters stand at about 250 um in three rows of the partition, for
+       about 1.5% of the cell area and about 52.4% utilization. Outside
+       51.5 to 52.5% the rule of V4 applies, and the partition's width and
+       the stack move.
+     - ``make floorplan-final-bdm_channel`` on the base, ``make
+       scan-bdm_channel`` and ``make scan-bdm_bank``, and the whole
+       sign-off runs of the base
+   * - W3
+     - medium
+     - The router moves neighbouring nets and the clock trunks when it
+       runs on the routed top, whatever their wire type or dont-touch. The
+       top routes signals up to TopMetal1, so long nets of the east column
+       on Metal5 and TopMetal1 beside the changed nets would be routed
+       again. The ``[frozen]`` hold on Metal5 and above would then fail,
+       and the list of changed masks would be wrong.
+     - The changed nets are routed in a session opened from the base's
+       DEF, with every other net held as a special net and Metal4 as the
+       top routing layer. Their wiring is merged into the patched DEF, and
+       the database, GDS and views are written from that DEF.
+     - sign-off ``frozen`` of the ECO configuration (held layers,
+       placement, base layers, clock tree) and its ``nets_rerouted``
+       figure
+   * - W4
+     - low
+     - ``ahb_regs`` has no ``ahb_hsize`` port and ``bdm_bank`` leaves its
+       ``ahb_hsize`` pin open, so a patch to ``ahb_regs`` alone cannot
+       read it. The top's configuration still lists ``ahb_hsize`` and
+       ``ahb_haddr[1:0]`` as inputs that may stay unread.
+     - The patch in ``eco/`` also connects the pin in ``bdm_bank``. The
+       ECO configuration no longer lists those inputs as unread.
+     - sign-off ``equiv``, ``rtl`` and ``structure`` of the ECO
+       configuration

@@ -167,16 +167,15 @@ cycle, so a burst's transfers can have gaps between them.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Only word transfers are
-defined. ``ahb_hsize`` and ``ahb_hburst`` are not decoded, SEQ is taken
-as NONSEQ and BUSY as IDLE. Every transfer has zero wait states, except a
-write to ``DESC_PUSH`` and an ERROR response. A push has one wait state,
-because its length arrives on ``ahb_hwdata`` in the data phase and the
-response outputs are registered. A push with a bad length then ends with
-the usual two-cycle ERROR. A push refused for a full queue or a core reset
-is decided in the address phase and takes the two-cycle ERROR alone. A read of an unmapped
-address returns 0, and a write to an unmapped or read-only address is
-ignored, both with OKAY.
+Registers are 32 bits wide at word addresses. ``ahb_hburst`` is not
+decoded, SEQ is taken as NONSEQ and BUSY as IDLE. Every transfer has zero
+wait states, except a write to ``DESC_PUSH`` and an ERROR response. A push
+has one wait state, because its length arrives on ``ahb_hwdata`` in the
+data phase and the response outputs are registered. A push with a bad
+length then ends with the usual two-cycle ERROR. A push refused for a full
+queue or a core reset is decided in the address phase and takes the
+two-cycle ERROR alone. A read of an unmapped address returns 0, and a word
+write to an unmapped or read-only address is ignored, both with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +269,8 @@ The push gets ERROR, and the queue is unchanged, if any of these holds:
 * the queue holds 8 descriptors, counting a push in its data phase as
   queued, so that the second of two back-to-back pushes into a queue of 7
   gets ERROR;
-* the core domain is in reset.
+* the core domain is in reset;
+* from release 1.2, the write is not a word write (see Transfer size).
 
 A push with ERROR sets ``PUSH_ERROR``. A descriptor is taken from the queue
 when its burst's first word arrives.
@@ -290,13 +290,41 @@ starts after it until ``INTAKE_EN`` is set again. ``CTRL`` and
 A ``GAINS`` write acts only on descriptors pushed after it, so it never
 changes a burst in flight.
 
+Transfer size
+~~~~~~~~~~~~~
+
+From release 1.2 the registers take word writes only. A write is a word
+write when ``ahb_hsize`` is 3'b010 and ``ahb_haddr[1:0]`` is 0. Any other
+write (a byte or halfword write, or a word write to an unaligned address)
+gets the two-cycle ERROR response, decided in its address phase in the
+same way as a push refused for a full queue. The rule holds at every
+address, unmapped and read-only ones included, and in core reset. A
+refused write changes no register, queue entry, interrupt bit or counter.
+The one exception is a refused write to ``DESC_PUSH``, which sets
+``PUSH_ERROR`` as every refused push does.
+
+A read of any size and any ``ahb_haddr[1:0]`` returns the addressed word
+on all of ``ahb_hrdata``, so a byte or halfword master takes its own
+lanes. Reads have no side effects. Word writes and every read behave as in
+release 1.1, cycle for cycle and bit for bit.
+
+Release 1.1 decodes neither ``ahb_hsize`` nor ``ahb_haddr[1:0]`` and takes
+any write as a word write of the whole of ``ahb_hwdata``, including the
+lanes that a narrow write leaves undefined. In release 1.1 a byte write to
+``GAINS`` also loads its other fields, and a narrow write to
+``DESC_PUSH`` queues a descriptor.
+
 Back-to-back accesses
 ~~~~~~~~~~~~~~~~~~~~~
 
 A read in the cycle after a write to the same register (the read's address
 phase in the write's data phase) returns the written value, with the
-register's read mask applied. Where requests meet on one resource, the
-outcome is:
+register's read mask applied. A write that gets ERROR writes nothing, so a
+read after it returns the register's old value. No address phase is taken
+in the wait state of a push or in the first cycle of an ERROR response,
+and a transfer that the master holds on the bus through such a cycle is
+taken in the next one. Where requests meet on one resource, the outcome
+is:
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +341,29 @@ outcome is:
      - the last value takes effect, an earlier one can act briefly
    * - counter read while it counts
      - either the old or the new value
+   * - narrow or unaligned write in the first cycle of an ERROR response
+       (release 1.2)
+     - not taken in that cycle. A write that the master holds into the
+       second cycle is taken there, as in the next row.
+   * - narrow or unaligned write in the second cycle of an ERROR response
+       (release 1.2)
+     - its own two-cycle ERROR follows at once, and nothing changes
+   * - narrow or unaligned write right after a push's wait state (release
+       1.2)
+     - The push ends as usual, with OKAY and queued or with ERROR for its
+       length. The write is taken in the push's last cycle, or in the
+       second cycle of the push's ERROR, and gets ERROR.
+   * - narrow or unaligned write while the core domain is in reset (release
+       1.2)
+     - ERROR, and nothing changes but ``PUSH_ERROR`` after a write to
+       ``DESC_PUSH``. Word writes to ``GAINS``, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` are still taken in core reset.
+   * - narrow or unaligned write to ``DESC_PUSH`` with the queue full
+       (release 1.2)
+     - ERROR, the queue is unchanged and ``PUSH_ERROR`` is set, as for a
+       word push
+   * - read right after a write to the same register that got ERROR
+     - the register's old value
 
 Memory BIST
 ~~~~~~~~~~~

@@ -587,7 +587,8 @@ Units
        with a one-word write holding register and a small output buffer.
    * - top
      - ``ahb_regs``
-     - AHB-Lite slave on ``hclk``.
+     - AHB-Lite slave on ``hclk``. From release 1.2 it refuses narrow and
+       unaligned writes.
    * - top
      - ``mbist_ctrl``
      - March C- over all 18 SRAMs in parallel through their BIST ports.
@@ -1048,3 +1049,25 @@ and the top's own to 4,511, with the same 3,008 and 1,747 flip-flops. The
 partition keeps its 133 rows and is 2,496.96 by 510.30 um, which it fills
 to 52.05% in layout 16 and 51.99% in layout 17. The die stays 3,373.44 by
 2,249.10 um.
+
+Release 1.2 makes one change of function, as a metal-only ECO. Its base
+layout is a layout of the release 1.1 RTL with clusters of spare cells,
+and the change is wired onto those spares. The AHB-Lite registers refuse
+a write that is not a word write (``ahb_hsize`` other than 3'b010, or
+``ahb_haddr[1:0]`` other than 0) with the two-cycle ERROR, because the
+lanes outside a narrow write carry no defined data and release 1.1 wrote
+them into ``GAINS``, ``IRQ_STATUS`` and the descriptor queue. The
+behaviour at the ports is given in :doc:`interface` (transfer size and
+back-to-back accesses).
+
+In ``ahb_regs`` the refusal joins the existing address-phase decision
+(``error_now``), whose response registers already hold the ERROR and which
+already sets ``PUSH_ERROR`` for a refused push. Every write decode
+register is gated by that decision, so a refused write loads nothing. The
+change needs no new flip-flop and maps onto a few spare gates.
+``bdm_bank`` connects its ``ahb_hsize`` pin to ``ahb_regs``. Like the
+other address-phase inputs, ``ahb_hsize`` and ``ahb_haddr[1:0]`` have the
+8 ns AHB-Lite input budget. The RTL in ``rtl/`` stays that of release 1.1, so that ``make``
+rebuilds the base layout. The change is the patch
+``eco/1_rtl_narrow_writes.patch``, which ``make eco-src`` applies to a
+copy in ``build/eco/src`` (design review W1 to W4).
