@@ -105,6 +105,15 @@ floorplan-final-bdm_channel: build/bdm_channel/final/bdm_channel.def
 floorplan-final-bdm_bank: build/bdm_bank/final/bdm_bank.def
 	python3 scripts/check_floorplan.py --routed bdm_bank $< flow/bdm_bank/config.mk
 
+# Spare clusters of the routed levels: each cluster's cells and ties, the largest distance from a
+# cell to its nearest cluster, the top's clusters beside their units, and the unread input buffers
+.PHONY: spares-bdm_channel spares-bdm_bank
+spares-bdm_channel: build/bdm_channel/final/bdm_channel.def
+	python3 scripts/check_spares.py bdm_channel $< flow/bdm_channel/config.mk
+
+spares-bdm_bank: build/bdm_bank/final/bdm_bank.def
+	python3 scripts/check_spares.py bdm_bank $< flow/bdm_bank/config.mk
+
 # Double width and spacing on the first clock nets of the routed levels
 # The partition's first tree net is named by the tree builder, the top's trunk nets by
 # flow/scripts/clock_trunk.tcl.
@@ -190,7 +199,7 @@ ir-split:
 	python3 scripts/check_ir_split.py build/signoff/bdm_channel/report.json build/signoff/bdm_bank/report.json
 
 # Checks that the sign-off command does not make
-own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing flat-ir-em xcheck-bdm_bank
+own-checks: floorplan-final-bdm_channel floorplan-final-bdm_bank spares-bdm_channel spares-bdm_bank em-bdm_channel em-bdm_bank ir-split scan-bdm_channel scan-bdm_bank bist-netlist-bdm_channel bist-netlist-bdm_bank flat-timing flat-ir-em xcheck-bdm_bank
 
 # Flat supply drop and EM of the bank with its partitions' grids, fed only at the ten taps
 .PHONY: flat-ir-em
@@ -433,3 +442,40 @@ handoff-ports:
 handoff-taps:
 	$(HANDOFF_PYTHON) scripts/handoff.py taps bdm_bank $(HANDOFF_DIR)/bdm_bank/bdm_bank.lef $(flat_ir_dir) \
 	  --layout $(flat_layout) --tech-lef $(TECH_LEF)
+
+# Release 1.2 ECO: patched sources
+# The base's RTL and bench stay as they are. Every patch in eco/ is applied, in name order, to a
+# copy of rtl/ and tb/ in build/eco/src, which the ECO's design description and benches name.
+ECO_SRC := build/eco/src
+eco_patches = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/applied.txt: $(eco_patches) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(eco_patches); do \
+	  echo "eco: apply $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	for patch in $(eco_patches); do echo $$patch; done > $@
+
+# Release 1.2 ECO: narrow-write testbench
+# The file list is the bank's, kit models first, with the patched RTL and the new bench in place
+# of the base's bench files. The target fails unless the log ends in BENCH PASS.
+ECO_BENCH := build/eco/bench
+
+.PHONY: eco-bench
+eco-bench: eco-src
+	mkdir -p $(ECO_BENCH)
+	python3 tools/bench_runs.py designs/bdm_bank_eco.json $(ECO_BENCH) > /dev/null
+	grep -v '^tb/' $(ECO_BENCH)/files.f > $(ECO_BENCH)/narrow.f
+	echo $(ECO_SRC)/tb/ahb_narrow_tb.sv >> $(ECO_BENCH)/narrow.f
+	echo "eco-bench: ahb_narrow_tb on $(ECO_SRC) with $$(wc -l < $(ECO_SRC)/applied.txt) patches"
+	$(SIM_TOOL) sim -f $(ECO_BENCH)/narrow.f --top ahb_narrow_tb --seed 1 > $(ECO_BENCH)/narrow.log 2>&1 || true
+	grep -E '^([0-9.]+ us: |ERROR [0-9]|BENCH)' $(ECO_BENCH)/narrow.log | tail -n 20 || true
+	if [ "$$(tail -n 1 $(ECO_BENCH)/narrow.log)" != "BENCH PASS" ]; then \
+	  tail -n 2 $(ECO_BENCH)/narrow.log; echo "eco-bench: FAIL, see $(ECO_BENCH)/narrow.log"; exit 1; fi
+	echo "eco-bench: PASS"

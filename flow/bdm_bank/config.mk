@@ -35,7 +35,7 @@ export DIE_AREA = 0 0 3373.44 2249.10
 export CORE_AREA = 4.8 3.78 3368.64 2245.32
 export KEEPOUT_AREA = 2760.48 1011.36 3373.44 2249.10
 # The partitions' east edges stay at 2,720.64 um, so a narrower partition widens the west column
-export STACK_ORIGIN = 223.68 44.10
+export STACK_ORIGIN = 209.28 44.10
 export STACK_CHANNEL = 39.9
 export WEST_COLUMN_EDGE = 160.32
 export AHB_UNITS = u_descriptor_queue u_ahb_regs
@@ -58,7 +58,11 @@ export SUPPLY_TAPS = VDD north 37.42 VSS north 62.5 VDD north 87.58 VSS north 11
 
 # Scan, two chains on clk_core and one on hclk of the bank's own flops
 export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/spares_scan.tcl
+
+# Spare cells, in the chains above
+export SPARE_UNITS = u_ahb_regs ahb hclk u_burst_steering steering clk_core u_llr_merge merge clk_core \
+  u_mbist_ctrl bist clk_core
 
 # Placement
 export PLACE_DENSITY = 0.60

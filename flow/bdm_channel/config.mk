@@ -26,8 +26,8 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Floorplan
-export DIE_AREA = 0 0 2496.96 510.30
-export CORE_AREA = 4.8 3.78 2492.16 506.52
+export DIE_AREA = 0 0 2511.36 510.30
+export CORE_AREA = 4.8 3.78 2506.56 506.52
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -42,7 +42,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_channel.tcl
 
 # Scan, two chains on clk_core
 export SCAN_CHAINS = clk_core:0 clk_core:1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/spares_scan.tcl
+
+# Spare cells, in the chains above
+export SPARE_PITCH = 250
+export SPARE_ROWS = 3
 
 # Placement, with the carrier loop stages reported after each step
 export PLACE_DENSITY = 0.60

@@ -13,6 +13,14 @@ if {[info exists ::env(WEST_COLUMN_EDGE)]} {
   }
 }
 
+# Place the units' spare clusters beside their registers
+if {[info exists ::env(SPARE_UNITS)]} {
+  source [file join [file dirname [info script]] spare_units.tcl]
+}
+
+# Buffer the unread inputs
+source [file join [file dirname [info script]] unread_inputs.tcl]
+
 # Legalize before the repair
 # Global placement leaves a few cells inside the channel blockages and the keep-out, and the
 # legalizer can move them by a millimetre. Legalized here, their long nets are buffered by the
