@@ -61,8 +61,9 @@ export SCAN_CHAINS = clk_core:8 clk_core:9 hclk:10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/spares_scan.tcl
 
 # Spare cells, in the chains above
-export SPARE_UNITS = u_ahb_regs ahb hclk u_burst_steering steering clk_core u_llr_merge merge clk_core \
-  u_mbist_ctrl bist clk_core
+# The AHB side gets two clusters, one beside the registers and one beside the descriptor queue.
+export SPARE_UNITS = u_ahb_regs ahb hclk u_descriptor_queue descriptor hclk u_burst_steering steering clk_core \
+  u_llr_merge merge clk_core u_mbist_ctrl bist clk_core
 
 # Placement
 export PLACE_DENSITY = 0.60
