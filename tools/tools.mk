@@ -20,6 +20,15 @@ define synthesize
 	grep -h 'FLOW-040' build/$(1)/synth/synth.log
 endef
 
+# Synthesis of a design description into a folder of its own: LEVEL, DESIGN, FOLDER
+# The ECO's patched RTL is synthesized so, with the level's script and settings.
+define synthesize_design
+	mkdir -p $(3)
+	rm -rf $(3)/stages
+	THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(3) $(call rtl_files,$(2)) 2>&1 | tee $(3)/synth.log
+	grep -h 'FLOW-040' $(3)/synth.log
+endef
+
 # Layout flow through placement: LEVEL
 # CI stops the partition at global placement. The top goes on through detailed placement,
 # because global placement can leave cells inside the keep-out and the channel blockages.
