@@ -479,3 +479,61 @@ eco-bench: eco-src
 	if [ "$$(tail -n 1 $(ECO_BENCH)/narrow.log)" != "BENCH PASS" ]; then \
 	  tail -n 2 $(ECO_BENCH)/narrow.log; echo "eco-bench: FAIL, see $(ECO_BENCH)/narrow.log"; exit 1; fi
 	echo "eco-bench: PASS"
+
+# Release 1.2 ECO: layout on the base's spare cells
+# The patched RTL is synthesized for the sign-off's equivalence check. The ECO starts from the
+# base's routed top: scripts/eco_map.tcl wires the change onto spares and lists the changed nets,
+# which are routed on Metal1 to Metal4 in a session where every other net is held as a special
+# net. A held net that the router shorts to a changed net is routed again in the next round, if its
+# wiring stays below Metal5. The routed nets are spliced into the patched DEF, from which the flow
+# writes the database, netlist, parasitics and GDS.
+ECO_DIR := build/bdm_bank_eco
+ECO_ROUNDS := 3
+eco_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_bank) $(CURDIR)/build/bdm_channel/views/bdm_channel.lef
+eco_flow = $(call flow_make,bdm_bank) RESULTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/results LOG_DIR=$(CURDIR)/$(ECO_DIR)/flow/logs \
+	REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/objects
+
+.PHONY: eco-synth eco-layout
+eco-synth: $(ECO_DIR)/synth/bdm_bank.v
+
+$(ECO_DIR)/synth/bdm_bank.v: $(ECO_SRC)/applied.txt constraints/bdm_bank.sdc tools/synth.tcl build/bdm_channel/views/work/6_final.odb
+	$(call synthesize_design,bdm_bank,bdm_bank_eco,$(ECO_DIR)/synth)
+
+eco-layout: $(ECO_DIR)/final/bdm_bank.def
+
+$(ECO_DIR)/final/bdm_bank.def: build/bdm_bank/final/bdm_bank.def scripts/eco_map.tcl scripts/eco_route.tcl scripts/eco_nets.py \
+    scripts/eco_finish.tcl
+	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/flow $(ECO_DIR)/final
+	mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/flow/results $(ECO_DIR)/final
+	ECO_BASE_ODB=build/bdm_bank/final/6_final.odb ECO_OUT=$(ECO_DIR)/eco \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_map.tcl > $(ECO_DIR)/eco/map.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/eco/map.log; exit 1; }
+	grep '^eco map' $(ECO_DIR)/eco/map.log
+	: > $(ECO_DIR)/eco/released.txt
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "eco route: round $$round"; \
+	  python3 scripts/eco_nets.py hold $(ECO_DIR)/eco/patched.def $(ECO_DIR)/eco/changed_nets.txt $(TECH_LEF) \
+	    $(ECO_DIR)/eco/held.def --release $(ECO_DIR)/eco/released.txt; \
+	  ECO_LEFS="$(eco_lefs)" ECO_HELD_DEF=$(ECO_DIR)/eco/held.def ECO_OUT=$(ECO_DIR)/eco \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_route.tcl > $(ECO_DIR)/eco/route_$$round.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/eco/route_$$round.log; exit 1; }; \
+	  grep 'Number of violations' $(ECO_DIR)/eco/route_$$round.log | tail -1; \
+	  python3 scripts/eco_nets.py shorts $(ECO_DIR)/eco/route_drc.rpt $(ECO_DIR)/eco/patched.def \
+	    $(ECO_DIR)/eco/changed_nets.txt $(ECO_DIR)/eco/released_next.txt --release $(ECO_DIR)/eco/released.txt; \
+	  if cmp -s $(ECO_DIR)/eco/released.txt $(ECO_DIR)/eco/released_next.txt; then break; fi; \
+	  mv $(ECO_DIR)/eco/released_next.txt $(ECO_DIR)/eco/released.txt; \
+	done
+	python3 scripts/eco_nets.py splice $(ECO_DIR)/eco/patched.def $(ECO_DIR)/eco/routed.def build/bdm_bank/final/bdm_bank.def \
+	  $(ECO_DIR)/eco/changed_nets.txt $(ECO_DIR)/eco/eco.def --release $(ECO_DIR)/eco/released.txt \
+	  --report $(ECO_DIR)/eco/route_drc.rpt
+	ECO_LEFS="$(eco_lefs)" ECO_DEF=$(ECO_DIR)/eco/eco.def ECO_ODB=$(CURDIR)/$(ECO_DIR)/flow/results/6_1_fill.odb \
+	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_finish.tcl > $(ECO_DIR)/eco/finish.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/eco/finish.log; exit 1; }
+	cp build/bdm_bank/final/6_final.sdc $(ECO_DIR)/flow/results/6_1_fill.sdc
+	cp build/bdm_bank/final/6_final.sdc $(ECO_DIR)/flow/results/6_final.sdc
+	$(eco_flow) do-6_report do-gds
+	cp $(ECO_DIR)/flow/results/6_final.odb $(ECO_DIR)/flow/results/6_final.sdc $(ECO_DIR)/final/
+	if [ -f $(ECO_DIR)/flow/results/6_final.spef ]; then cp $(ECO_DIR)/flow/results/6_final.spef $(ECO_DIR)/final/; fi
+	cp $(ECO_DIR)/flow/results/6_final.gds $(ECO_DIR)/final/bdm_bank.gds
+	cp $(ECO_DIR)/flow/results/6_final.v $(ECO_DIR)/final/bdm_bank.v
+	cp $(ECO_DIR)/flow/results/6_final.def $(ECO_DIR)/final/bdm_bank.def
