@@ -170,7 +170,9 @@ endef
 # The flow writes each level's netlist, without fill and decap cells, and it is kept beside the
 # final DEF. The top's netlist keeps bdm_channel as a module of its own, so the partition's
 # netlist goes with it.
-gate_netlist = build/$(1)/final/$(1).v
+# GATE_NETLIST_LEVEL and GATE_DIR_LEVEL take another netlist of the level and a folder for its runs.
+gate_netlist = $(or $(GATE_NETLIST_$(1)),build/$(1)/final/$(1).v)
+gate_dir = $(or $(GATE_DIR_$(1)),build/$(1))
 gate_netlists = $(call gate_netlist,$(1)) $(if $(filter bdm_bank,$(1)),$(call gate_netlist,bdm_channel),)
 gate_models = $(STDCELL_DIR)/verilog/sg13g2_udp.v $(STDCELL_DIR)/verilog/sg13g2_stdcell.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -181,7 +183,7 @@ scan_chains = $(if $(filter bdm_bank,$(1)),11,2)
 # The bench is told how many scan flops the netlist holds, with each partition instance of the
 # top counted by the partition's own netlist, and checks that the chains hold exactly that many.
 define scan_shift
-	mkdir -p build/$(1)/scan
+	mkdir -p $(call gate_dir,$(1))/scan
 	for netlist in $(call gate_netlists,$(1)); do \
 	  if [ ! -s $$netlist ]; then echo "scan $(1): FAIL $$netlist is missing"; exit 1; fi; \
 	done
@@ -191,7 +193,7 @@ define scan_shift
 	  echo +define+SCAN_CHAINS=$(call scan_chains,$(1)); \
 	  for model in $(gate_models); do echo "-v $$model"; done; \
 	  for netlist in $(call gate_netlists,$(1)) tb/scan_shift_tb.sv; do echo $$netlist; done; \
-	} > build/$(1)/scan/scan.f
+	} > $(call gate_dir,$(1))/scan/scan.f
 	flops=$$(grep -cE '^ +sg13g2_[a-z]*df[a-z0-9_]* ' $(call gate_netlist,$(1))); \
 	if [ "$(1)" = bdm_bank ]; then \
 	  partitions=$$(grep -cE '^ +bdm_channel ' $(call gate_netlist,$(1))); \
@@ -199,10 +201,10 @@ define scan_shift
 	  flops=$$((flops + partitions * partition_flops)); \
 	fi; \
 	echo "scan $(1): $$flops scan flops"; \
-	$(SIM_TOOL) sim -f build/$(1)/scan/scan.f --top scan_shift_tb --seed 1 +flops=$$flops \
-	  > build/$(1)/scan/scan.log 2>&1 || { grep -v -i warning build/$(1)/scan/scan.log | tail -20; exit 1; }
-	grep -E '^(scan|SCAN)' build/$(1)/scan/scan.log
-	grep -q '^SCAN PASS' build/$(1)/scan/scan.log
+	$(SIM_TOOL) sim -f $(call gate_dir,$(1))/scan/scan.f --top scan_shift_tb --seed 1 +flops=$$flops \
+	  > $(call gate_dir,$(1))/scan/scan.log 2>&1 || { grep -v -i warning $(call gate_dir,$(1))/scan/scan.log | tail -20; exit 1; }
+	grep -E '^(scan|SCAN)' $(call gate_dir,$(1))/scan/scan.log
+	grep -q '^SCAN PASS' $(call gate_dir,$(1))/scan/scan.log
 endef
 
 # Memory BIST run of the testbench on the final netlist: LEVEL, RUN NAME, MORE PLUSARGS
@@ -210,25 +212,25 @@ endef
 # stays RTL. The SRAM probe is bound into every SRAM model, counts March C- and holds a read
 # data bit where the plusargs name one.
 define bist_netlist
-	mkdir -p build/$(1)/bist
+	mkdir -p $(call gate_dir,$(1))/bist
 	for netlist in $(call gate_netlists,$(1)); do \
 	  if [ ! -s $$netlist ]; then echo "bist $(1): FAIL $$netlist is missing"; exit 1; fi; \
 	done
-	python3 tools/bench_runs.py designs/bdm_bank.json build/$(1)/bist
-	sed -n -e 's|^module \([A-Za-z0-9_]*\).*|rtl/\1.sv|p' $(call gate_netlists,$(1)) > build/$(1)/bist/replaced.txt
-	grep -v -x -F -f build/$(1)/bist/replaced.txt build/$(1)/bist/files.f | grep -v '^tb/' > build/$(1)/bist/bist.f
-	for line in +define+FUNCTIONAL $(call gate_netlists,$(1)); do echo $$line; done >> build/$(1)/bist/bist.f
-	grep '^tb/' build/$(1)/bist/files.f >> build/$(1)/bist/bist.f
-	echo tb/sram_probe.sv >> build/$(1)/bist/bist.f
-	plusargs=$$(awk '$$1 ~ /^test-bist/ { $$1 = ""; print }' build/$(1)/bist/runs.txt); \
+	python3 tools/bench_runs.py designs/bdm_bank.json $(call gate_dir,$(1))/bist
+	sed -n -e 's|^module \([A-Za-z0-9_]*\).*|rtl/\1.sv|p' $(call gate_netlists,$(1)) > $(call gate_dir,$(1))/bist/replaced.txt
+	grep -v -x -F -f $(call gate_dir,$(1))/bist/replaced.txt $(call gate_dir,$(1))/bist/files.f | grep -v '^tb/' > $(call gate_dir,$(1))/bist/bist.f
+	for line in +define+FUNCTIONAL $(call gate_netlists,$(1)); do echo $$line; done >> $(call gate_dir,$(1))/bist/bist.f
+	grep '^tb/' $(call gate_dir,$(1))/bist/files.f >> $(call gate_dir,$(1))/bist/bist.f
+	echo tb/sram_probe.sv >> $(call gate_dir,$(1))/bist/bist.f
+	plusargs=$$(awk '$$1 ~ /^test-bist/ { $$1 = ""; print }' $(call gate_dir,$(1))/bist/runs.txt); \
 	if [ -z "$$plusargs" ]; then echo "bist $(1): FAIL the bench has no bist run"; exit 1; fi; \
 	plusargs="$$plusargs $(3)"; \
 	echo "bist $(1): run$$plusargs on the final netlist"; \
-	$(SIM_TOOL) sim -f build/$(1)/bist/bist.f --top $$(cat build/$(1)/bist/top) --seed 1 --threads $(THREADS) $$plusargs \
-	  > build/$(1)/bist/$(or $(2),bist).log 2>&1 || { grep -v -i warning build/$(1)/bist/$(or $(2),bist).log | tail -20; exit 1; }
-	grep -E '(BIST|stuck|held|released)' build/$(1)/bist/$(or $(2),bist).log | grep -v -i warning
-	grep -v -i warning build/$(1)/bist/$(or $(2),bist).log | tail -3
-	grep -q '^BENCH PASS' build/$(1)/bist/$(or $(2),bist).log
+	$(SIM_TOOL) sim -f $(call gate_dir,$(1))/bist/bist.f --top $$(cat $(call gate_dir,$(1))/bist/top) --seed 1 --threads $(THREADS) $$plusargs \
+	  > $(call gate_dir,$(1))/bist/$(or $(2),bist).log 2>&1 || { grep -v -i warning $(call gate_dir,$(1))/bist/$(or $(2),bist).log | tail -20; exit 1; }
+	grep -E '(BIST|stuck|held|released)' $(call gate_dir,$(1))/bist/$(or $(2),bist).log | grep -v -i warning
+	grep -v -i warning $(call gate_dir,$(1))/bist/$(or $(2),bist).log | tail -3
+	grep -q '^BENCH PASS' $(call gate_dir,$(1))/bist/$(or $(2),bist).log
 endef
 
 # Flat timing of the bank with its four channels
