@@ -537,3 +537,30 @@ $(ECO_DIR)/final/bdm_bank.def: build/bdm_bank/final/bdm_bank.def scripts/eco_map
 	cp $(ECO_DIR)/flow/results/6_final.gds $(ECO_DIR)/final/bdm_bank.gds
 	cp $(ECO_DIR)/flow/results/6_final.v $(ECO_DIR)/final/bdm_bank.v
 	cp $(ECO_DIR)/flow/results/6_final.def $(ECO_DIR)/final/bdm_bank.def
+
+# Scan shift, memory BIST and the narrow-write bench on the ECO netlist
+# Each runs as the top's own target, with the ECO netlist in place of the base's, into the ECO's
+# folder. The narrow-write bench runs on the ECO netlist with the routed channel's.
+eco_gate = GATE_NETLIST_bdm_bank=$(ECO_DIR)/final/bdm_bank.v GATE_DIR_bdm_bank=$(ECO_DIR)
+
+.PHONY: eco-scan eco-bist eco-bench-netlist
+eco-scan: $(ECO_DIR)/final/bdm_bank.def
+	$(MAKE) --no-print-directory scan-bdm_bank $(eco_gate)
+
+eco-bist: $(ECO_DIR)/final/bdm_bank.def
+	$(MAKE) --no-print-directory bist-netlist-bdm_bank $(eco_gate)
+
+eco-bench-netlist: $(ECO_DIR)/final/bdm_bank.def eco-src
+	mkdir -p $(ECO_DIR)/narrow
+	{ echo -nospecify; \
+	  echo +define+FUNCTIONAL; \
+	  for model in $(gate_models); do echo "-v $$model"; done; \
+	  for file in $(ECO_DIR)/final/bdm_bank.v build/bdm_channel/final/bdm_channel.v $(ECO_SRC)/tb/ahb_narrow_tb.sv; do echo $$file; done; \
+	} > $(ECO_DIR)/narrow/narrow.f
+	echo "eco-bench-netlist: ahb_narrow_tb on $(ECO_DIR)/final/bdm_bank.v"
+	$(SIM_TOOL) sim -f $(ECO_DIR)/narrow/narrow.f --top ahb_narrow_tb --seed 1 --threads $(THREADS) \
+	  > $(ECO_DIR)/narrow/narrow.log 2>&1 || true
+	grep -v -i warning $(ECO_DIR)/narrow/narrow.log | tail -n 3
+	if [ "$$(tail -n 1 $(ECO_DIR)/narrow/narrow.log)" != "BENCH PASS" ]; then \
+	  echo "eco-bench-netlist: FAIL, see $(ECO_DIR)/narrow/narrow.log"; exit 1; fi
+	echo "eco-bench-netlist: PASS"
