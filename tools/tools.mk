@@ -239,12 +239,15 @@ endef
 # flow's own, which has one set of wire values for both corners. The fast SRAM view is the kit's
 # fast_1p32V_m55C, which stands for the fast corner.
 flat_dir := build/bdm_bank/flat
+# FINAL_DIR_LEVEL and SIGNOFF_DIR_LEVEL take another layout of a level and its sign-off run.
+level_final = $(or $(FINAL_DIR_$(1)),build/$(1)/final)
+level_signoff = $(or $(SIGNOFF_DIR_$(1)),build/signoff/$(1))
 flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 flat_sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
 flat_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(call flat_corner,$(1)).lib \
 	$(foreach sram,$(call srams,bdm_channel) $(call srams,bdm_bank),$(SRAM_DIR)/lib/$(sram)_$(call flat_sram_corner,$(1)).lib)
-signoff_spef = build/signoff/$(1)/parasitics/$(call flat_corner,$(2)).spef
-flat_spef = $(if $(shell [ $(call signoff_spef,$(1),$(2)) -nt build/$(1)/final/$(1).def ] && echo newer),$(call signoff_spef,$(1),$(2)),build/$(1)/final/6_final.spef)
+signoff_spef = $(call level_signoff,$(1))/parasitics/$(call flat_corner,$(2)).spef
+flat_spef = $(if $(shell [ $(call signoff_spef,$(1),$(2)) -nt $(call level_final,$(1))/$(1).def ] && echo newer),$(call signoff_spef,$(1),$(2)),$(call level_final,$(1))/6_final.spef)
 flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" \
 	FLAT_TOP_SPEF=$(call flat_spef,bdm_bank,$(1)) FLAT_PARTITION_SPEF=$(call flat_spef,bdm_channel,$(1)) \
 	FLAT_REPORTS=$(flat_dir)/$(2)_$(1) $(PNR_TOOL) -threads $(THREADS) -exit scripts/flat_timing.tcl 2>&1 \
@@ -255,7 +258,7 @@ flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" \
 # Final netlist from the final database: LEVEL
 define flat_netlist
 	mkdir -p $(flat_dir)
-	echo "read_db build/$(1)/final/6_final.odb" > $(flat_dir)/$(1)_netlist.tcl
+	echo "read_db $(call level_final,$(1))/6_final.odb" > $(flat_dir)/$(1)_netlist.tcl
 	echo "write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $(flat_dir)/$(1).v" >> $(flat_dir)/$(1)_netlist.tcl
 	$(PNR_TOOL) -threads $(THREADS) -exit $(flat_dir)/$(1)_netlist.tcl 2>&1 | tee $(flat_dir)/$(1)_netlist.log
 endef
@@ -278,12 +281,12 @@ endef
 flat_ir_dir := build/bdm_bank/flat_ir
 define flat_ir
 	mkdir -p $(flat_ir_dir)
-	python3 scripts/flat_supply_def.py build/bdm_bank/final/bdm_bank.def build/bdm_channel/final/bdm_channel.def \
+	python3 scripts/flat_supply_def.py $(call level_final,bdm_bank)/bdm_bank.def $(call level_final,bdm_channel)/bdm_channel.def \
 	  bdm_channel $(flat_ir_dir)/bdm_bank_flat.def
 	FLAT_IR_DEF=$(flat_ir_dir)/bdm_bank_flat.def \
 	  FLAT_IR_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_channel) $(call sram_lefs,bdm_bank)" \
-	  FLAT_IR_TOP_POWER=build/signoff/bdm_bank/power/instances.tsv \
-	  FLAT_IR_PARTITION_POWER=build/signoff/bdm_channel/power/instances.tsv \
+	  FLAT_IR_TOP_POWER=$(call level_signoff,bdm_bank)/power/instances.tsv \
+	  FLAT_IR_PARTITION_POWER=$(call level_signoff,bdm_channel)/power/instances.tsv \
 	  FLAT_IR_PARTITIONS="u_ch0 u_ch1 u_ch2 u_ch3" FLAT_IR_SKIP_CELLS='sg13g2_fill_.*' \
 	  FLAT_IR_VOLTS=1.2 FLAT_IR_LIMIT_PCT=1.6 FLAT_IR_OUT=$(flat_ir_dir) \
 	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/flat_ir.tcl > $(flat_ir_dir)/flat_ir.log 2>&1; \
