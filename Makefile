@@ -254,7 +254,7 @@ build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.de
 
 build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
-# Sign-off of every level, partition first, then the reports and hand-off views
+# Sign-off of every level, partition first, then the ECO top, the reports and hand-off views
 # The top's run reads the partition's sign-off report, so the partition runs first. Every level
 # and every own check goes ahead after a failing one, and the target fails at the end if any
 # failed, so that one run lists every miss.
@@ -265,13 +265,15 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: signoff-eco failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k eco-checks || { echo "signoff: ECO checks failed"; status=1; }; \
 	for target in power-reports handoff handoff-check; do \
 	  $(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf build/bdm_channel build/bdm_bank build/signoff build/handoff build/power_reports
+	rm -rf build/bdm_channel build/bdm_bank build/bdm_bank_eco build/eco build/signoff build/handoff build/power_reports
 
 # IR and EM reports at peak power
 # Each report reads a finished supply run: a level's sign-off run, or the flat run of make
@@ -564,3 +566,23 @@ eco-bench-netlist: $(ECO_DIR)/final/bdm_bank.def eco-src
 	if [ "$$(tail -n 1 $(ECO_DIR)/narrow/narrow.log)" != "BENCH PASS" ]; then \
 	  echo "eco-bench-netlist: FAIL, see $(ECO_DIR)/narrow/narrow.log"; exit 1; fi
 	echo "eco-bench-netlist: PASS"
+
+# Sign-off of the ECO top and the checks that the sign-off command does not make on it
+# Flat timing and the flat supply run take the ECO layout with the base's partitions, from the
+# ECO's sign-off run, into folders of their own.
+eco_flat = FINAL_DIR_bdm_bank=$(ECO_DIR)/final SIGNOFF_DIR_bdm_bank=build/signoff/bdm_bank_eco
+
+.PHONY: signoff-eco eco-flat-timing eco-flat-ir-em eco-spares eco-checks
+signoff-eco: $(ECO_DIR)/final/bdm_bank.def $(ECO_DIR)/synth/bdm_bank.v
+	$(SIGNOFF) run signoff/bdm_bank_eco.toml $(SIGNOFF_FLAGS)
+
+eco-flat-timing: $(ECO_DIR)/final/bdm_bank.def
+	$(MAKE) --no-print-directory flat-timing $(eco_flat) flat_dir=$(ECO_DIR)/flat
+
+eco-flat-ir-em: $(ECO_DIR)/final/bdm_bank.def
+	$(MAKE) --no-print-directory flat-ir-em $(eco_flat) flat_ir_dir=$(ECO_DIR)/flat_ir
+
+eco-spares: $(ECO_DIR)/final/bdm_bank.def
+	python3 scripts/check_spares.py bdm_bank $< flow/bdm_bank/config.mk --eco
+
+eco-checks: eco-bench eco-bench-netlist eco-scan eco-bist eco-spares eco-flat-timing eco-flat-ir-em
