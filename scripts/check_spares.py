@@ -59,7 +59,7 @@ def pin_nets(placed):
 def check_clusters(report, placed, masters, clusters, base):
     """Check each cluster's cells, ties and flip-flop wiring, and list them."""
     nets = pin_nets(placed)
-    in_use = []
+    in_use = set()
     for cluster in sorted(clusters):
         members = clusters[cluster]
         missing = [kind for kind in CLUSTER if kind not in members]
@@ -90,9 +90,9 @@ def check_clusters(report, placed, masters, clusters, base):
                     if net is None:
                         untied.append(f"{kind}/{pin} open")
                     else:
-                        in_use.append(f"{cluster}_{kind}")
-                elif data["direction"] == "OUTPUT" and net is not None and f"{cluster}_{kind}" not in in_use:
-                    in_use.append(f"{cluster}_{kind}")
+                        in_use.add(f"{cluster}_{kind}")
+                elif data["direction"] == "OUTPUT" and net is not None:
+                    in_use.add(f"{cluster}_{kind}")
         x, y = centre(placed["components"][members["flop"]], masters) if "flop" in members else (0.0, 0.0)
         passed = not (missing or wrong or unplaced or untied)
         detail = f"{len(members)} cells at ({x:.1f}, {y:.1f}) um, {len(ties)} ties"
@@ -107,7 +107,7 @@ def check_clusters(report, placed, masters, clusters, base):
         report.result(f"cluster {cluster}", passed, detail)
     if base:
         report.result("spares unused", not in_use,
-                      f"{len(in_use)} spare gates in use" + (f" ({' '.join(in_use[:8])})" if in_use else ""))
+                      f"{len(in_use)} spare gates in use" + (f" ({' '.join(sorted(in_use)[:8])})" if in_use else ""))
     else:
         print(f"INFO  spares in use: {len(in_use)}" + (f" ({' '.join(sorted(in_use))})" if in_use else ""), flush=True)
 
