@@ -74,6 +74,15 @@ partition of layout 16 holds 452,972 um2 of cells and uses 52.05% of its
 core, and that of layout 17, with smaller clock buffers, 452,170 um2 and
 51.99% (``make floorplan-final-bdm_channel``).
 
+Release 1.2 adds 27 spare clusters of 237.7 um2 each (6,418 um2, see Spare
+cells below). On the release 1.1 outline the routed partition held
+460,005 um2 of cells and used 52.62% of its core, because the repair also
+placed about 1,400 um2 more than in layout 17. The partition therefore
+keeps its 133 rows again and becomes 30 sites (14.40 um) wider: a core of
+2,501.76 um and an outline of 2,511.36 x 510.30 um, or 1,281,547 um2. Its
+routed partition holds 459,011 um2 of cells and uses 52.23% of its core
+(``make floorplan-final-bdm_channel``, base of release 1.2).
+
 Inside the partition, the two sample SRAMs (256x48) stand at the west end,
 20 um in from the west edge, and the two soft-decision SRAMs (256x16) at the
 east end, 40 um in from the east edge so that the LLR pin registers fit
@@ -113,7 +122,8 @@ grid at 160.32 um. In release 1.0 the partitions began there.
 
 The narrower partition of release 1.1 keeps its east edge at 2,720.64 um,
 so the stack begins at 223.68 um and a strip of 63.36 um lies between the
-column and the stack. Global placement keeps the top's cells west of
+column and the stack. The wider partition of release 1.2 begins at
+209.28 um, and the strip is 48.96 um. Global placement keeps the top's cells west of
 160.32 um, as in release 1.0, because it otherwise filled the strip with
 the descriptor queue's storage, next to its reader, and the ``hclk`` tree
 then spanned the die. The strip keeps its rows and rails and is opened
@@ -150,20 +160,20 @@ room for the merge logic on both sides.
    * - west column (steering, clock root, reset pipeline)
      - 0 to 160.32
      - 0 to 2,249.10
-   * - strip to the stack, release 1.1 (cells only after global placement)
-     - 160.32 to 223.68
+   * - strip to the stack (cells only after global placement)
+     - 160.32 to 209.28 (1.1: 223.68)
      - 0 to 2,249.10
    * - ``u_ch0``
-     - 223.68 to 2,720.64 (1.0: 160.32)
+     - 209.28 to 2,720.64 (1.1: 223.68, 1.0: 160.32)
      - 44.10 to 554.40
    * - ``u_ch1``
-     - 223.68 to 2,720.64
+     - 209.28 to 2,720.64
      - 594.30 to 1,104.60
    * - ``u_ch2``
-     - 223.68 to 2,720.64
+     - 209.28 to 2,720.64
      - 1,144.50 to 1,654.80
    * - ``u_ch3``
-     - 223.68 to 2,720.64
+     - 209.28 to 2,720.64
      - 1,694.70 to 2,205.00
    * - east channel (LLR buses of the partitions beside the keep-out)
      - 2,720.64 to 2,760.48
@@ -186,6 +196,58 @@ The two LLR queue SRAMs (256x32) are centred in the east column, the upper
 one in orientation N with its top 16 um or more below the keep-out, and the
 lower one in FS 120 um further south, so that their pins face the merge
 logic between them.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry clusters of spare cells in their base
+layers, so that a change of function can be made in the metal layers
+alone. ``flow/scripts/spare_cells.tcl`` adds them after the first global
+placement, before the scan chains are stitched, and
+``flow/scripts/spare_units.tcl`` places the top's clusters once global
+placement has placed their units. A cluster holds the cells below, in two
+rows: the ties and the flip-flop in one, the gates in the next. It is
+237.7 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - wiring in the base
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``mux2_1``, two ``inv_1``, ``buf_2``,
+       ``buf_4``, ``dlygate4sd3_1``
+     - every input tied, every output open, marked dont_touch
+   * - two ``sg13g2_antennanp``
+     - open, marked dont_touch
+   * - ``sg13g2_sdfrbpq_1``
+     - an ordinary sink of the ungated clock and link of a scan chain, with
+       ``SCE`` on ``scan_en``, ``D`` tied and ``RESET_B`` tied inactive;
+       not marked, because the tree builder stops on a marked sink
+   * - three ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - at most 7 pins a tie, marked dont_touch
+
+In the partition the clusters stand in columns at a pitch of 250 um (10
+columns over the 2,501.76 um core). A column clear of the SRAMs holds
+three clusters at 1/6, 1/2 and 5/6 of the core height. Where SRAMs cut a
+column, the free span between them gets two clusters at 1/4 and 3/4 of
+its height, so that the cells between an SRAM pair stay within reach. That
+gives 27 clusters (540 cells, 6,418 um2, 1.40% of the routed cell area).
+Every standard cell lies within 151 um of a cluster in open rows, and the
+cells in the strips between the SRAMs' outer edges and the core edge lie
+up to about 165 um away. ``make spares-bdm_channel`` reports the largest
+distance (161.4 um in the base of release 1.2, limit 170 um).
+
+The top gets one cluster at the median of each unit's registers: the AHB
+registers and the descriptor queue on ``hclk``, and steering, the LLR merge
+and BIST on ``clk_core``. The median keeps BIST's registers at the west
+column from pulling its cluster into a channel. Every input port that no
+logic reads (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_hburst``,
+``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:19]``, 26 pins) gets a
+``sg13g2_buf_2`` beside its pin with its output open
+(``flow/scripts/unread_inputs.tcl``), so that a change that reads the port
+connects only the buffer's output. The buffers near the AHB pins join the
+AHB units' region, or legalization moves them out of it.
 
 Channels and placement
 ----------------------

@@ -288,6 +288,154 @@ What it does not check
 * The 12-cycle limit of a ``CTRL`` write on its own, other than through
   the intake bound above.
 
+Narrow-write bench (release 1.2)
+--------------------------------
+
+From release 1.2 the registers refuse every write that is not a word write
+at a word address (:doc:`interface`, transfer size). The bench
+``tb/ahb_narrow_tb.sv`` checks that rule at the ports. It is added by
+``eco/2_bench_narrow_writes.patch`` and runs on the patched copy in
+``build/eco/src``, so the base's bench files stay as they are. It places
+``bdm_bank`` once, as ``dut``, and drives the bus with an AHB-Lite master
+of its own, because ``tb/ahb_lite_master.sv`` drives word transfers only.
+The sample port stays idle, ``llr_ready`` is held at 1, and the resets
+start as in the main bench.
+
+Every transfer is judged cycle by cycle. A refused write must show the two
+ERROR cycles with no wait state before them, a push its one wait state,
+and every other transfer OKAY at once. A cycle with no transfer in its data
+phase must show OKAY. A register model follows every transfer, and after
+each step the twelve registers and three unmapped addresses (0x030, 0x400
+and 0xFFC) are read back with word reads and compared with it, together
+with ``ahb_irq``. After a mismatch the model takes the registers as read,
+so that each group is judged on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - group
+     - what it checks
+   * - reset
+     - A refused halfword write to ``GAINS`` is the first transfer after
+       ``hresetn`` is released, and a refused byte write to ``CTRL``
+       follows. The reset values must stay.
+   * - word writes
+     - Word writes to ``GAINS`` and ``IRQ_ENABLE``, a push that is queued,
+       a push with an odd length that sets ``PUSH_ERROR``, and a BIST run
+       that sets ``BIST_DONE``. ``IRQ_STATUS`` then holds two bits that a
+       refused write of ones could clear.
+   * - every register
+     - 21 refused writes back to back to every register and unmapped
+       address: byte and halfword at each offset, word at offsets 1 to 3,
+       and ``ahb_hsize`` 3 to 7 at offsets 0 and 2, with SEQ and every
+       burst type among them. The data would change the register if it
+       were taken as a word (the inverted value, all ones for
+       ``IRQ_STATUS``, ``START`` for ``BIST_CTRL`` and a valid descriptor
+       for ``DESC_PUSH``). ``PUSH_ERROR`` is cleared before each refused
+       push and must be set after it. Word writes to read-only and
+       unmapped addresses must still get OKAY.
+   * - back to back
+     - Refused writes between zero-wait word transfers, with a word or
+       narrow read of the same register right after each. A refused write
+       taken in the last cycle of a push, another taken in the second
+       ERROR cycle of a push with an odd length, and a refused push between
+       two pushes. A word write, a narrow push and an IDLE that the master
+       presents in the first ERROR cycle and withdraws in the second must
+       have no effect. IDLE, BUSY and unselected narrow writes get no
+       response. Refused writes wait on the bus while another slave holds
+       ``ahb_hready`` low and are taken after it.
+   * - narrow reads
+     - The same 21 sizes and offsets read from every address return the
+       whole word with OKAY.
+   * - core reset
+     - ``rst_core_n`` is asserted and later released in the middle of
+       streams of refused writes. In core reset, refused writes change
+       nothing, a refused push sets ``PUSH_ERROR``, and a word write to
+       ``GAINS`` is still taken.
+   * - full queue
+     - A core reset empties the queue, and word pushes fill it to 7. A
+       narrow push into the queue of 7, a narrow push right behind a word
+       push that fills it, and narrow pushes into the full queue each get
+       ERROR and set ``PUSH_ERROR``, and ``QUEUE_COUNT`` stays as the word
+       pushes leave it.
+
+Each group prints a line with its error count. A run passes when its last
+line is ``BENCH PASS``. Otherwise every error prints a line that begins
+with ``ERROR`` and the simulated time (the first 40, or the number that
+``+max_errors=N`` gives), and the run ends with ``BENCH FAIL`` and
+``$error``. The watchdog is 150 us. A run takes 61 us of simulated time,
+under a second in the simulator and 0.1 s in Verilator after its build.
+
+To run the bench, use::
+
+   make eco-bench
+
+The target applies the patches in ``eco/`` to the copy if they have
+changed (``make eco-src``), writes the file list
+``build/eco/bench/narrow.f`` with the kit's models, the RTL files of
+``designs/bdm_bank_eco.json`` and the bench, and runs it in the simulator.
+The log is ``build/eco/bench/narrow.log``, and the target fails unless its
+last line is ``BENCH PASS``. Sign-off builds the bench in Verilator as an
+extra bench of ``signoff/bdm_bank_eco.toml``, where it counts for coverage
+and mutants. On commit f2bae12 with this bench, ``signoff run
+signoff/bdm_bank_eco.toml --only design,bench,coverage,mutants`` passed
+with 99.5% of lines and 98.8% of branches covered (99.4% and 98.7% by the
+main bench alone), and 27 of 30 and 18 of 20 mutants caught. The one
+mutant drawn in ``ahb_regs`` was caught by the main bench, no line or
+branch of ``ahb_regs`` was left uncovered, and the five survivors are bank
+15, 19, 20, 94 and 103 of the release 1.1 table.
+
+The bench fails on release 1.1's RTL. To see it, run ``make eco-src``,
+copy ``rtl/ahb_regs.sv`` and ``rtl/bdm_bank.sv`` over
+``build/eco/src/rtl/`` and run ``make eco-bench``, which does not rebuild
+the copy because its sources have not changed. Remove
+``build/eco/src/applied.txt`` and run ``make eco-src`` afterwards to
+restore the patched copy. With the RTL patch of commit 66b8356 the runs
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.2 RTL
+     - release 1.1 RTL
+   * - reset
+     - 0
+     - 8
+   * - word writes
+     - 0
+     - 0
+   * - every register
+     - 0
+     - 327
+   * - back to back
+     - 0
+     - 41
+   * - narrow reads
+     - 0
+     - 0
+   * - core reset
+     - 0
+     - 41
+   * - full queue
+     - 0
+     - 6
+   * - result
+     - ``BENCH PASS``
+     - ``BENCH FAIL (423 errors)``
+
+Word writes and reads of release 1.1 already behave as release 1.2
+requires, so those two groups pass on both. In release 1.1 the refused
+writes get OKAY and act as word writes. A byte write to ``BIST_CTRL``
+starts a BIST, and a byte write to ``DESC_PUSH`` queues a descriptor, so
+the queue of 7 takes an eighth.
+
+The bench leaves ``ahb_hprot`` at 0b0011 and drives no burst, so
+``BURST_COUNT``, ``ABORT_COUNT`` and the burst events of ``IRQ_STATUS``
+are only seen at 0. ``hresetn`` is asserted only at the start, and no
+refused write meets a running BIST.
+
 Mutants
 -------
 
