@@ -585,4 +585,19 @@ eco-flat-ir-em: $(ECO_DIR)/final/bdm_bank.def
 eco-spares: $(ECO_DIR)/final/bdm_bank.def
 	python3 scripts/check_spares.py bdm_bank $< flow/bdm_bank/config.mk --eco
 
-eco-checks: eco-bench eco-bench-netlist eco-scan eco-bist eco-spares eco-flat-timing eco-flat-ir-em
+eco-checks: eco-bench eco-bench-netlist eco-scan eco-bist eco-spares eco-flat-timing eco-flat-ir-em eco-paths
+
+# Timing of the ECO's new input paths: setup at slow, hold at fast
+# An analysis of the ECO's own report: each port's worst path on the sign-off run's parasitics,
+# or on the flow's extraction where that run is older than the ECO layout.
+eco_ports := ahb_hsize[0] ahb_hsize[1] ahb_hsize[2] ahb_haddr[0] ahb_haddr[1]
+eco_spef = $(call flat_spef,bdm_bank,$(1))
+.PHONY: eco-paths
+eco-paths: FINAL_DIR_bdm_bank = $(ECO_DIR)/final
+eco-paths: SIGNOFF_DIR_bdm_bank = build/signoff/bdm_bank_eco
+eco-paths: $(ECO_DIR)/final/bdm_bank.def
+	$(eco_flow) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
+	  ECO_SLOW_SPEF=$(CURDIR)/$(call eco_spef,slow) ECO_FAST_SPEF=$(CURDIR)/$(call eco_spef,fast) \
+	  ECO_PORTS='$(eco_ports)' run > /dev/null 2>&1 || true
+	grep '^eco paths:' $(ECO_DIR)/flow/logs/eco_paths.log || { echo "eco paths: FAIL no result"; exit 1; }
+	if grep -q '^eco paths: FAIL' $(ECO_DIR)/flow/logs/eco_paths.log; then exit 1; fi
