@@ -157,7 +157,7 @@ stage-path-bdm_bank: build/bdm_bank/final/bdm_bank.def
 .PHONY: lef-compare-bdm_bank
 lef-compare-bdm_bank:
 	@if [ -z "$(REFERENCE_LEF)" ]; then echo "lef compare: FAIL REFERENCE_LEF is not set"; exit 1; fi
-	python3 scripts/compare_lef.py bdm_bank $(REFERENCE_LEF) build/bdm_bank/views/bdm_bank.lef
+	python3 scripts/compare_lef.py bdm_bank $(REFERENCE_LEF) $(call level_views,bdm_bank)/bdm_bank.lef
 
 # Unknown control outputs after reset, in the four-state simulator
 .PHONY: xcheck-bdm_bank
@@ -241,10 +241,10 @@ build/bdm_bank/synth/bdm_bank.v: build/bdm_channel/views/work/6_final.odb
 
 # The top's own LEF and Liberty, handed to the chip's integration with its GDS and netlist
 .PHONY: views-bdm_bank
-views-bdm_bank: build/bdm_bank/views/work/6_final.odb
+views-bdm_bank: $(call level_views,bdm_bank)/work/6_final.odb
 
-build/bdm_bank/views/work/6_final.odb: build/bdm_bank/final/bdm_bank.def
-	$(call write_views,bdm_bank,build/bdm_bank/final,6_final)
+$(call level_views,bdm_bank)/work/6_final.odb: $(call level_final,bdm_bank)/bdm_bank.def
+	$(call write_views,bdm_bank,$(call level_final,bdm_bank),6_final)
 
 views-placed-bdm_channel: build/bdm_channel/views/work/3_place.odb
 
@@ -381,16 +381,16 @@ build/signoff/%/report.json:
 define handoff_rules
 handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 
-$(HANDOFF_DIR)/$(1)/MANIFEST.txt: build/$(1)/final/$(1).def build/$(1)/views/work/6_final.odb build/signoff/$(1)/report.json \
+$(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(call level_final,$(1))/$(1).def $(call level_views,$(1))/work/6_final.odb $(call level_signoff,$(1))/report.json \
     constraints/$(1).sdc scripts/handoff.py scripts/handoff_write.tcl
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
-	cp build/$(1)/final/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	$(HANDOFF_PYTHON) scripts/handoff.py lef $(1) build/$(1)/views/$(1).lef flow/$(1)/config.mk $(HANDOFF_DIR)/$(1)/$(1).lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(1)/views/$(1)_$(call handoff_view_corner,$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib;)
-	$(HANDOFF_PYTHON) scripts/handoff.py spef $(1) build/signoff/$(1) build/$(1)/final/$(1).gds $(HANDOFF_DIR)/$(1)
+	cp $(call level_final,$(1))/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	$(HANDOFF_PYTHON) scripts/handoff.py lef $(1) $(call level_views,$(1))/$(1).lef flow/$(1)/config.mk $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call level_views,$(1))/$(1)_$(call handoff_view_corner,$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib;)
+	$(HANDOFF_PYTHON) scripts/handoff.py spef $(1) $(call level_signoff,$(1)) $(call level_final,$(1))/$(1).gds $(HANDOFF_DIR)/$(1)
 	@$$(call handoff_write,$(1),$(HANDOFF_DIR)/$(1))
-	$(HANDOFF_PYTHON) scripts/handoff.py manifest $(1) $(HANDOFF_DIR)/$(1) build/signoff/$(1)
+	$(HANDOFF_PYTHON) scripts/handoff.py manifest $(1) $(HANDOFF_DIR)/$(1) $(call level_signoff,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
@@ -601,3 +601,21 @@ eco-paths: $(ECO_DIR)/final/bdm_bank.def
 	  ECO_PORTS='$(eco_ports)' run > /dev/null 2>&1 || true
 	grep '^eco paths:' $(ECO_DIR)/flow/logs/eco_paths.log || { echo "eco paths: FAIL no result"; exit 1; }
 	if grep -q '^eco paths: FAIL' $(ECO_DIR)/flow/logs/eco_paths.log; then exit 1; fi
+
+# Hand-off views of release 1.2 from the ECO top
+# The top's views, netlists, constraints and parasitics come from the ECO layout and its sign-off
+# run, the partition's from the base. The targets are the usual ones with the ECO's folders.
+eco_views = FINAL_DIR_bdm_bank=$(ECO_DIR)/final VIEWS_DIR_bdm_bank=$(ECO_DIR)/views SIGNOFF_DIR_bdm_bank=build/signoff/bdm_bank_eco
+
+.PHONY: eco-views eco-handoff eco-handoff-check eco-lef-compare
+eco-views: $(ECO_DIR)/final/bdm_bank.def
+	$(MAKE) --no-print-directory views-bdm_bank $(eco_views)
+
+eco-handoff: eco-views
+	$(MAKE) --no-print-directory handoff $(eco_views)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory -k handoff-check $(eco_views)
+
+eco-lef-compare: eco-views
+	$(MAKE) --no-print-directory lef-compare-bdm_bank $(eco_views)

@@ -142,17 +142,17 @@ endef
 # driver on the clock port would be counted into every arc. STAGE names the database in FOLDER,
 # 6_final for the routed partition or 3_place for the placed one.
 define write_views
-	rm -rf build/$(1)/views
-	mkdir -p build/$(1)/views/work
-	cp $(2)/$(3).odb build/$(1)/views/work/
-	if [ -f $(2)/$(3).spef ]; then cp $(2)/$(3).spef build/$(1)/views/work/; fi
-	grep -v '^set_driving_cell' $(2)/$(3).sdc > build/$(1)/views/work/$(3).sdc
+	rm -rf $(call level_views,$(1))
+	mkdir -p $(call level_views,$(1))/work
+	cp $(2)/$(3).odb $(call level_views,$(1))/work/
+	if [ -f $(2)/$(3).spef ]; then cp $(2)/$(3).spef $(call level_views,$(1))/work/; fi
+	grep -v '^set_driving_cell' $(2)/$(3).sdc > $(call level_views,$(1))/work/$(3).sdc
 	for corner in fast typ slow; do \
-	  $(call flow_make,$(1)) RESULTS_DIR=$(CURDIR)/build/$(1)/views/work CORNERS=$$corner ABSTRACT_SOURCE=$(3) \
+	  $(call flow_make,$(1)) RESULTS_DIR=$(CURDIR)/$(call level_views,$(1))/work CORNERS=$$corner ABSTRACT_SOURCE=$(3) \
 	    do-generate_abstract; \
 	done
-	cp build/$(1)/views/work/$(1)_fast.lib build/$(1)/views/work/$(1)_typ.lib build/$(1)/views/work/$(1)_slow.lib build/$(1)/views/
-	cp build/$(1)/views/work/$(1).lef build/$(1)/views/
+	cp $(call level_views,$(1))/work/$(1)_fast.lib $(call level_views,$(1))/work/$(1)_typ.lib $(call level_views,$(1))/work/$(1)_slow.lib $(call level_views,$(1))/
+	cp $(call level_views,$(1))/work/$(1).lef $(call level_views,$(1))/
 endef
 
 # Unknown-output check after reset in the four-state simulator: LEVEL
@@ -239,9 +239,11 @@ endef
 # flow's own, which has one set of wire values for both corners. The fast SRAM view is the kit's
 # fast_1p32V_m55C, which stands for the fast corner.
 flat_dir := build/bdm_bank/flat
-# FINAL_DIR_LEVEL and SIGNOFF_DIR_LEVEL take another layout of a level and its sign-off run.
+# FINAL_DIR_LEVEL, SIGNOFF_DIR_LEVEL and VIEWS_DIR_LEVEL take another layout of a level, its sign-off
+# run and its views.
 level_final = $(or $(FINAL_DIR_$(1)),build/$(1)/final)
 level_signoff = $(or $(SIGNOFF_DIR_$(1)),build/signoff/$(1))
+level_views = $(or $(VIEWS_DIR_$(1)),build/$(1)/views)
 flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 flat_sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
 flat_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(call flat_corner,$(1)).lib \
@@ -299,7 +301,7 @@ handoff_libs = $(call slow_libs,$(1)) $(if $(filter bdm_bank,$(1)),build/bdm_cha
 define handoff_write
 	for mode in func shift; do \
 	  log=$(HANDOFF_DIR)/logs/$(1)_$$mode.log; \
-	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_OUT=$(2) HANDOFF_ODB=build/$(1)/final/6_final.odb \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_OUT=$(2) HANDOFF_ODB=$(call level_final,$(1))/6_final.odb \
 	    HANDOFF_LIBS="$(call handoff_libs,$(1))" HANDOFF_SPEF=$(2)/$(1)_slow_1p08V_125C.spef \
 	    HANDOFF_SDC=constraints/$(1).sdc \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/handoff_write.tcl > $$log 2>&1 || true; \
