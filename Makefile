@@ -254,7 +254,8 @@ build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.de
 
 build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
-# Sign-off of every level, partition first, then the ECO top, the reports and hand-off views
+# Sign-off of every level, partition first, then the ECO top, the reports, and the hand-off views
+# of release 1.2, which come from the ECO top
 # The top's run reads the partition's sign-off report, so the partition runs first. Every level
 # and every own check goes ahead after a failing one, and the target fails at the end if any
 # failed, so that one run lists every miss.
@@ -267,7 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: signoff-eco failed"; status=1; }; \
 	$(MAKE) --no-print-directory -k eco-checks || { echo "signoff: ECO checks failed"; status=1; }; \
-	for target in power-reports handoff handoff-check; do \
+	for target in power-reports eco-handoff eco-handoff-check; do \
 	  $(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

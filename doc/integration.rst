@@ -443,6 +443,32 @@ constraints of each mode, and times the level. ``make handoff-ports``
 compares the top's paths through the partition pins on the partition's
 Liberty with the same paths timed flat.
 
+Release 1.2
+-----------
+
+Release 1.2 refuses AHB-Lite writes that are not word writes (see
+``doc/interface.rst``, Transfer size). The change is a metal-only ECO on
+spare cells of the release 1.2 base layers, so you take the views of
+release 1.2 from the ECO top: ``make eco-handoff`` writes them to
+``build/handoff`` with the ECO top's layout, views and sign-off run and
+the base's partition, and ``make eco-handoff-check`` reads them back.
+
+Only the metal masks from Metal1 to Metal4 and the via masks Via1 to Via3
+differ from the base layers. The ECO's sign-off configuration
+(``signoff/bdm_bank_eco.toml``) holds placement, the base layers, pins,
+pin order, outline and the clock tree of the base's routed top, and every
+shape on Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2; its
+``frozen`` check found no change in any of them, and no cell added,
+removed or moved.
+
+The LEF view of the ECO top equals release 1.0's in size, all 210 pins
+and the obstructions (``make eco-lef-compare``). Its Liberty views gain
+setup and hold arcs to ``hclk`` on ``ahb_hsize[2:0]`` and
+``ahb_haddr[1:0]``, which the registers now read. The new input paths
+meet the AHB budget of 8 ns with +6.3 ns of setup at slow and +0.40 ns of
+hold at fast (``make eco-paths`` on the flow's extraction of the ECO
+layout).
+
 Open items
 ----------
 
