@@ -259,6 +259,25 @@ that the run did not measure the figure.
      - partition 51.99%
      - ``make signoff SIGNOFF_FLAGS=--record`` on commit 3ef59ef (``19_release_1_1.rst``); both levels SIGNOFF PASS, bank 101.93 mW; ``--release`` SIGNOFF PASS on both levels, the top's on the same layouts built again from commit 0745430
 
+   * - 1.2 base
+     - layout 17's RTL with 27 spare clusters in the partition, 5 at the top and buffers on the top's unread inputs; partition 14.40 um wider, stack moved west
+     - partition +0.465, top +0.521, flat +0.171 (sign-off extraction)
+     - 0
+     - partition +0.048, top +0.074, flat +0.062 (fast)
+     - -
+     - 0 (partition's sign-off DRC with the extra rules)
+     - partition 52.23%
+     - ``make signoff-bdm_channel`` and ``signoff-bdm_bank`` with ``--record``, the own checks (``20_release_1_2_base.rst``); bank 103.48 mW
+   * - 1.2 ECO
+     - the base's routed top with the narrow-write refusal on 12 spares, 33 nets rerouted on Metal1 to Metal4
+     - top +0.520 (sign-off ``--only``), flat +0.171 (flow's extraction of the top)
+     - 0
+     - top +0.074, flat +0.065 (fast)
+     - -
+     - not run
+     - -
+     - ``make eco-layout``, sign-off ``--only`` of every group but DRC, the ECO's own checks (``21_eco_narrow_writes.rst``)
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
 and each later run's ``record`` check holds its figures within 2% of it.
@@ -284,3 +303,5 @@ Records:
 * ``17_clock_slew.rst``, layout 17, the clock slew limit for the tree builder
 * ``18_clock_skew.rst``, the clock skew of layout 17 against release 1.0, by level and clock branch
 * ``19_release_1_1.rst``, the ``make signoff`` run of release 1.1, its power report's tap count, the release comparison and the release runs
+* ``20_release_1_2_base.rst``, the base of release 1.2: spare clusters, the wider partition, its sign-off and the clock skew
+* ``21_eco_narrow_writes.rst``, the metal-only ECO of release 1.2 on the base's spares, its routing, frozen figures and checks
