@@ -119,11 +119,9 @@ to Via3, so these seven masks change and every other mask stays.
 Checks on the ECO
 -----------------
 
-The ECO top's whole sign-off run (``make signoff-eco``) was not run in
-this session, because the base top's whole run took the time it needed.
-Every group of the sign-off command but ``drc``, ``rebuilt`` and
-``record`` was run on this ECO layout with ``--only`` (the ``lvs`` group
-in a run of its own):
+The ECO top's whole sign-off run (``make signoff-eco
+SIGNOFF_FLAGS=--record``, which also wrote its row of ``runs/signoff.csv``)
+gave SIGNOFF PASS:
 
 .. code-block:: text
 
@@ -131,18 +129,16 @@ in a run of its own):
    PASS  rtl          6 of 6 items passed         (ECO netlist against the patched RTL)
    PASS  frozen       12 of 12 items passed
    PASS  structure    7 of 7 items passed         (ahb_hsize and ahb_haddr[1:0] no longer allowed unread)
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim      20 of 20 items passed
-   PASS  slack        48 of 48 items passed
-   PASS  electrical   19 of 19 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  ir           2 of 2 items passed         (VDD 0.612%, VSS 0.640%, limit 1.1%)
-   PASS  goals        5 of 5 items passed         (cells added, removed and moved 0)
    PASS  faults       1 of 1 items passed         (the narrow-write bench fails on release 1.1's RTL)
-   PASS  lvs          11 of 11 items passed, 304 s (a run of its own)
+   PASS  goals        5 of 5 items passed         (cells added, removed and moved 0)
+   PASS  ir           2 of 2 items passed         (VDD 0.612%, VSS 0.640%, limit 1.1%)
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 3440 s
    figures: ... power_mw=103.48 setup_slack_ns=0.52034 hold_slack_ns=0.073822 ...
-   SIGNOFF PARTIAL bdm_bank_eco (not signed off): 30 passed; not run: drc, lvs, rebuilt, record
+   SIGNOFF PASS bdm_bank_eco: 32 passed; not applicable: rebuilt, record
+
+Before it, every group but ``drc`` had passed in ``--only`` runs on the
+same layout.
 
 The project's own checks on the ECO layout:
 
@@ -171,7 +167,6 @@ more than 6 ns of setup at slow and +0.40 ns of hold at fast; the worst of
 them end at ``hreadyout_q`` for setup and at ``write_gains_q`` for hold.
 No antenna or hold miss needed a spare diode or delay cell.
 
-Still open for the ECO: its whole sign-off run with DRC, the ``record``
-of its figures, the hand-off from it (``make eco-handoff``), ``make
-signoff`` from a clean checkout with the ECO, and the release runs.
+Still open for the ECO: the hand-off from it (``make eco-handoff``),
+``make signoff`` from a clean checkout with the ECO, and the release runs.
 

@@ -270,13 +270,13 @@ that the run did not measure the figure.
      - ``make signoff-bdm_channel`` and ``signoff-bdm_bank`` with ``--record``, the own checks (``20_release_1_2_base.rst``); bank 103.48 mW
    * - 1.2 ECO
      - the base's routed top with the narrow-write refusal on 12 spares, 33 nets rerouted on Metal1 to Metal4
-     - top +0.520 (sign-off ``--only``), flat +0.171 (flow's extraction of the top)
+     - top +0.520 (sign-off), flat +0.171 (flow's extraction of the top)
      - 0
      - top +0.074, flat +0.065 (fast)
      - -
-     - not run
+     - 0 (sign-off DRC with the extra rules)
      - -
-     - ``make eco-layout``, sign-off ``--only`` of every group but DRC, the ECO's own checks (``21_eco_narrow_writes.rst``)
+     - ``make eco-layout``, ``make signoff-eco SIGNOFF_FLAGS=--record`` (SIGNOFF PASS), the ECO's own checks (``21_eco_narrow_writes.rst``)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
