@@ -167,6 +167,8 @@ more than 6 ns of setup at slow and +0.40 ns of hold at fast; the worst of
 them end at ``hreadyout_q`` for setup and at ``write_gains_q`` for hold.
 No antenna or hold miss needed a spare diode or delay cell.
 
-Still open for the ECO: the hand-off from it (``make eco-handoff``),
+``make eco-handoff`` then wrote the hand-off views of release 1.2 from the
+ECO top (12 files of the top with their manifest) and ``make
+eco-handoff-check`` read them back, both passing. Still open for the ECO:
 ``make signoff`` from a clean checkout with the ECO, and the release runs.
 
