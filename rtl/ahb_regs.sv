@@ -9,6 +9,7 @@ module ahb_regs (
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
   input  logic        ahb_hsel,
@@ -82,6 +83,7 @@ module ahb_regs (
   logic       address_phase;
   logic       read_access;
   logic       write_access;
+  logic       word_write;
   logic       error_now;
 
   assign core_in_reset = !rst_core_n_hclk;
@@ -91,10 +93,15 @@ module ahb_regs (
   assign read_access = address_phase && !ahb_hwrite;
   assign write_access = address_phase && ahb_hwrite;
 
+  // Refuse narrow and unaligned writes, because their unused byte lanes carry no defined data
+  assign word_write = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
+
   always_comb begin
     error_now = 1'b0;
     if (write_access) begin
-      if (address == ADDRESS_DESC_PUSH) begin
+      if (!word_write) begin
+        error_now = 1'b1;
+      end else if (address == ADDRESS_DESC_PUSH) begin
         error_now = core_in_reset || queue_full;
       end else if ((address == ADDRESS_CTRL) || (address == ADDRESS_BIST_CTRL)) begin
         error_now = core_in_reset;
@@ -129,7 +136,7 @@ module ahb_regs (
   logic [17:0] bist_fail_next;
 
   assign start = write_bist_ctrl_q && ahb_hwdata[0] && !bist_busy_q;
-  assign done_accept = bist_done_event && bist_busy_q;
+  assign done_accept = bist_done_event && bist_busy_q && !core_in_reset;
 
   assign ctrl_next = write_ctrl_q ? ahb_hwdata[0] : ctrl_q;
   assign gains_next = write_gains_q ? ahb_hwdata[18:0] : gains_q;
@@ -141,6 +148,8 @@ module ahb_regs (
   assign abort_count_next = abort_count_q + {13'd0, burst_abort_events};
 
   // An abandoned BIST run never reports, so BUSY falls with the core reset
+  // A done event is not taken once the core reset is seen, even where it
+  // crossed before the reset.
   always_comb begin
     bist_busy_next = bist_busy_q;
     bist_done_next = bist_done_q;
@@ -195,9 +204,9 @@ module ahb_regs (
       write_bist_ctrl_q <= 1'b0;
     end else begin
       write_ctrl_q <= write_access && !error_now && (address == ADDRESS_CTRL);
-      write_gains_q <= write_access && (address == ADDRESS_GAINS);
-      write_irq_status_q <= write_access && (address == ADDRESS_IRQ_STATUS);
-      write_irq_enable_q <= write_access && (address == ADDRESS_IRQ_ENABLE);
+      write_gains_q <= write_access && !error_now && (address == ADDRESS_GAINS);
+      write_irq_status_q <= write_access && !error_now && (address == ADDRESS_IRQ_STATUS);
+      write_irq_enable_q <= write_access && !error_now && (address == ADDRESS_IRQ_ENABLE);
       write_bist_ctrl_q <= write_access && !error_now && (address == ADDRESS_BIST_CTRL);
       push_wait_q <= write_access && !error_now && (address == ADDRESS_DESC_PUSH);
       if (push_wait_q) begin

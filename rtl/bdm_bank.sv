@@ -110,6 +110,7 @@ module bdm_bank (
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
     .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
     .ahb_hwdata         (ahb_hwdata),
     .ahb_hready         (ahb_hready),
     .ahb_hsel           (ahb_hsel),
@@ -134,6 +135,7 @@ module bdm_bank (
 
   // Descriptor queue
   logic        desc_pop;
+  logic        desc_hresetn;
   logic [29:0] desc_head;
   logic [3:0]  desc_count;
 
@@ -148,6 +150,7 @@ module bdm_bank (
     .clk_core        (clk_core),
     .core_rst_n      (east_rst_n),
     .hresetn_core    (hresetn_core),
+    .pop_hresetn     (desc_hresetn),
     .pop             (desc_pop),
     .head            (desc_head),
     .pop_count       (desc_count)
@@ -175,9 +178,11 @@ module bdm_bank (
     .smp_data      (smp_data),
     .smp_last      (smp_last),
     .smp_ready     (smp_ready),
+    .hresetn_core  (hresetn_core),
     .desc_count    (desc_count),
     .desc_head     (desc_head),
     .desc_pop      (desc_pop),
+    .desc_hresetn  (desc_hresetn),
     .intake_enable (intake_enable),
     .bist_busy     (bist_busy),
     .intake_open   (intake_open),

@@ -13,9 +13,11 @@ module burst_steering (
   output logic             smp_ready,
 
   // Descriptor queue
+  input  logic             hresetn_core,
   input  logic [3:0]       desc_count,
   input  logic [29:0]      desc_head,
   output logic             desc_pop,
+  output logic             desc_hresetn,
 
   // Intake control
   input  logic             intake_enable,
@@ -51,6 +53,21 @@ module burst_steering (
     desc_ready_q <= ch_desc_ready;
     admit_q <= intake_enable && !bist_busy && (desc_count != 4'd0) && order_room;
     intake_open_q <= intake_enable && !bist_busy;
+  end
+
+  // Register the AHB reset for the start decision
+  // hresetn_core falls asynchronously. Bursts stop starting on this register,
+  // and the queue's read pointer clears on a copy of it one edge later, so a
+  // burst whose gate opened before the reset was seen still finds its own
+  // descriptor at the head when its first word arrives.
+  logic hresetn_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hresetn_q <= 1'b0;
+    end else begin
+      hresetn_q <= hresetn_core;
+    end
   end
 
   // Choose the next channel
@@ -120,7 +137,7 @@ module burst_steering (
   logic [3:0]  desc_valid_q;
   logic [29:0] desc_data_q;
 
-  assign can_start = admit_q && (eligible != 4'b0000) && !first_word && !first_q && !pop_q && (desc_valid_q == 4'b0000);
+  assign can_start = admit_q && hresetn_q && (eligible != 4'b0000) && !first_word && !first_q && !pop_q && (desc_valid_q == 4'b0000);
 
   // The gate register clears at once on a core reset, so smp_ready falls with it
   always_ff @(posedge clk or negedge port_rst_n) begin
@@ -158,11 +175,14 @@ module burst_steering (
   end
 
   // Take the descriptor from the queue head
+  // The register follows the head while the gate waits for a first word, so
+  // it holds the head of the first word's own cycle, before the pop and
+  // before any clear of the queue.
   logic descriptor_clk;
 
   clock_gate u_gate_descriptor (
     .clk       (clk),
-    .enable    (first_q),
+    .enable    (gate_q && !in_burst_q),
     .scan_en   (scan_en),
     .gated_clk (descriptor_clk)
   );
@@ -258,6 +278,7 @@ module burst_steering (
   end
 
   assign desc_pop = pop_q;
+  assign desc_hresetn = hresetn_q;
   assign order_push = pop_q;
   assign order_channel = order_channel_q;
   assign ch_desc_valid = desc_valid_q;

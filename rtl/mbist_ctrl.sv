@@ -193,7 +193,9 @@ module mbist_ctrl (
 
   // Result, taken as the run ends
   // The gate runs on clk, because busy_q is 1 in STATE_LEAVE and the march
-  // clock is then open anyway.
+  // clock is then open anyway. The result has no reset, because hclk may
+  // still take it with the done event in the cycle in which a core reset is
+  // asserted.
   logic result_clk;
 
   clock_gate u_gate_result (
@@ -203,12 +205,8 @@ module mbist_ctrl (
     .gated_clk (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_q <= '0;
-    end else begin
-      result_q <= {queue_fail_q, bist_fail_q};
-    end
+  always_ff @(posedge result_clk) begin
+    result_q <= {queue_fail_q, bist_fail_q};
   end
 
   // BIST port registers
