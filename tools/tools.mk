@@ -20,15 +20,6 @@ define synthesize
 	grep -h 'FLOW-040' build/$(1)/synth/synth.log
 endef
 
-# Synthesis of a design description into a folder of its own: LEVEL, DESIGN, FOLDER
-# The ECO's patched RTL is synthesized so, with the level's script and settings.
-define synthesize_design
-	mkdir -p $(3)
-	rm -rf $(3)/stages
-	THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(3) $(call rtl_files,$(2)) 2>&1 | tee $(3)/synth.log
-	grep -h 'FLOW-040' $(3)/synth.log
-endef
-
 # Layout flow through placement: LEVEL
 # CI stops the partition at global placement. The top goes on through detailed placement,
 # because global placement can leave cells inside the keep-out and the channel blockages.
@@ -345,4 +336,43 @@ define trace_workload
 	  $$plusargs > $(1)/workload.log 2>&1 || { grep -v -i warning $(1)/workload.log | tail -20; exit 1; }
 	grep -v -i warning $(1)/workload.log | tail -2
 	grep -q '^BENCH PASS' $(1)/workload.log
+endef
+
+# Own benches of the top
+# A bench file runs in place of the main bench, on the RTL or on the final netlists, and the
+# target fails unless its log ends in BENCH PASS.
+# Run one bench on the RTL: NAME, TOP, RTL FOLDER
+define own_bench
+	mkdir -p $(OWN_BENCH)/$(1)
+	python3 tools/bench_runs.py designs/bdm_bank.json $(OWN_BENCH)/$(1) > /dev/null
+	grep -v '^tb/' $(OWN_BENCH)/$(1)/files.f | sed 's|^rtl/|$(3)/|' > $(OWN_BENCH)/$(1)/bench.f
+	echo tb/$(2).sv >> $(OWN_BENCH)/$(1)/bench.f
+	echo "$(1): $(2) on $(3)"
+	$(SIM_TOOL) sim -f $(OWN_BENCH)/$(1)/bench.f --top $(2) --seed 1 > $(OWN_BENCH)/$(1)/bench.log 2>&1 || true
+	grep -E '^ERROR' $(OWN_BENCH)/$(1)/bench.log | head -n 10 || true
+	tail -n 4 $(OWN_BENCH)/$(1)/bench.log
+	if [ "$$(tail -n 1 $(OWN_BENCH)/$(1)/bench.log)" != "BENCH PASS" ]; then \
+	  echo "$(1): FAIL, see $(OWN_BENCH)/$(1)/bench.log"; exit 1; fi
+	echo "$(1): PASS"
+endef
+
+# Run one bench on the final netlists of both levels: NAME, TOP
+define own_bench_netlist
+	mkdir -p $(call gate_dir,bdm_bank)/$(1)
+	for netlist in $(call gate_netlists,bdm_bank); do \
+	  if [ ! -s $$netlist ]; then echo "$(1): FAIL $$netlist is missing"; exit 1; fi; \
+	done
+	{ echo -nospecify; \
+	  echo +define+FUNCTIONAL; \
+	  for model in $(gate_models); do echo "-v $$model"; done; \
+	  for file in $(call gate_netlists,bdm_bank) tb/$(2).sv; do echo $$file; done; \
+	} > $(call gate_dir,bdm_bank)/$(1)/bench.f
+	echo "$(1): $(2) on $(call gate_netlist,bdm_bank)"
+	$(SIM_TOOL) sim -f $(call gate_dir,bdm_bank)/$(1)/bench.f --top $(2) --seed 1 --threads $(THREADS) \
+	  > $(call gate_dir,bdm_bank)/$(1)/bench.log 2>&1 || true
+	grep -E '^ERROR' $(call gate_dir,bdm_bank)/$(1)/bench.log | head -n 10 || true
+	grep -v -i warning $(call gate_dir,bdm_bank)/$(1)/bench.log | tail -n 4
+	if [ "$$(tail -n 1 $(call gate_dir,bdm_bank)/$(1)/bench.log)" != "BENCH PASS" ]; then \
+	  echo "$(1): FAIL, see $(call gate_dir,bdm_bank)/$(1)/bench.log"; exit 1; fi
+	echo "$(1): PASS"
 endef
