@@ -254,8 +254,7 @@ build/bdm_channel/views/work/3_place.odb: build/bdm_channel/place/bdm_channel.de
 
 build/bdm_bank/place/bdm_bank.def: build/bdm_channel/views/work/3_place.odb
 
-# Sign-off of every level, partition first, then the ECO top, the reports, and the hand-off views
-# of release 1.2, which come from the ECO top
+# Sign-off of every level, partition first, then the reports and the hand-off views
 # The top's run reads the partition's sign-off report, so the partition runs first. Every level
 # and every own check goes ahead after a failing one, and the target fails at the end if any
 # failed, so that one run lists every miss.
@@ -266,15 +265,14 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || { echo "signoff: own checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: signoff-eco failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k eco-checks || { echo "signoff: ECO checks failed"; status=1; }; \
-	for target in power-reports eco-handoff eco-handoff-check; do \
+	$(MAKE) --no-print-directory -k own-benches || { echo "signoff: own benches failed"; status=1; }; \
+	for target in power-reports handoff handoff-check; do \
 	  $(MAKE) --no-print-directory -k $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf build/bdm_channel build/bdm_bank build/bdm_bank_eco build/eco build/signoff build/handoff build/power_reports
+	rm -rf build/bdm_channel build/bdm_bank build/own_bench build/signoff build/handoff build/power_reports
 
 # IR and EM reports at peak power
 # Each report reads a finished supply run: a level's sign-off run, or the flat run of make
@@ -446,177 +444,31 @@ handoff-taps:
 	$(HANDOFF_PYTHON) scripts/handoff.py taps bdm_bank $(HANDOFF_DIR)/bdm_bank/bdm_bank.lef $(flat_ir_dir) \
 	  --layout $(flat_layout) --tech-lef $(TECH_LEF)
 
-# Release 1.2 ECO: patched sources
-# The base's RTL and bench stay as they are. Every patch in eco/ is applied, in name order, to a
-# copy of rtl/ and tb/ in build/eco/src, which the ECO's design description and benches name.
-ECO_SRC := build/eco/src
-eco_patches = $(sort $(wildcard eco/*.patch))
+# Own benches of the top
+# Each bench file runs in place of the main bench, with the bank's file list, and fails unless its
+# log ends in BENCH PASS. The BIST bench runs on a copy of rtl/ in which
+# tests/cases/bist_planted_fault.patch holds one read data bit of an SRAM, because no port can make
+# an SRAM fail.
+OWN_BENCH := build/own_bench
 
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied.txt
+.PHONY: narrow-bench reset-race-bench bist-reset-bench narrow-bench-netlist reset-race-bench-netlist own-benches
+narrow-bench:
+	$(call own_bench,narrow-bench,ahb_narrow_tb,rtl)
 
-$(ECO_SRC)/applied.txt: $(eco_patches) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(eco_patches); do \
-	  echo "eco: apply $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
-	done
-	for patch in $(eco_patches); do echo $$patch; done > $@
+reset-race-bench:
+	$(call own_bench,reset-race-bench,reset_race_tb,rtl)
 
-# Release 1.2 ECO: narrow-write testbench
-# The file list is the bank's, kit models first, with the patched RTL and the new bench in place
-# of the base's bench files. The target fails unless the log ends in BENCH PASS.
-ECO_BENCH := build/eco/bench
+bist-reset-bench:
+	rm -rf $(OWN_BENCH)/planted
+	mkdir -p $(OWN_BENCH)/planted
+	cp -r rtl $(OWN_BENCH)/planted/
+	patch -d $(OWN_BENCH)/planted -p1 --no-backup-if-mismatch < tests/cases/bist_planted_fault.patch
+	$(call own_bench,bist-reset-bench,bist_reset_tb,$(OWN_BENCH)/planted/rtl)
 
-.PHONY: eco-bench
-eco-bench: eco-src
-	mkdir -p $(ECO_BENCH)
-	python3 tools/bench_runs.py designs/bdm_bank_eco.json $(ECO_BENCH) > /dev/null
-	grep -v '^tb/' $(ECO_BENCH)/files.f > $(ECO_BENCH)/narrow.f
-	echo $(ECO_SRC)/tb/ahb_narrow_tb.sv >> $(ECO_BENCH)/narrow.f
-	echo "eco-bench: ahb_narrow_tb on $(ECO_SRC) with $$(wc -l < $(ECO_SRC)/applied.txt) patches"
-	$(SIM_TOOL) sim -f $(ECO_BENCH)/narrow.f --top ahb_narrow_tb --seed 1 > $(ECO_BENCH)/narrow.log 2>&1 || true
-	grep -E '^([0-9.]+ us: |ERROR [0-9]|BENCH)' $(ECO_BENCH)/narrow.log | tail -n 20 || true
-	if [ "$$(tail -n 1 $(ECO_BENCH)/narrow.log)" != "BENCH PASS" ]; then \
-	  tail -n 2 $(ECO_BENCH)/narrow.log; echo "eco-bench: FAIL, see $(ECO_BENCH)/narrow.log"; exit 1; fi
-	echo "eco-bench: PASS"
+narrow-bench-netlist: build/bdm_bank/final/bdm_bank.def
+	$(call own_bench_netlist,narrow-bench-netlist,ahb_narrow_tb)
 
-# Release 1.2 ECO: layout on the base's spare cells
-# The patched RTL is synthesized for the sign-off's equivalence check. The ECO starts from the
-# base's routed top: scripts/eco_map.tcl wires the change onto spares and lists the changed nets,
-# which are routed on Metal1 to Metal4 in a session where every other net is held as a special
-# net. A held net that the router shorts to a changed net is routed again in the next round, if its
-# wiring stays below Metal5. The routed nets are spliced into the patched DEF, from which the flow
-# writes the database, netlist, parasitics and GDS.
-ECO_DIR := build/bdm_bank_eco
-ECO_ROUNDS := 3
-eco_lefs = $(TECH_LEF) $(CELL_LEF) $(call sram_lefs,bdm_bank) $(CURDIR)/build/bdm_channel/views/bdm_channel.lef
-eco_flow = $(call flow_make,bdm_bank) RESULTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/results LOG_DIR=$(CURDIR)/$(ECO_DIR)/flow/logs \
-	REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/flow/objects
+reset-race-bench-netlist: build/bdm_bank/final/bdm_bank.def
+	$(call own_bench_netlist,reset-race-bench-netlist,reset_race_tb)
 
-.PHONY: eco-synth eco-layout
-eco-synth: $(ECO_DIR)/synth/bdm_bank.v
-
-$(ECO_DIR)/synth/bdm_bank.v: $(ECO_SRC)/applied.txt constraints/bdm_bank.sdc tools/synth.tcl build/bdm_channel/views/work/6_final.odb
-	$(call synthesize_design,bdm_bank,bdm_bank_eco,$(ECO_DIR)/synth)
-
-eco-layout: $(ECO_DIR)/final/bdm_bank.def
-
-$(ECO_DIR)/final/bdm_bank.def: build/bdm_bank/final/bdm_bank.def scripts/eco_map.tcl scripts/eco_route.tcl scripts/eco_nets.py \
-    scripts/eco_finish.tcl
-	rm -rf $(ECO_DIR)/eco $(ECO_DIR)/flow $(ECO_DIR)/final
-	mkdir -p $(ECO_DIR)/eco $(ECO_DIR)/flow/results $(ECO_DIR)/final
-	ECO_BASE_ODB=build/bdm_bank/final/6_final.odb ECO_OUT=$(ECO_DIR)/eco \
-	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_map.tcl > $(ECO_DIR)/eco/map.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/eco/map.log; exit 1; }
-	grep '^eco map' $(ECO_DIR)/eco/map.log
-	: > $(ECO_DIR)/eco/released.txt
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  echo "eco route: round $$round"; \
-	  python3 scripts/eco_nets.py hold $(ECO_DIR)/eco/patched.def $(ECO_DIR)/eco/changed_nets.txt $(TECH_LEF) \
-	    $(ECO_DIR)/eco/held.def --release $(ECO_DIR)/eco/released.txt; \
-	  ECO_LEFS="$(eco_lefs)" ECO_HELD_DEF=$(ECO_DIR)/eco/held.def ECO_OUT=$(ECO_DIR)/eco \
-	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_route.tcl > $(ECO_DIR)/eco/route_$$round.log 2>&1 \
-	    || { tail -5 $(ECO_DIR)/eco/route_$$round.log; exit 1; }; \
-	  grep 'Number of violations' $(ECO_DIR)/eco/route_$$round.log | tail -1; \
-	  python3 scripts/eco_nets.py shorts $(ECO_DIR)/eco/route_drc.rpt $(ECO_DIR)/eco/patched.def \
-	    $(ECO_DIR)/eco/changed_nets.txt $(ECO_DIR)/eco/released_next.txt --release $(ECO_DIR)/eco/released.txt; \
-	  if cmp -s $(ECO_DIR)/eco/released.txt $(ECO_DIR)/eco/released_next.txt; then break; fi; \
-	  mv $(ECO_DIR)/eco/released_next.txt $(ECO_DIR)/eco/released.txt; \
-	done
-	python3 scripts/eco_nets.py splice $(ECO_DIR)/eco/patched.def $(ECO_DIR)/eco/routed.def build/bdm_bank/final/bdm_bank.def \
-	  $(ECO_DIR)/eco/changed_nets.txt $(ECO_DIR)/eco/eco.def --release $(ECO_DIR)/eco/released.txt \
-	  --report $(ECO_DIR)/eco/route_drc.rpt
-	ECO_LEFS="$(eco_lefs)" ECO_DEF=$(ECO_DIR)/eco/eco.def ECO_ODB=$(CURDIR)/$(ECO_DIR)/flow/results/6_1_fill.odb \
-	  $(PNR_TOOL) -threads $(THREADS) -exit scripts/eco_finish.tcl > $(ECO_DIR)/eco/finish.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/eco/finish.log; exit 1; }
-	cp build/bdm_bank/final/6_final.sdc $(ECO_DIR)/flow/results/6_1_fill.sdc
-	cp build/bdm_bank/final/6_final.sdc $(ECO_DIR)/flow/results/6_final.sdc
-	$(eco_flow) do-6_report do-gds
-	cp $(ECO_DIR)/flow/results/6_final.odb $(ECO_DIR)/flow/results/6_final.sdc $(ECO_DIR)/final/
-	if [ -f $(ECO_DIR)/flow/results/6_final.spef ]; then cp $(ECO_DIR)/flow/results/6_final.spef $(ECO_DIR)/final/; fi
-	cp $(ECO_DIR)/flow/results/6_final.gds $(ECO_DIR)/final/bdm_bank.gds
-	cp $(ECO_DIR)/flow/results/6_final.v $(ECO_DIR)/final/bdm_bank.v
-	cp $(ECO_DIR)/flow/results/6_final.def $(ECO_DIR)/final/bdm_bank.def
-
-# Scan shift, memory BIST and the narrow-write bench on the ECO netlist
-# Each runs as the top's own target, with the ECO netlist in place of the base's, into the ECO's
-# folder. The narrow-write bench runs on the ECO netlist with the routed channel's.
-eco_gate = GATE_NETLIST_bdm_bank=$(ECO_DIR)/final/bdm_bank.v GATE_DIR_bdm_bank=$(ECO_DIR)
-
-.PHONY: eco-scan eco-bist eco-bench-netlist
-eco-scan: $(ECO_DIR)/final/bdm_bank.def
-	$(MAKE) --no-print-directory scan-bdm_bank $(eco_gate)
-
-eco-bist: $(ECO_DIR)/final/bdm_bank.def
-	$(MAKE) --no-print-directory bist-netlist-bdm_bank $(eco_gate)
-
-eco-bench-netlist: $(ECO_DIR)/final/bdm_bank.def eco-src
-	mkdir -p $(ECO_DIR)/narrow
-	{ echo -nospecify; \
-	  echo +define+FUNCTIONAL; \
-	  for model in $(gate_models); do echo "-v $$model"; done; \
-	  for file in $(ECO_DIR)/final/bdm_bank.v build/bdm_channel/final/bdm_channel.v $(ECO_SRC)/tb/ahb_narrow_tb.sv; do echo $$file; done; \
-	} > $(ECO_DIR)/narrow/narrow.f
-	echo "eco-bench-netlist: ahb_narrow_tb on $(ECO_DIR)/final/bdm_bank.v"
-	$(SIM_TOOL) sim -f $(ECO_DIR)/narrow/narrow.f --top ahb_narrow_tb --seed 1 --threads $(THREADS) \
-	  > $(ECO_DIR)/narrow/narrow.log 2>&1 || true
-	grep -v -i warning $(ECO_DIR)/narrow/narrow.log | tail -n 3
-	if [ "$$(tail -n 1 $(ECO_DIR)/narrow/narrow.log)" != "BENCH PASS" ]; then \
-	  echo "eco-bench-netlist: FAIL, see $(ECO_DIR)/narrow/narrow.log"; exit 1; fi
-	echo "eco-bench-netlist: PASS"
-
-# Sign-off of the ECO top and the checks that the sign-off command does not make on it
-# Flat timing and the flat supply run take the ECO layout with the base's partitions, from the
-# ECO's sign-off run, into folders of their own.
-eco_flat = FINAL_DIR_bdm_bank=$(ECO_DIR)/final SIGNOFF_DIR_bdm_bank=build/signoff/bdm_bank_eco
-
-.PHONY: signoff-eco eco-flat-timing eco-flat-ir-em eco-spares eco-checks
-signoff-eco: $(ECO_DIR)/final/bdm_bank.def $(ECO_DIR)/synth/bdm_bank.v
-	$(SIGNOFF) run signoff/bdm_bank_eco.toml $(SIGNOFF_FLAGS)
-
-eco-flat-timing: $(ECO_DIR)/final/bdm_bank.def
-	$(MAKE) --no-print-directory flat-timing $(eco_flat) flat_dir=$(ECO_DIR)/flat
-
-eco-flat-ir-em: $(ECO_DIR)/final/bdm_bank.def
-	$(MAKE) --no-print-directory flat-ir-em $(eco_flat) flat_ir_dir=$(ECO_DIR)/flat_ir
-
-eco-spares: $(ECO_DIR)/final/bdm_bank.def
-	python3 scripts/check_spares.py bdm_bank $< flow/bdm_bank/config.mk --eco
-
-eco-checks: eco-bench eco-bench-netlist eco-scan eco-bist eco-spares eco-flat-timing eco-flat-ir-em eco-paths
-
-# Timing of the ECO's new input paths: setup at slow, hold at fast
-# An analysis of the ECO's own report: each port's worst path on the sign-off run's parasitics,
-# or on the flow's extraction where that run is older than the ECO layout.
-eco_ports := ahb_hsize[0] ahb_hsize[1] ahb_hsize[2] ahb_haddr[0] ahb_haddr[1]
-eco_spef = $(call flat_spef,bdm_bank,$(1))
-.PHONY: eco-paths
-eco-paths: FINAL_DIR_bdm_bank = $(ECO_DIR)/final
-eco-paths: SIGNOFF_DIR_bdm_bank = build/signoff/bdm_bank_eco
-eco-paths: $(ECO_DIR)/final/bdm_bank.def
-	$(eco_flow) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths \
-	  ECO_SLOW_SPEF=$(CURDIR)/$(call eco_spef,slow) ECO_FAST_SPEF=$(CURDIR)/$(call eco_spef,fast) \
-	  ECO_PORTS='$(eco_ports)' run > /dev/null 2>&1 || true
-	grep '^eco paths:' $(ECO_DIR)/flow/logs/eco_paths.log || { echo "eco paths: FAIL no result"; exit 1; }
-	if grep -q '^eco paths: FAIL' $(ECO_DIR)/flow/logs/eco_paths.log; then exit 1; fi
-
-# Hand-off views of release 1.2 from the ECO top
-# The top's views, netlists, constraints and parasitics come from the ECO layout and its sign-off
-# run, the partition's from the base. The targets are the usual ones with the ECO's folders.
-eco_views = FINAL_DIR_bdm_bank=$(ECO_DIR)/final VIEWS_DIR_bdm_bank=$(ECO_DIR)/views SIGNOFF_DIR_bdm_bank=build/signoff/bdm_bank_eco
-
-.PHONY: eco-views eco-handoff eco-handoff-check eco-lef-compare
-eco-views: $(ECO_DIR)/final/bdm_bank.def
-	$(MAKE) --no-print-directory views-bdm_bank $(eco_views)
-
-eco-handoff: eco-views
-	$(MAKE) --no-print-directory handoff $(eco_views)
-
-eco-handoff-check:
-	$(MAKE) --no-print-directory -k handoff-check $(eco_views)
-
-eco-lef-compare: eco-views
-	$(MAKE) --no-print-directory lef-compare-bdm_bank $(eco_views)
+own-benches: narrow-bench reset-race-bench bist-reset-bench narrow-bench-netlist reset-race-bench-netlist

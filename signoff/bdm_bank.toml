@@ -12,6 +12,36 @@ synth = "build/bdm_bank/synth/bdm_bank.v"
 def = "build/bdm_bank/final/bdm_bank.def"
 gds = "build/bdm_bank/final/bdm_bank.gds"
 
+# Narrow and unaligned writes, and hresetn as a burst starts
+[[extra_bench]]
+top = "ahb_narrow_tb"
+files = ["tb/ahb_narrow_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "reset_race_tb"
+files = ["tb/reset_race_tb.sv"]
+plusargs = ["+seed=1"]
+
+# The same benches on the earlier RTL
+[[fault]]
+name = "narrow_writes_taken_as_word_writes"
+patch = "tests/cases/narrow_writes_without_refusal.patch"
+command = "make narrow-bench"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "hresetn_as_a_burst_starts"
+patch = "tests/cases/hresetn_start_without_mend.patch"
+command = "make reset-race-bench"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "core_reset_as_bist_ends"
+patch = "tests/cases/bist_reset_without_mend.patch"
+command = "make bist-reset-bench"
+says = "BENCH FAIL"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bdm_bank.sdc"]
@@ -71,8 +101,8 @@ driver = "sg13g2_buf_2"
 # AHB-Lite inputs that the registers do not decode
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_hburst"]
-reason = "the registers are 32 bits at word addresses, only word transfers are defined, and size and burst are not decoded"
+names = ["ahb_hburst"]
+reason = "bursts are taken as single transfers, so the burst type is not decoded"
 
 [[allow]]
 what = "unread_input"
@@ -158,4 +188,4 @@ reason = "configuration held on hclk from before the request toggles until its a
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.result_q"]
-reason = "fail bits held after the BIST run ends, taken on hclk when the synchronized done toggle changes"
+reason = "fail bits written as the BIST run ends and held, with no reset, until the next run ends, taken on hclk when the synchronized done toggle changes and the core reset is not seen"
