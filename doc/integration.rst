@@ -281,7 +281,9 @@ asserted alone while the other domain runs.
      - Keeps running. Bursts already started finish and send their LLRs,
        queued descriptors are discarded, and ``CTRL`` returns to its reset
        value, so the intake opens. A running BIST finishes and its result
-       is lost.
+       is lost. A burst whose first word arrives as ``hresetn`` is
+       asserted either runs with its own descriptor or waits, with
+       ``smp_ready`` at 0, for a descriptor pushed after the release.
      - Every register returns to its reset value. ``ahb_hreadyout`` is 1,
        ``ahb_hresp`` 0 and ``ahb_irq`` 0 during the reset.
 
@@ -290,6 +292,11 @@ channelizer must start a new burst, because the first word taken after the
 release is the first word of a burst. After ``hresetn`` the first AHB
 transfer may start in the first cycle after the release. Push new
 descriptors only once ``STATUS.CORE_RESET`` reads 0.
+
+To resume after ``hresetn`` alone, push again, in order, a descriptor for
+every burst that the channelizer has not started. To know how many, write
+``CTRL`` = 0, wait 12 ``hclk`` cycles, and read ``QUEUE_COUNT`` before you
+assert ``hresetn``.
 
 Port budgets
 ------------
@@ -388,9 +395,12 @@ with both resets released:
 The intake reopens afterwards if ``CTRL.INTAKE_EN`` is 1. The BIST
 overwrites every SRAM, and a core reset abandons it. The registers are
 specified in :doc:`interface`. The BIST passes on the final netlists of
-both levels of layout 17 in 2,560 ``clk_core`` cycles (``make
-bist-netlist-bdm_channel bist-netlist-bdm_bank``,
-``runs/13_bist_run.rst``).
+both levels of layout 17, and its March C- takes 2,560 ``clk_core``
+cycles (``make bist-netlist-bdm_channel bist-netlist-bdm_bank``,
+``runs/13_bist_run.rst``). On an idle bank ``DONE`` is set about 2,610
+``clk_core`` cycles after the ``START`` write (2,602.5 cycles, or 18,920
+ns, at one clock phase in ``make bist-reset-bench``), which adds the
+entry, the exit and the crossings to the march.
 
 Views
 -----

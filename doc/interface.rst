@@ -150,7 +150,9 @@ If the number of words up to ``smp_last`` differs from the descriptor's
 length, the burst is aborted. ``smp_last`` always ends the burst, so the
 next word starts the next burst. An aborted burst sends no LLRs, raises
 ``BURST_ABORT`` and counts in ``ABORT_COUNT``. Later bursts are not
-affected.
+affected. ``BURST_ABORT`` and ``ABORT_COUNT`` follow when the aborted
+burst's turn in the output order comes, which can be before the LLRs of
+earlier bursts have left the port.
 
 LLRs
 ~~~~
@@ -203,7 +205,9 @@ write to an unmapped or read-only address is ignored, both with OKAY.
        ``INTAKE_OPEN``, bits 5:2 ``CH_BUSY`` (channel k holds a burst in
        any stage or has LLR transfers waiting), bit 6 ``BIST_BUSY``, bits
        11:8 ``QUEUE_COUNT`` (descriptors pushed and not yet taken), bit 12
-       ``QUEUE_FULL``
+       ``QUEUE_FULL``. In a core reset, and for 8 ``hclk`` cycles after
+       ``CORE_RESET`` falls, ``CH_BUSY`` and ``INTAKE_OPEN`` are not
+       defined. Channels still leaving reset read as busy.
    * - 0x00C
      - ``GAINS``
      - read, write
@@ -258,6 +262,37 @@ write to an unmapped or read-only address is ignored, both with OKAY.
 ``ahb_irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 with its bit of
 ``IRQ_ENABLE``. It follows a register change by one ``hclk`` cycle.
 
+What the core domain does reaches the registers through synchronizers,
+with these delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen in
+     - delay
+   * - a burst's last LLR transfer, an abort, the end of a BIST run
+     - ``IRQ_STATUS``, ``BURST_COUNT``, ``ABORT_COUNT``
+     - within 8 ``hclk`` cycles
+   * - a change of a channel's state, of the intake or of the BIST, a
+       descriptor taken
+     - ``CH_BUSY``, ``INTAKE_OPEN``, ``BIST_BUSY``, ``QUEUE_COUNT``
+     - within 8 ``hclk`` cycles
+   * - ``rst_core_n`` asserted
+     - ``CORE_RESET`` reads 1
+     - within 1 ``hclk`` cycle
+   * - ``rst_core_n`` released
+     - ``CORE_RESET`` reads 0
+     - within 4 ``hclk`` cycles
+   * - a ``CTRL`` write, or a ``BIST_CTRL`` start
+     - the intake opens or closes
+     - within 12 ``hclk`` cycles
+   * - a refused push
+     - ``PUSH_ERROR`` is set
+     - at the edge that ends the refusing cycle, which is the address
+       phase, or the wait state where the length or a core reset refuses
+       the push
+
 Descriptor push
 ~~~~~~~~~~~~~~~
 
@@ -267,8 +302,8 @@ The push gets ERROR, and the queue is unchanged, if any of these holds:
 
 * ``LENGTH`` is odd, below 64 or above 512;
 * the queue holds 8 descriptors, counting a push in its data phase as
-  queued, so that the second of two back-to-back pushes into a queue of 7
-  gets ERROR;
+  queued, unless it gets ERROR for its length, so that the second of two
+  back-to-back pushes into a queue of 7 gets ERROR;
 * the core domain is in reset;
 * from release 1.2, the write is not a word write (see Transfer size).
 
@@ -364,6 +399,9 @@ is:
        word push
    * - read right after a write to the same register that got ERROR
      - the register's old value
+   * - core reset asserted after a push's address phase
+     - the push gets its wait state and then the two-cycle ERROR, queues
+       nothing and sets ``PUSH_ERROR``
 
 Memory BIST
 ~~~~~~~~~~~
@@ -375,7 +413,11 @@ SRAMs. At the end ``BUSY`` falls, ``DONE``, ``FAIL`` and ``BIST_FAIL`` hold
 the result, ``BIST_DONE`` is raised and the intake reopens if
 ``INTAKE_EN`` is 1. The BIST overwrites every SRAM, which holds no burst at
 that time. Descriptors queued before or during the run stay queued. A core
-reset abandons a running BIST, and ``BUSY`` then falls without ``DONE``.
+reset abandons a running BIST, and ``BUSY`` then falls without ``DONE``. A
+core reset asserted as a run ends does one of the two: ``BUSY`` falls
+without ``DONE``, or ``DONE``, ``FAIL`` and ``BIST_FAIL`` show the run's
+result. On an idle bank ``DONE`` is set about 2,610 ``clk_core``
+cycles after the ``START`` write, depending on the phase of ``hclk``.
 
 Resets
 ------
@@ -390,7 +432,10 @@ Resets
      - keeps running; bursts already started finish and send their LLRs;
        queued descriptors are discarded; ``CTRL`` returns to its reset
        value in the core domain, so the intake opens; a running BIST
-       finishes, and its result is lost
+       finishes, and its result is lost; a burst whose first word arrives
+       as ``hresetn`` is asserted either runs with its own descriptor or
+       waits, with ``smp_ready`` at 0, for a descriptor pushed after the
+       release, and never takes another burst's descriptor
      - every register returns to its reset value; ``ahb_hreadyout`` is 1,
        ``ahb_hresp`` 0 and ``ahb_irq`` 0 during reset
    * - ``rst_core_n``
@@ -486,9 +531,11 @@ buffer. The reset pin goes to the registers' asynchronous clears.
      - out
      - 4
      - sticky fail bits: sample SRAM 0, sample SRAM 1, soft SRAM 0, soft
-       SRAM 1
+       SRAM 1, cleared by ``rst_core_n`` and by ``bist_clear``
 
 A channel takes a descriptor when its sample SRAMs are free, and then takes
-exactly the burst's words up to ``smp_last``. The BIST pins reach the SRAMs
+exactly the burst's words up to ``smp_last``. Words may arrive before their
+descriptor. The skid buffer holds up to two, and they belong to the next
+descriptor. The BIST pins reach the SRAMs
 through the channel's pin registers, so the channel's SRAMs see each BIST
 operation two cycles after the top's LLR queue SRAMs.

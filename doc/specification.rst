@@ -100,11 +100,27 @@ Each domain's reset is also synchronized into the other domain by a
 two-stage synchronizer. In the running domain, the crossing logic (the
 descriptor queue's pointers and storage, the configuration handshake, the
 event toggles and the status synchronizers) is cleared synchronously while
-the other domain's synchronized reset is asserted. Incoming pointers and
-requests pass one more register stage than the synchronized reset, so the
-clear arrives first and the running domain never samples logic that the
-other reset clears asynchronously. Either reset therefore empties the
-descriptor queue.
+the other domain's synchronized reset is asserted. The synchronized reset
+falls with the reset itself. Incoming pointers and requests pass one more
+register stage than the synchronized reset, so the clear arrives before
+any value that the other reset cleared mid-word. Either reset therefore
+empties the descriptor queue.
+
+Two places act on crossing state in the cycle in which the other reset
+may have cleared it, and each takes the state from before the clear:
+
+* Burst steering registers the synchronized ``hresetn`` once more and
+  starts no burst once that register is low. It takes the queue head in
+  the cycle of the burst's first word, and the queue's read pointer
+  clears on a copy of steering's register, one edge later. A first word
+  that arrives on a gate opened before steering saw the reset therefore
+  finds its own descriptor at the head, and no later first word is taken
+  until a descriptor is pushed after the release.
+* The AHB registers take no BIST done event once the synchronized core
+  reset is seen, and the BIST result register has no reset. A done event
+  taken as ``rst_core_n`` is asserted therefore carries the run's result,
+  and one that comes later is dropped, so that ``BUSY`` falls without
+  ``DONE``.
 
 With ``test_mode`` at 1, a mux after each reset synchronizer, after each
 column reset register and after the top's partition reset chain selects
@@ -817,12 +833,12 @@ on ``scan_en``, so shift clocks every chain as before.
      - ``read_pointer_q``, ``read_gray_q`` (``u_gate_read_pointer``)
      - 8
      - ``clk_core``
-     - ``!hresetn_core || pop_taken``
+     - ``!pop_hresetn_q || pop_taken``
    * - ``burst_steering``
      - ``desc_data_q`` (``u_gate_descriptor``)
      - 30
      - ``clk_core``
-     - ``first_q``
+     - ``gate_q && !in_burst_q``
    * - ``burst_steering``, four lane skid buffers
      - ``out_data`` (``gen_output_gate.u_gate_output``)
      - 4 x 49

@@ -436,6 +436,243 @@ The bench leaves ``ahb_hprot`` at 0b0011 and drives no burst, so
 are only seen at 0. ``hresetn`` is asserted only at the start, and no
 refused write meets a running BIST.
 
+Reset race bench
+----------------
+
+With ``hresetn`` alone the core domain keeps running, bursts already
+started finish and queued descriptors are discarded (:doc:`interface`,
+resets). A descriptor is taken from the queue when its burst's first word
+arrives, so a burst whose first word arrives as ``hresetn`` is asserted
+may either wait, with ``smp_ready`` at 0, for a descriptor pushed after
+the release, or run with its own descriptor. It must never run with
+another burst's descriptor. The bench ``tb/reset_race_tb.sv`` checks this
+at the ports. It places ``bdm_bank`` once, as ``dut``, with an AHB-Lite
+master of its own that makes one word transfer at a time, a sample source,
+and an LLR sink that compares every transfer with the ``mixed`` case.
+``llr_ready`` is held at 1, and inputs change on the falling edge of their
+clock as in the main bench.
+
+Each trial takes these steps:
+
+#. Both resets are asserted, ``hclk`` is restarted at the trial's phase
+   and the resets are released.
+#. D0 is pushed into the empty queue, so into entry 0, and its burst is
+   sent. Its LLRs must match.
+#. ``CTRL`` is written with 0. After 14 ``hclk`` cycles A is pushed into
+   entry 1, followed by B and C, and A's first word is held on the sample
+   port. It must not be taken in the next 20 cycles.
+#. ``CTRL`` is written with 1. ``hresetn`` is asserted at the trial's
+   time, held for three ``hclk`` cycles and released on a falling edge of
+   ``hclk``. A ``STATUS`` read in the first cycle after the release must
+   show an empty queue.
+#. If A's first word was taken before the release, A's LLRs must match A's
+   expected file. Otherwise A must still be waiting 20 ``hclk`` cycles
+   after the release. The bench then writes A's ``GAINS`` and pushes A
+   again, and A must start and its LLRs must match. A first word taken
+   after the release with nothing pushed since is an error.
+#. B's first word is offered for 150 cycles and must not be taken.
+   ``ABORT_COUNT`` must read 0, ``BURST_COUNT`` 1, ``IRQ_STATUS`` 0x1
+   (``BURST_DONE`` alone) and ``STATUS`` 0x2.
+
+D0, A, B and C are bursts of the ``mixed`` case, chosen so that a stale
+descriptor shows in either of two ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - D0
+     - A
+     - B, C
+     - A with D0's descriptor
+   * - length
+     - 0, QPSK 64
+     - 2, QPSK 66, ``GAINS`` 0x00064082
+     - 10, 7
+     - aborted, no LLRs
+   * - modulation
+     - 0, QPSK 64
+     - 10, 8PSK 64
+     - 2, 7
+     - 32 wrong LLR transfers, no abort
+
+``hclk`` is stopped low before each trial and restarted 0.503, 2.323,
+4.143 or 5.963 ns after a rising edge of ``clk_core``, a quarter cycle
+apart. The delays end in 3 ps, so no ``hclk`` edge meets a ``clk_core``
+edge. Every trial of one setting and phase then repeats the same cycles
+up to ``hresetn``, and the bench checks that the ``CTRL`` write ends at
+the same time after the restart. For each setting and phase a reference
+trial asserts ``hresetn`` 500 ns after the ``CTRL`` write, in the middle
+of A, and finds the ``clk_core`` edge on which ``smp_ready`` rises for A.
+A's first word is taken on the next edge. The sweep then asserts
+``hresetn`` at (2k + 1)/12 of a cycle after the rise, for k from -18 to
+17, which covers three cycles on either side in steps of a sixth of a
+cycle and never meets a clock edge. A run makes 296 trials. Because
+``hresetn`` can fall between the clock edges, ``smp_ready`` is also
+sampled 0.3 ns before each rising edge, and it must equal the value seen
+1 ns after the falling edge.
+
+Each trial prints a line with its setting, phase, step, the time of
+``hresetn`` after the ``CTRL`` write and its outcome: A taken before or
+after ``hresetn`` fell, with the time between them, or A waited for a new
+push. At the end the count of each outcome is printed for each setting.
+Errors print lines that begin with ``ERROR`` (the first 200, or the number
+that ``+max_errors=N`` gives), and the run ends with ``BENCH PASS`` or,
+after ``$error``, with ``BENCH FAIL``. The watchdog is 3 ms. A run takes
+2,292 us of simulated time, 23 to 28 s in the simulator and 8 to 12 s in
+Verilator after a build of 25 s.
+
+To run the bench, use::
+
+   make reset-race-bench
+
+The target writes the file list ``build/own_bench/reset-race-bench/bench.f``
+with the kit's models and the RTL files of ``designs/bdm_bank.json``, and
+fails unless the log ends in ``BENCH PASS``. ``make
+reset-race-bench-netlist`` runs the bench on the final netlists of both
+levels, and sign-off builds it in Verilator as an extra bench of
+``signoff/bdm_bank.toml``.
+
+``tests/cases/hresetn_start_without_mend.patch`` restores the earlier
+steering and queue logic, in which the queue's read pointer cleared on
+the first ``clk_core`` edge after ``hresetn`` was asserted and steering
+took the queue head two edges after the first word. To see the bench fail
+on it, apply the patch with ``patch -p1`` to a copy of the repository and
+run the target there. The runs gave these counts (length, modulation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - RTL
+     - earlier logic
+   * - A taken before ``hresetn`` fell
+     - 48, 48
+     - 48, 48
+   * - A taken after ``hresetn`` fell
+     - 48, 48
+     - 72, 72
+   * - A waited for a new push
+     - 48, 48
+     - 24, 24
+   * - failed trials
+     - 0, 0
+     - 72, 72
+   * - result
+     - ``BENCH PASS``
+     - ``BENCH FAIL`` (360 errors)
+
+With the RTL, A waits in the trials from k = -18 to -7 and runs with its
+own descriptor from k = -6 on, at every phase. With the earlier logic A
+waits only up to k = -13, and in each trial from k = -12 to 5 (hresetn
+from 23/12 of a cycle before the rise to 0.6 ns before A's first word) A
+runs with D0's descriptor. In the length setting A then sends no LLRs,
+and ``ABORT_COUNT`` reads 1, ``BURST_COUNT`` 0 and ``IRQ_STATUS`` 0x2. In
+the modulation setting all 32 of A's transfers differ, the first being
+0x0226012F against 0x449B19C3.
+
+The bench asserts ``hresetn`` only with the bus idle and never together
+with ``rst_core_n``, and it tries one queue position, entry 1 behind a
+finished burst in entry 0.
+
+BIST reset bench
+----------------
+
+A core reset abandons a running BIST, and ``BUSY`` then falls without
+``DONE``. A run that ends reports its result in ``DONE``, ``FAIL`` and
+``BIST_FAIL`` (:doc:`interface`, memory BIST). So after ``rst_core_n`` is
+asserted near the end of a run, either ``BUSY`` has fallen without
+``DONE``, or ``DONE`` holds the run's real result. ``DONE`` with ``FAIL``
+and ``BIST_FAIL`` at 0 for a failing SRAM is a fault. The bench
+``tb/bist_reset_tb.sv`` checks this rule at the ports.
+
+No port can make an SRAM fail, so the bench runs on a copy of ``rtl/``
+with ``tests/cases/bist_planted_fault.patch`` applied. The patch holds bit
+5 of the read data of LLR queue SRAM 0 (``u_llr_queue.u_sram0``) at 1
+while its BIST enable is 1, so that a whole run ends with ``FAIL`` and
+``BIST_FAIL`` 0x00010000. Functional reads are left intact. The sample
+port stays idle with ``llr_ready`` at 1, and any LLR transfer is an error.
+The bench places ``bdm_bank`` as ``dut`` and has the same AHB-Lite master
+as the reset race bench.
+
+Before each run both resets are applied, ``hclk`` is restarted 0.503 ns
+after a rising edge of ``clk_core``, ``IRQ_ENABLE`` is written with
+``BIST_DONE`` and the run is started with a write of 1 to
+``BIST_CTRL``. Each run therefore reaches its end at the same time after
+its ``START`` write. A first run without a reset gives the ``hclk`` edge on
+which ``IRQ_STATUS.BIST_DONE`` is set, one cycle before ``ahb_irq`` rises.
+That is the edge on which the run's done event crosses into ``hclk``,
+18,920 ns (2,602.5 ``clk_core`` cycles) after the ``START`` write ends.
+Its ``BIST_STATUS`` must read 0x6, ``BIST_FAIL`` must not be 0 and
+``BIST_DONE`` must be set.
+
+The sweep then asserts ``rst_core_n`` from 100 ns before that edge to
+40 ns after it in steps of 2.5 ns, 57 placements in all. Each assertion is
+made 1 ps early, so that it never meets a clock edge. The reset is held
+for 10 ``clk_core`` cycles and released 2 ns after a rising edge. After
+``CORE_RESET`` clears, ``BIST_STATUS`` is read until ``BUSY`` falls (40
+reads at most), and then ``BIST_STATUS``, ``BIST_FAIL`` and
+``IRQ_STATUS`` are read. The outcome must be one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - registers after the reset
+   * - abandoned
+     - ``BIST_STATUS`` 0, ``BIST_FAIL`` 0 and ``BIST_DONE`` not set.
+       ``ahb_irq`` must not have risen before the reset.
+   * - done
+     - ``BIST_STATUS`` 0x6, ``BIST_FAIL`` as in the first run and
+       ``BIST_DONE`` set
+
+The ``START`` write of each run must end at the same time after the
+restart of ``hclk`` as in the first run. After the sweep a second run
+without a reset must give the first run's result at the same time. Each
+placement prints a line with its offset from the ``BIST_DONE`` edge, the
+outcome and the three registers, and a summary counts the outcomes. The
+last line is ``BENCH PASS`` or ``BENCH FAIL``, as in the reset race
+bench. A run takes 1,147 us of simulated time and 13 to 16 s in the
+simulator. To run it, use::
+
+   make bist-reset-bench
+
+The target copies ``rtl/`` to ``build/own_bench/planted``, applies the
+patch there and runs the bench on the copy.
+
+``tests/cases/bist_reset_without_mend.patch`` restores the earlier
+register and BIST controller logic, in which the result register was
+cleared by the core reset and a done event was taken in core reset. The
+runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement from the ``BIST_DONE`` edge
+     - RTL
+     - earlier logic
+   * - -100 to -20 ns
+     - abandoned
+     - abandoned
+   * - -17.5 to 0 ns
+     - abandoned
+     - ``DONE`` with ``BIST_STATUS`` 0x2, ``BIST_FAIL`` 0 and
+       ``IRQ_STATUS`` 0x4, 8 failures
+   * - +2.5 to +40 ns
+     - done, 0x6 and 0x00010000
+     - done, 0x6 and 0x00010000
+   * - result
+     - ``BENCH PASS`` (41 abandoned, 16 done)
+     - ``BENCH FAIL`` (33 abandoned, 24 done, 8 failed)
+
+The bench uses one phase between the clocks and one failing SRAM, and
+``hresetn`` is asserted only before each run. It is not an extra bench
+of the sign-off configuration, because on the unpatched RTL the first run
+passes the BIST and the bench fails. The sign-off ``faults`` check runs
+``make bist-reset-bench`` with the earlier logic and expects ``BENCH
+FAIL``, and does the same for the reset race and narrow-write benches. Built in Verilator on the patched copy, it gives the same result in
+5 s.
+
 Mutants
 -------
 
