@@ -360,18 +360,17 @@ be 0.
      - flip-flops
    * - 0 and 1 (``u_ch0``), 2 and 3 (``u_ch1``), 4 and 5 (``u_ch2``), 6 and 7 (``u_ch3``)
      - ``clk_core``
-     - 1,504 and 1,504 in each partition
+     - 1,517 and 1,518 in each partition
    * - 8, 9 (the bank's own)
      - ``clk_core``
-     - 662, 653
+     - 664, 656
    * - 10 (the bank's own)
      - ``hclk``
-     - 432
+     - 434
 
 The lengths are those of ``make scan-bdm_bank`` on the final netlists of
-layout 17 (13,779 flip-flops, longest chain 1,504), the same as in
-release 1.0. A full load takes
-1,504 shift cycles, or 60.2 us at 25 MHz. The SRAMs are not in the chains
+release 1.3 (13,894 flip-flops with the spare flip-flops, longest chain
+1,518). A full load takes 1,518 shift cycles, or 60.7 us at 25 MHz. The SRAMs are not in the chains
 and are tested by the memory BIST.
 
 Memory BIST
@@ -453,31 +452,22 @@ constraints of each mode, and times the level. ``make handoff-ports``
 compares the top's paths through the partition pins on the partition's
 Liberty with the same paths timed flat.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 refuses AHB-Lite writes that are not word writes (see
-``doc/interface.rst``, Transfer size). The change is a metal-only ECO on
-spare cells of the release 1.2 base layers, so you take the views of
-release 1.2 from the ECO top: ``make eco-handoff`` writes them to
-``build/handoff`` with the ECO top's layout, views and sign-off run and
-the base's partition, and ``make eco-handoff-check`` reads them back.
+Release 1.3 refuses AHB-Lite writes that are not word writes (see
+``doc/interface.rst``, Transfer size) and has the outcomes of ``hresetn``
+as a burst starts and of ``rst_core_n`` as a BIST run ends given in
+Resets and Memory BIST above. The partition is that of release 1.2's base
+layers. The top is a new layout of its RTL, and ``make handoff`` writes
+its views with the partition's to ``build/handoff``, and ``make -k
+handoff-check`` reads them back.
 
-Only the metal masks from Metal1 to Metal4 and the via masks Via1 to Via3
-differ from the base layers. The ECO's sign-off configuration
-(``signoff/bdm_bank_eco.toml``) holds placement, the base layers, pins,
-pin order, outline and the clock tree of the base's routed top, and every
-shape on Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2; its
-``frozen`` check found no change in any of them, and no cell added,
-removed or moved.
-
-The LEF view of the ECO top equals release 1.0's in size, all 210 pins
-and the obstructions (``make eco-lef-compare``). Its Liberty views gain
-setup and hold arcs to ``hclk`` on ``ahb_hsize[2:0]`` and
-``ahb_haddr[1:0]``, which the registers now read. The new input paths
-meet the AHB budget of 8 ns with +6.3 ns of setup at slow and +0.40 ns of
-hold at fast (``make eco-paths`` on the flow's extraction of the ECO
-layout).
+The top's LEF view equals release 1.0's in size, all 210 pins and the
+obstructions (``make lef-compare-bdm_bank`` against release 1.0's view,
+built again from commit 1ee97c7). Its Liberty views have setup and hold
+arcs to ``hclk`` on ``ahb_hsize[2:0]`` and ``ahb_haddr[1:0]``, which the
+registers read. ``ahb_hburst`` stays unread.
 
 Open items
 ----------

@@ -277,6 +277,15 @@ that the run did not measure the figure.
      - 0 (sign-off DRC with the extra rules)
      - -
      - ``make eco-layout``, ``make signoff-eco SIGNOFF_FLAGS=--record`` (SIGNOFF PASS), the ECO's own checks (``21_eco_narrow_writes.rst``)
+   * - 1.3
+     - release 1.2's base partition; the top laid out again from its RTL, with the narrow-write refusal and the two reset races mended
+     - partition +0.465, top +0.500, flat +0.171 (sign-off extraction)
+     - 0
+     - partition +0.048, top +0.083, flat +0.065 (fast)
+     - -
+     - 0 (sign-off DRC with the extra rules, both levels)
+     - partition 52.23%
+     - ``make signoff-bdm_channel`` and ``signoff-bdm_bank`` with ``--record`` (SIGNOFF PASS), the own checks and benches (``22_reset_races.rst``); bank 103.47 mW
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -305,3 +314,4 @@ Records:
 * ``19_release_1_1.rst``, the ``make signoff`` run of release 1.1, its power report's tap count, the release comparison and the release runs
 * ``20_release_1_2_base.rst``, the base of release 1.2: spare clusters, the wider partition, its sign-off and the clock skew
 * ``21_eco_narrow_writes.rst``, the metal-only ECO of release 1.2 on the base's spares, its routing, frozen figures and checks
+* ``22_reset_races.rst``, release 1.3: the two reset races at the top, their benches, and the top laid out again
