@@ -1083,7 +1083,4 @@ register is gated by that decision, so a refused write loads nothing. The
 change needs no new flip-flop and maps onto a few spare gates.
 ``bdm_bank`` connects its ``ahb_hsize`` pin to ``ahb_regs``. Like the
 other address-phase inputs, ``ahb_hsize`` and ``ahb_haddr[1:0]`` have the
-8 ns AHB-Lite input budget. The RTL in ``rtl/`` stays that of release 1.1, so that ``make``
-rebuilds the base layout. The change is the patch
-``eco/1_rtl_narrow_writes.patch``, which ``make eco-src`` applies to a
-copy in ``build/eco/src`` (design review W1 to W4).
+8 ns AHB-Lite input budget (design review W1 to W4).

@@ -369,30 +369,18 @@ under a second in the simulator and 0.1 s in Verilator after its build.
 
 To run the bench, use::
 
-   make eco-bench
+   make narrow-bench
 
-The target applies the patches in ``eco/`` to the copy if they have
-changed (``make eco-src``), writes the file list
-``build/eco/bench/narrow.f`` with the kit's models, the RTL files of
-``designs/bdm_bank_eco.json`` and the bench, and runs it in the simulator.
-The log is ``build/eco/bench/narrow.log``, and the target fails unless its
-last line is ``BENCH PASS``. Sign-off builds the bench in Verilator as an
-extra bench of ``signoff/bdm_bank_eco.toml``, where it counts for coverage
-and mutants. On commit f2bae12 with this bench, ``signoff run
-signoff/bdm_bank_eco.toml --only design,bench,coverage,mutants`` passed
-with 99.5% of lines and 98.8% of branches covered (99.4% and 98.7% by the
-main bench alone), and 27 of 30 and 18 of 20 mutants caught. The one
-mutant drawn in ``ahb_regs`` was caught by the main bench, no line or
-branch of ``ahb_regs`` was left uncovered, and the five survivors are bank
-15, 19, 20, 94 and 103 of the release 1.1 table.
+The target writes the file list ``build/own_bench/narrow-bench/bench.f``
+with the kit's models, the RTL files of ``designs/bdm_bank.json`` and the
+bench, and fails unless the log's last line is ``BENCH PASS``. ``make
+narrow-bench-netlist`` runs it on the final netlists. Sign-off builds the
+bench in Verilator as an extra bench of ``signoff/bdm_bank.toml``, where
+it counts for coverage and mutants.
 
-The bench fails on release 1.1's RTL. To see it, run ``make eco-src``,
-copy ``rtl/ahb_regs.sv`` and ``rtl/bdm_bank.sv`` over
-``build/eco/src/rtl/`` and run ``make eco-bench``, which does not rebuild
-the copy because its sources have not changed. Remove
-``build/eco/src/applied.txt`` and run ``make eco-src`` afterwards to
-restore the patched copy. With the RTL patch of commit 66b8356 the runs
-gave:
+The bench fails on release 1.1's register logic, which
+``tests/cases/narrow_writes_without_refusal.patch`` restores for the
+sign-off ``faults`` check. The runs of commit 66b8356 gave:
 
 .. list-table::
    :header-rows: 1
