@@ -293,9 +293,7 @@ Narrow-write bench (release 1.2)
 
 From release 1.2 the registers refuse every write that is not a word write
 at a word address (:doc:`interface`, transfer size). The bench
-``tb/ahb_narrow_tb.sv`` checks that rule at the ports. It is added by
-``eco/2_bench_narrow_writes.patch`` and runs on the patched copy in
-``build/eco/src``, so the base's bench files stay as they are. It places
+``tb/ahb_narrow_tb.sv`` checks that rule at the ports. It places
 ``bdm_bank`` once, as ``dut``, and drives the bus with an AHB-Lite master
 of its own, because ``tb/ahb_lite_master.sv`` drives word transfers only.
 The sample port stays idle, ``llr_ready`` is held at 1, and the resets
