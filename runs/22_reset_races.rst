@@ -147,6 +147,8 @@ all of it in the latch-up pair LU.c and LU.c1 of the kit's extra rules,
 which ran on one core for 100 minutes. The top's drop is 0.615% on VDD
 and 0.632% on VSS, the IR split 0.654% in all (``make ir-split``).
 
-Not run on this release: ``make signoff`` from a clean checkout, and the
-release runs of both levels. The BIST reset bench runs at one ``hclk``
+The partition's release run (``signoff run signoff/bdm_channel.toml
+--release``) on the same build gave SIGNOFF PASS, 30 passed, ``record``
+19 of 19. Not run on this release: ``make signoff`` from a clean
+checkout, and the top's release run. The BIST reset bench runs at one ``hclk``
 phase and on the RTL only.
