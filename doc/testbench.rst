@@ -493,10 +493,10 @@ of A, and finds the ``clk_core`` edge on which ``smp_ready`` rises for A.
 A's first word is taken on the next edge. The sweep then asserts
 ``hresetn`` at (2k + 1)/12 of a cycle after the rise, for k from -18 to
 17, which covers three cycles on either side in steps of a sixth of a
-cycle and never meets a clock edge. A run makes 296 trials. Because
+cycle and never meets a clock edge. This part makes 296 trials. Because
 ``hresetn`` can fall between the clock edges, ``smp_ready`` is also
 sampled 0.3 ns before each rising edge, and it must equal the value seen
-1 ns after the falling edge.
+1 ns after the falling edge. That check runs through the whole bench.
 
 Each trial prints a line with its setting, phase, step, the time of
 ``hresetn`` after the ``CTRL`` write and its outcome: A taken before or
@@ -504,9 +504,131 @@ after ``hresetn`` fell, with the time between them, or A waited for a new
 push. At the end the count of each outcome is printed for each setting.
 Errors print lines that begin with ``ERROR`` (the first 200, or the number
 that ``+max_errors=N`` gives), and the run ends with ``BENCH PASS`` or,
-after ``$error``, with ``BENCH FAIL``. The watchdog is 3 ms. A run takes
-2,292 us of simulated time, 23 to 28 s in the simulator and 8 to 12 s in
-Verilator after a build of 25 s.
+after ``$error``, with ``BENCH FAIL``.
+
+Short pulses
+~~~~~~~~~~~~
+
+The outcomes of ``hresetn`` hold for a reset of any length
+(:doc:`interface`, resets), including a pulse with no rising edge of
+``clk_core`` inside it, which can end before the core domain has acted on
+it. The second part of the bench therefore pulses ``hresetn`` across
+single ``hclk`` rising edges as A's first word comes up. ``hresetn`` falls a lead before the edge and rises
+0.203 ns after it. The short lead is 0.103 ns. The long lead reaches back
+to 0.05 ns after the last ``clk_core`` rising edge, and is used where it
+is at least 0.1 ns longer than the short one. An ``hclk`` edge less than
+0.153 ns after a ``clk_core`` rising edge, or less than 0.253 ns before
+the next, leaves no room for a pulse and is skipped and counted.
+
+Each trial sets up A as steps 1 to 3 above do and writes ``CTRL`` with 1.
+It then takes these steps:
+
+#. The second ``hclk`` cycle after the ``CTRL`` write is stretched by the
+   trial's stretch, and ``hresetn`` is pulsed across the trial's edge.
+#. From the first ``hclk`` cycle after the release, the master makes the
+   transfers of the trial's kind back to back, each address phase in the
+   data phase of the transfer before it.
+#. 8 ``hclk`` cycles after the last transfer, A's first word is sorted by
+   the edge that took it.
+#. A push kind writes ``CTRL`` with 1. If A waited, a reads kind pushes A
+   again. A must then start, and its LLRs must match.
+#. Unless a descriptor pushed in step 2 is still queued, B's first word is
+   offered for 150 cycles and must not be taken. ``ABORT_COUNT`` must read
+   0, ``BURST_COUNT`` 1, ``IRQ_STATUS`` 0x1 and ``STATUS`` 0x2, or 0x102
+   with the descriptor queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - transfers after the release
+     - checks
+   * - reads
+     - 13 ``STATUS`` reads
+     - every response OKAY without a wait state, ``QUEUE_COUNT`` 0 and
+       ``QUEUE_FULL`` 0
+   * - push
+     - a ``CTRL`` write of 0, 13 ``STATUS`` reads, the ``GAINS`` and
+       ``DESC_PUSH`` writes of A, 3 ``STATUS`` reads
+     - as for reads up to the push, then one wait state and OKAY for the
+       push, ``QUEUE_COUNT`` 1 in the last two reads and 0 or 1 in the
+       first, whose address phase ends with the push
+
+The push comes 14 cycles after the ``CTRL`` write, when the intake has
+closed, so the descriptor stays queued whether A waited or not. The kind
+alternates with the setting and the lead, so that for every phase,
+stretch, edge and lead one of the two settings makes each kind.
+
+A's first word may be taken in one of these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A's first word
+     - verdict
+   * - taken before ``hresetn`` fell
+     - A runs with its own descriptor
+   * - taken on the first ``clk_core`` edge after ``hresetn`` fell, on a
+       gate opened before it
+     - A runs with its own descriptor
+   * - taken on the second ``clk_core`` edge after ``hresetn`` fell, on a
+       gate opened on the first
+     - A runs with its own descriptor
+   * - not taken before step 4
+     - A waited for a new push
+   * - taken on any later edge
+     - error, because nothing was pushed since the release or the intake
+       was closed
+
+The core domain sees ``hresetn`` through a synchronizer and a register in
+burst steering (:doc:`specification`, resets). A gate decided on the first
+``clk_core`` edge after ``hresetn`` falls can therefore still open, and
+its first word, taken on the next edge after a short pulse has ended,
+counts as a first word that arrives as ``hresetn`` is asserted.
+
+The part uses the two settings above and eight ``hclk`` phases, the four
+above and one between each pair (0.503 to 6.873 ns in steps of 0.91 ns).
+The time from the ``CTRL`` write to the rise moves with the phase by less
+than a ``clk_core`` cycle, so without a stretch the ``hclk`` edges of all
+phases cover only about 7.3 ns of every 20 ns around the rise. To reach
+the rest, the second ``hclk`` cycle after the write is stretched by 0,
+3.3, 6.7, 10, 13.3 or 16.7 ns. Note that a stretch of the first cycle
+would move the rise with the edges. For each setting, phase and stretch a
+reference trial pulses at the 25th ``hclk`` edge after the write, or at
+the next one with room for a pulse, and finds the rise. The sweep then
+pulses at every edge from the first after the write (the second with a
+stretch) to 3 ``clk_core`` cycles after the rise. These edges lie from
+42.6 ns before the rise to 21.0 ns after it. From 20.8 ns before the
+rise on they are at most 0.91 ns apart, and before that they lie from
+42.6 to 37.2 ns and from 23.6 to 22.6 ns before the rise. In the second
+and third parts, 116 of the 540 pulses cross an ``hclk`` edge less than
+1.8 ns after a ``clk_core`` rising edge, and the leads run from 0.103 to
+6.963 ns. In each setting 6 edges of the second part and 4 of the third
+have no room for a pulse.
+
+The third part pulses ``hresetn`` with nothing queued and the queue's
+read position at entry 2. Both resets are asserted as in the first step
+of the first part, and D0 and C are pushed and run. A's first word is
+offered and must not be taken in 20 cycles, and a ``STATUS`` read must
+show an empty queue with the intake open. ``hresetn`` is then pulsed
+across each of the first 4 ``hclk`` edges after that read, with both
+leads, at the eight phases, and followed by the transfers of one kind as
+above. A's first word must not
+be taken, so ``smp_ready`` stays 0, until the reads kind pushes A or the
+push kind writes ``CTRL`` with 1. A must then run with that descriptor
+and its LLRs must match, and B and the registers are checked as in the
+last step above. For each setting and phase a reference trial, which
+fixes the time of the read, pulses at the first edge after those 4 with
+room for a pulse.
+
+Each trial of the second and third parts prints a line with its part
+(``short`` or ``empty``), setting, phase, stretch, edge, the time of the
+edge from the rise or from the read and from the last ``clk_core`` edge,
+the lead, the kind and the outcome. At the end the count of each outcome
+and of the skipped edges is printed for each setting and part.
+
+Running it
+~~~~~~~~~~
 
 To run the bench, use::
 
@@ -517,14 +639,30 @@ with the kit's models and the RTL files of ``designs/bdm_bank.json``, and
 fails unless the log ends in ``BENCH PASS``. ``make
 reset-race-bench-netlist`` runs the bench on the final netlists of both
 levels, and sign-off builds it in Verilator as an extra bench of
-``signoff/bdm_bank.toml``.
+``signoff/bdm_bank.toml``. The watchdog is 20 ms. A run makes 948 trials
+in 7,656 us of simulated time, which takes 38 to 49 s in the simulator and
+45 s in Verilator after a build of 35 s. Sign-off repeats its extra
+benches for every mutant, so it runs this one with ``+stride=4``, which
+takes every fourth phase and stretch of the second and third parts: 380
+trials in 3,032 us of simulated time, 21 s in the simulator.
 
-``tests/cases/hresetn_start_without_mend.patch`` restores the earlier
-steering and queue logic, in which the queue's read pointer cleared on
-the first ``clk_core`` edge after ``hresetn`` was asserted and steering
-took the queue head two edges after the first word. To see the bench fail
-on it, apply the patch with ``patch -p1`` to a copy of the repository and
-run the target there. The runs gave these counts (length, modulation):
+Results
+~~~~~~~
+
+Two patches restore earlier logic. To see the bench fail on one, apply it
+with ``patch -p1`` to a copy of the repository and run the target there.
+
+* ``tests/cases/hresetn_start_without_mend.patch`` restores the earlier
+  steering and queue logic, in which the queue's read pointer cleared on
+  the first ``clk_core`` edge after ``hresetn`` was asserted and steering
+  took the queue head two edges after the first word.
+* ``tests/cases/short_hresetn_without_mend.patch`` restores the logic in
+  which the queue's read pointer cleared one edge later, so that an
+  ``hresetn`` shorter than a ``clk_core`` cycle can open ``smp_ready`` on
+  a stale count.
+
+The runs of ``make reset-race-bench`` on the RTL and on copies with each
+patch gave these counts (length, modulation):
 
 .. list-table::
    :header-rows: 1
@@ -532,34 +670,83 @@ run the target there. The runs gave these counts (length, modulation):
    * - outcome
      - RTL
      - earlier logic
-   * - A taken before ``hresetn`` fell
+     - without the short-pulse mend
+   * - first part: A taken before ``hresetn`` fell
      - 48, 48
      - 48, 48
-   * - A taken after ``hresetn`` fell
+     - 48, 48
+   * - first part: A taken after ``hresetn`` fell
      - 48, 48
      - 72, 72
-   * - A waited for a new push
+     - 48, 48
+   * - first part: A waited for a new push
      - 48, 48
      - 24, 24
-   * - failed trials
+     - 48, 48
+   * - first part: failed trials
      - 0, 0
      - 72, 72
+     - 0, 0
+   * - short pulses: A taken before ``hresetn`` fell
+     - 114, 114
+     - 114, 114
+     - 114, 114
+   * - short pulses: on the first ``clk_core`` edge after it
+     - 32, 32
+     - 32, 32
+     - 32, 32
+   * - short pulses: on the second edge
+     - 34, 34
+     - 34, 34
+     - 34, 34
+   * - short pulses: on a later edge
+     - 0, 0
+     - 34, 34
+     - 82, 82
+   * - short pulses: A waited for a new push
+     - 82, 82
+     - 48, 48
+     - 0, 0
+   * - short pulses: failed trials of 262
+     - 0, 0
+     - 100, 100
+     - 122, 122
+   * - nothing queued: failed trials of 64
+     - 0, 0
+     - 0, 0
+     - 64, 64
    * - result
      - ``BENCH PASS``
-     - ``BENCH FAIL`` (360 errors)
+     - ``BENCH FAIL`` (928 errors)
+     - ``BENCH FAIL`` (1,222 errors)
 
-With the RTL, A waits in the trials from k = -18 to -7 and runs with its
-own descriptor from k = -6 on, at every phase. With the earlier logic A
-waits only up to k = -13, and in each trial from k = -12 to 5 (hresetn
-from 23/12 of a cycle before the rise to 0.6 ns before A's first word) A
-runs with D0's descriptor. In the length setting A then sends no LLRs,
-and ``ABORT_COUNT`` reads 1, ``BURST_COUNT`` 0 and ``IRQ_STATUS`` 0x2. In
-the modulation setting all 32 of A's transfers differ, the first being
-0x0226012F against 0x449B19C3.
+With the RTL, A waits in the first part in the trials from k = -18 to -7
+and runs with its own descriptor from k = -6 on, at every phase. With the
+earlier logic A waits only up to k = -13, and in each trial from k = -12
+to 5 (hresetn from 23/12 of a cycle before the rise to 0.6 ns before A's
+first word) A runs with D0's descriptor. In the length setting A then
+sends no LLRs, and ``ABORT_COUNT`` reads 1, ``BURST_COUNT`` 0 and
+``IRQ_STATUS`` 0x2. In the modulation setting all 32 of A's transfers
+differ, the first being 0x0226012F against 0x449B19C3. The same happens
+in 100 of the short-pulse trials in each setting: in all those that take
+A on the first or second edge after the pulse, and in 34 that take it
+later with nothing pushed since the release.
+
+Without the short-pulse mend, the first part passes. In every short-pulse
+trial in which A waits with the RTL, and in every trial with nothing
+queued, A's first word is taken 29.1 to 35.7 ns after the release with
+nothing pushed since, and A runs with D0's descriptor. In the other 40
+failed short-pulse trials of each setting, A runs with its own
+descriptor, but a ``STATUS`` read after the release shows ``QUEUE_FULL``
+and a ``QUEUE_COUNT`` of 14 or 15 (0x00001E0A, 0x00001F02 or
+0x00001F0A).
 
 The bench asserts ``hresetn`` only with the bus idle and never together
-with ``rst_core_n``, and it tries one queue position, entry 1 behind a
-finished burst in entry 0.
+with ``rst_core_n``. The first two parts try one queue position, entry 1
+behind a finished burst in entry 0, and the third an empty queue at entry
+2. Short pulses begin only after the ``CTRL`` write, so they reach about
+5.9 ``clk_core`` cycles before A's rise, and none is shorter than
+0.306 ns.
 
 BIST reset bench
 ----------------
