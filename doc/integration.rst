@@ -287,7 +287,9 @@ asserted alone while the other domain runs.
      - Every register returns to its reset value. ``ahb_hreadyout`` is 1,
        ``ahb_hresp`` 0 and ``ahb_irq`` 0 during the reset.
 
-Either reset leaves the descriptor queue empty. After ``rst_core_n`` the
+These outcomes hold for a reset of any length, including an ``hresetn``
+pulse shorter than one ``clk_core`` cycle. Either reset leaves the
+descriptor queue empty. After ``rst_core_n`` the
 channelizer must start a new burst, because the first word taken after the
 release is the first word of a burst. After ``hresetn`` the first AHB
 transfer may start in the first cycle after the release. Push new

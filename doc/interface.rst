@@ -452,7 +452,11 @@ Resets
 After a core reset the channelizer must start a new burst, because the word
 after the release is taken as the first word of a burst. The first AHB
 transfer in the first cycle after ``hresetn`` is released completes
-normally.
+normally. These outcomes hold for a reset of any length, including an
+``hresetn`` pulse with no ``clk_core`` edge inside it. A first word can
+still be taken on the first two ``clk_core`` rising edges after
+``hresetn`` falls, also when the pulse has already ended, and that burst
+runs with its own descriptor.
 
 Partition ``bdm_channel``
 -------------------------

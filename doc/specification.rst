@@ -101,21 +101,29 @@ two-stage synchronizer. In the running domain, the crossing logic (the
 descriptor queue's pointers and storage, the configuration handshake, the
 event toggles and the status synchronizers) is cleared synchronously while
 the other domain's synchronized reset is asserted. The synchronized reset
-falls with the reset itself. Incoming pointers and requests pass one more
-register stage than the synchronized reset, so the clear arrives before
-any value that the other reset cleared mid-word. Either reset therefore
-empties the descriptor queue.
+falls with the reset itself and rises on the second edge of the running
+clock after the release, so a reset shorter than one cycle of that clock
+still holds it low for two edges. Every clear and every start decision
+that depends on it is designed for those two edges. Incoming pointers and
+requests pass the same two synchronizer stages and one more register, so
+the clear covers every value sampled before the reset, and the first value
+taken after it was sampled after the other reset cleared its side. Either
+reset therefore empties the descriptor queue.
 
 Two places act on crossing state in the cycle in which the other reset
 may have cleared it, and each takes the state from before the clear:
 
 * Burst steering registers the synchronized ``hresetn`` once more and
-  starts no burst once that register is low. It takes the queue head in
+  starts no burst while that register is low. It takes the queue head in
   the cycle of the burst's first word, and the queue's read pointer
-  clears on a copy of steering's register, one edge later. A first word
-  that arrives on a gate opened before steering saw the reset therefore
-  finds its own descriptor at the head, and no later first word is taken
-  until a descriptor is pushed after the release.
+  clears on steering's register, one edge after the seen write pointer.
+  A first word that arrives on a gate opened before steering saw the
+  reset therefore finds its own descriptor at the head. The queue's count
+  is whole again on the second edge, and steering's register stays low
+  until its registered copy of the count was taken after that edge, so
+  no later first word is taken until a descriptor is pushed after the
+  release. The read pointer is clear at most 14.6 ns after the reset is
+  asserted, before ``hclk`` first samples it, 20 ns after the release.
 * The AHB registers take no BIST done event once the synchronized core
   reset is seen, and the BIST result register has no reset. A done event
   taken as ``rst_core_n`` is asserted therefore carries the run's result,
@@ -833,7 +841,7 @@ on ``scan_en``, so shift clocks every chain as before.
      - ``read_pointer_q``, ``read_gray_q`` (``u_gate_read_pointer``)
      - 8
      - ``clk_core``
-     - ``!pop_hresetn_q || pop_taken``
+     - ``!pop_hresetn || pop_taken``
    * - ``burst_steering``
      - ``desc_data_q`` (``u_gate_descriptor``)
      - 30

@@ -57,9 +57,10 @@ module burst_steering (
 
   // Register the AHB reset for the start decision
   // hresetn_core falls asynchronously. Bursts stop starting on this register,
-  // and the queue's read pointer clears on a copy of it one edge later, so a
-  // burst whose gate opened before the reset was seen still finds its own
-  // descriptor at the head when its first word arrives.
+  // and the queue's read pointer clears on it, so a burst whose gate opened
+  // before the reset was seen still finds its own descriptor at the head when
+  // its first word arrives. It stays low until admit_q holds a count taken
+  // after the clear, however short hresetn was.
   logic hresetn_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

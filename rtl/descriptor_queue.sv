@@ -124,24 +124,15 @@ module descriptor_queue (
     end
   end
 
-  // Clear the read side one edge after steering stops starting bursts
-  // Steering takes the head in a first word's cycle, so the read pointer must
-  // not move until no first word can arrive on a gate opened before the reset.
-  // The seen write pointer above still clears at once, before a Gray pointer
-  // that hresetn cleared mid-word can pass the synchronizers.
-  logic pop_hresetn_q;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pop_hresetn_q <= 1'b0;
-    end else begin
-      pop_hresetn_q <= pop_hresetn;
-    end
-  end
-
   // Read pointer
-  // A pop into an empty queue is dropped. It can only come from a burst that
-  // started as hresetn emptied the queue, and it would otherwise wrap the count.
+  // The clear follows steering's register of hresetn_core, one edge behind it.
+  // A first word on a gate that opened before steering saw the reset still
+  // takes the old head, and the count is whole again within the two edges
+  // that even an hresetn shorter than a clk_core cycle holds hresetn_core
+  // low, before steering can decide another start and before hclk samples
+  // the read pointer. A pop into an empty queue is dropped. It can only come
+  // from a burst that started as hresetn emptied the queue, and it would
+  // otherwise wrap the count.
   logic [3:0] stored;
   logic       pop_taken;
 
@@ -152,7 +143,7 @@ module descriptor_queue (
 
   clock_gate u_gate_read_pointer (
     .clk       (clk_core),
-    .enable    (!pop_hresetn_q || pop_taken),
+    .enable    (!pop_hresetn || pop_taken),
     .scan_en   (scan_en),
     .gated_clk (read_pointer_clk)
   );
@@ -161,7 +152,7 @@ module descriptor_queue (
     if (!core_rst_n) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
-    end else if (!pop_hresetn_q) begin
+    end else if (!pop_hresetn) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
     end else begin

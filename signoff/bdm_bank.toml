@@ -21,7 +21,7 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top = "reset_race_tb"
 files = ["tb/reset_race_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1 +stride=4"]
 
 # The same benches on the earlier RTL
 [[fault]]
@@ -33,6 +33,12 @@ says = "BENCH FAIL"
 [[fault]]
 name = "hresetn_as_a_burst_starts"
 patch = "tests/cases/hresetn_start_without_mend.patch"
+command = "make reset-race-bench"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "short_hresetn_as_a_burst_starts"
+patch = "tests/cases/short_hresetn_without_mend.patch"
 command = "make reset-race-bench"
 says = "BENCH FAIL"
 
