@@ -204,15 +204,12 @@ The top's registers are given as their mean and range, and the partitions'
 as the range of the four instances' means and, in brackets, the range over
 all their registers. The figures come from ``make flat-timing`` in mode
 ``func``, with the sign-off runs' extraction, in the ``make signoff``
-run. The SRAM clock pins are fed about 0.5 ns ahead of the registers on
-purpose and are left out of the skew. In release 1.1 the ``hclk``
-registers of the descriptor storage and the AHB read data sit behind
-clock gates and the trees are built to a clock slew of 0.18 ns; the
-``hclk`` insertion delay at slow is 1.428 ns, against 0.634 ns in release
-1.0: each of the ten ``hclk`` gates and the three buffer levels below it
-add about 0.56 ns, the tree's root stages are weaker by 0.2 ns, and the
-free registers are balanced to the gated ones
-(``runs/19_release_1_1.rst``). The ``clk_core``
+run of release 1.4 (``runs/23_short_hresetn.rst``). The SRAM clock pins
+are fed about 0.5 ns ahead of the registers on purpose and are left out
+of the skew. The ``hclk`` registers of the descriptor storage and the AHB
+read data sit behind clock gates, and the free registers are balanced to
+the gated ones, so the ``hclk`` insertion delay is longer than release
+1.0's 0.634 ns at slow (``runs/19_release_1_1.rst``). The ``clk_core``
 skew is analysed in ``runs/18_clock_skew.rst``.
 
 .. list-table::
@@ -226,28 +223,28 @@ skew is analysed in ``runs/18_clock_skew.rst``.
      - skew (ns)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 3.241 (3.106 to 3.430)
-     - 3.091 to 3.104 (3.011 to 3.427)
-     - 2.395 to 2.754
-     - 0.419
+     - 3.269 (3.097 to 3.511)
+     - 3.148 to 3.152 (3.078 to 3.393)
+     - 2.331 to 2.895
+     - 0.433
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.371 (1.297 to 1.457)
-     - 1.310 to 1.312 (1.279 to 1.379)
-     - 1.000 to 1.196
-     - 0.178
+     - 1.303 (1.222 to 1.412)
+     - 1.325 to 1.327 (1.281 to 1.394)
+     - 0.966 to 1.152
+     - 0.190
    * - ``hclk``
      - slow_1p08V_125C
-     - 1.428 (1.374 to 1.457)
+     - 1.216 (1.179 to 1.254)
      -
      -
-     - 0.083
+     - 0.075
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.563 (0.541 to 0.581)
+     - 0.489 (0.466 to 0.509)
      -
      -
-     - 0.040
+     - 0.043
 
 The bank's Liberty views fold this latency into their arcs, so you balance
 the chip's tree to the ``clk_core`` and ``hclk`` pins and time the bank
@@ -365,13 +362,13 @@ be 0.
      - 1,517 and 1,518 in each partition
    * - 8, 9 (the bank's own)
      - ``clk_core``
-     - 664, 656
+     - 664, 655
    * - 10 (the bank's own)
      - ``hclk``
      - 434
 
 The lengths are those of ``make scan-bdm_bank`` on the final netlists of
-release 1.3 (13,894 flip-flops with the spare flip-flops, longest chain
+release 1.4 (13,893 flip-flops with the spare flip-flops, longest chain
 1,518). A full load takes 1,518 shift cycles, or 60.7 us at 25 MHz. The SRAMs are not in the chains
 and are tested by the memory BIST.
 
@@ -454,13 +451,13 @@ constraints of each mode, and times the level. ``make handoff-ports``
 compares the top's paths through the partition pins on the partition's
 Liberty with the same paths timed flat.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 refuses AHB-Lite writes that are not word writes (see
+Release 1.4 refuses AHB-Lite writes that are not word writes (see
 ``doc/interface.rst``, Transfer size) and has the outcomes of ``hresetn``
-as a burst starts and of ``rst_core_n`` as a BIST run ends given in
-Resets and Memory BIST above. The partition is that of release 1.2's base
+as a burst starts, for a reset of any length, and of ``rst_core_n`` as a
+BIST run ends given in Resets and Memory BIST above. The partition is that of release 1.2's base
 layers. The top is a new layout of its RTL, and ``make handoff`` writes
 its views with the partition's to ``build/handoff``, and ``make -k
 handoff-check`` reads them back.
@@ -474,8 +471,10 @@ registers read. ``ahb_hburst`` stays unread.
 Open items
 ----------
 
-No sign-off item is open at the hand-off of layout 17 (release 1.1).
-``signoff/pending`` is empty and the repository has no ``tb/pending``.
+No sign-off item is open at the hand-off of release 1.4, whose ``make
+signoff`` run from a clean checkout passed at both levels
+(``runs/23_short_hresetn.rst``). ``signoff/pending`` is empty and the
+repository has no ``tb/pending``.
 Note these limits of what was checked:
 
 * The read-back in the timing tool uses the kit's standard-cell Liberty,
@@ -486,11 +485,11 @@ Note these limits of what was checked:
   (``smp_ready``) and for hold (``scan_in[0]``), and the scan outputs up
   to 0.37 ns apart (``runs/19_release_1_1.rst``).
 * Power, IR drop and EM take the SRAMs' power from the kit's typical SRAM
-  views, so those figures are estimates for the SRAMs' share (13.3% of
-  the bank's peak power).
+  views, so those figures are estimates for the SRAMs' share (13.2% of
+  the bank's peak power in release 1.4).
 * The partition's whole sign-off run ran the kit's main and extra DRC
   rules. The top's DRC ran the main and the extra rules, with the
   partitions as black boxes.
 * Both release runs of release 1.1 gave SIGNOFF PASS; the top's ran the
   kit's extra DRC rules over its own cells in 6,877 s
-  (``runs/19_release_1_1.rst``).
+  (``runs/19_release_1_1.rst``). @RELEASE_RUNS@

@@ -513,8 +513,8 @@ The outcomes of ``hresetn`` hold for a reset of any length
 (:doc:`interface`, resets), including a pulse with no rising edge of
 ``clk_core`` inside it, which can end before the core domain has acted on
 it. The second part of the bench therefore pulses ``hresetn`` across
-single ``hclk`` rising edges as A's first word comes up. ``hresetn`` falls a lead before the edge and rises
-0.203 ns after it. The short lead is 0.103 ns. The long lead reaches back
+single ``hclk`` rising edges as A's first word comes up. ``hresetn``
+falls a lead before the edge and rises 0.203 ns after it. The short lead is 0.103 ns. The long lead reaches back
 to 0.05 ns after the last ``clk_core`` rising edge, and is used where it
 is at least 0.1 ns longer than the short one. An ``hclk`` edge less than
 0.153 ns after a ``clk_core`` rising edge, or less than 0.253 ns before

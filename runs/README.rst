@@ -286,6 +286,15 @@ that the run did not measure the figure.
      - 0 (sign-off DRC with the extra rules, both levels)
      - partition 52.23%
      - ``make signoff-bdm_channel`` and ``signoff-bdm_bank`` with ``--record`` (SIGNOFF PASS), the own checks and benches (``22_reset_races.rst``); bank 103.47 mW
+   * - 1.4
+     - release 1.2's base partition; the top laid out again from its RTL, with the read pointer's clear under ``hresetn`` moved one edge earlier
+     - partition +0.465, top +0.912, flat +0.171 (sign-off extraction)
+     - 0
+     - partition +0.048, top +0.074, flat +0.065 (fast)
+     - -
+     - 0 (sign-off DRC with the extra rules, both levels)
+     - partition 52.23%
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b1d2cc4 (``23_short_hresetn.rst``); bank 103.26 mW
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by ``signoff run signoff/LEVEL.toml --record``,
@@ -315,3 +324,4 @@ Records:
 * ``20_release_1_2_base.rst``, the base of release 1.2: spare clusters, the wider partition, its sign-off and the clock skew
 * ``21_eco_narrow_writes.rst``, the metal-only ECO of release 1.2 on the base's spares, its routing, frozen figures and checks
 * ``22_reset_races.rst``, release 1.3: the two reset races at the top, their benches, and the top laid out again
+* ``23_short_hresetn.rst``, release 1.4: an ``hresetn`` shorter than a ``clk_core`` cycle, the bench's short-pulse trials, the top laid out again and ``make signoff`` from a clean checkout

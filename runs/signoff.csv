@@ -4,19 +4,19 @@ bdm_bank,bench_cycles,7997
 bdm_bank,bench_peak_from_ns,15321
 bdm_bank,bench_peak_intervals,7
 bdm_bank,bench_peak_to_ns,41377
-bdm_bank,cell_area_um2,165642
+bdm_bank,cell_area_um2,166424
 bdm_bank,core_area_um2,7.54018e+06
 bdm_bank,die_area_um2,7.5872e+06
 bdm_bank,excepted_endpoints,410
 bdm_bank,exceptions,11
-bdm_bank,hold_slack_ns,0.083417
+bdm_bank,hold_slack_ns,0.074126
 bdm_bank,max_delays_ns,112.54
 bdm_bank,period_ns,7.27
-bdm_bank,power_mw,103.47
-bdm_bank,setup_slack_ns,0.49953
-bdm_bank,synth_cells,4492
-bdm_bank,timed_endpoints,9695
-bdm_bank,wire_length_um,1.02364e+06
+bdm_bank,power_mw,103.261
+bdm_bank,setup_slack_ns,0.912469
+bdm_bank,synth_cells,4506
+bdm_bank,timed_endpoints,9689
+bdm_bank,wire_length_um,1.02894e+06
 bdm_bank_eco,bench_burst_interval_cycles,512
 bdm_bank_eco,bench_cycles,7997
 bdm_bank_eco,bench_peak_from_ns,15321
