@@ -492,4 +492,8 @@ Note these limits of what was checked:
   partitions as black boxes.
 * Both release runs of release 1.1 gave SIGNOFF PASS; the top's ran the
   kit's extra DRC rules over its own cells in 6,877 s
-  (``runs/19_release_1_1.rst``). @RELEASE_RUNS@
+  (``runs/19_release_1_1.rst``). The top's release run of release 1.4
+  gave SIGNOFF PASS, 32 passed, with the extra rules in 4,008 s
+  (``runs/23_short_hresetn.rst``). The partition's release run was not
+  repeated, because its layout is release 1.3's, whose release run
+  passed.

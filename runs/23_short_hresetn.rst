@@ -202,6 +202,11 @@ The top's LEF view from the same run equals release 1.0's, built again
 from commit 1ee97c7 (``make lef-compare-bdm_bank``: size 3373.44 by
 2249.1 um, 210 pins, 7 obstruction shapes, equal).
 
+The top's release run (``signoff run signoff/bdm_bank.toml --release``)
+on the same build, in its own output folder, gave SIGNOFF PASS, 32
+passed, ``record`` 20 of 20, mutants 27 of 30 and 18 of 20, DRC with the
+extra rules in 4,008 s, in 68 min.
+
 Not run on this release: the partition's release run (its layout is the
 one whose release run passed at release 1.3). The BIST reset bench runs
 at one ``hclk`` phase and on the RTL only.
